@@ -1,0 +1,531 @@
+=========================
+Lapis-DPU specification
+=========================
+
+1 Design
+========
+
+Lapis-DPU is the Doppler processor of the corner-radar SoC. The front end has four receivers and hops the
+start frequency and start time of each chirp against interference. Lapis-DPU takes the range-FFT output,
+removes the range-Doppler coupling that the hops cause, and stores a cube of 256 range bins by 128 chirps
+by 4 receivers. Eight engines then run a nonuniform slow-time DFT on the cube in lockstep. The Doppler
+results replace the samples in the cube, where the angle DSP reads them over a 64-bit read port. A
+log-magnitude map, summed over the receivers, leaves on a 32-bit stream.
+
+The design is built in ASAP7 for a core clock of 1.44 GHz (694 ps) at SS, 0.63 V, 100 C. It has two
+levels. The top, ``lapis_dpu``, holds the spine with the shared units. The slice, ``dpu_slice``, holds
+one engine, its map stage and sixteen cube banks. It is hardened once and placed eight times, four
+slices north of the spine and four mirrored south of it.
+
+RTL freeze has not been declared. Figures marked (estimate) rest on first estimates or on the SRAMs'
+typical-only timing views, and are replaced by measured figures as the runs come in.
+
+2 Targets
+=========
+
+The targets below are the specification's limits. Both levels are timed flat with extracted parasitics,
+and the slice's budgets must hold in all eight placements.
+
+===============================  ==================================================================
+Target                           Value
+===============================  ==================================================================
+Core clock ``clk``               1.44 GHz (694 ps), 36 times the 40 MHz ADC clock
+AXI4-Lite clock ``lite_clk``     720 MHz (1,388 ps), divided from the same source, synchronous
+Scan shift clock                 100 MHz (10 ns) on both clocks
+Corners                          setup at SS, 0.63 V, 100 C, hold at SS and FF
+Clock uncertainty                setup 20 ps, hold 8 ps
+Range-FFT stream (``rfft_``)     280 ps input and output delay
+Map stream (``map_``)            310 ps
+Detection read port (``det_``)   380 ps
+AXI4-Lite (``axil_``)            690 ps
+Slice utilization                63%
+Channels between slices          at most 12 um
+Routing layers                   slice M1 to M6, top M1 to M7, M8 and M9 for the SoC's power
+SLVT cells                       at most 32% of cells
+Static IR drop                   3% per rail, shared as 0.6% in the slice and 2.4% at the top
+Crossbar read latency            12 cycles from engine request to data, equal for every bank
+Frame time                       128 x N_c x ceil(N_d / L) cycles, plus 1% (section 4.3)
+===============================  ==================================================================
+
+3 Units
+=======
+
+The units are listed below with first cell estimates at L = 4. The macros are the kit's
+``fakeram_256x128`` (cube bank), ``fakeregfile_128x64`` (ping-pong buffer) and ``fakeram7_128x64``
+(chirp table), each behind a wrapper.
+
+==================  ===========  =======================  ========  ==========================================
+Unit                Place        Memories                 Cells     Function
+==================  ===========  =======================  ========  ==========================================
+Correction          top, west    reads the chirp table    9,000     rotates each sample by the phase of its chirp's offset and range bin (section 6.5), with two complex multipliers and one sine/cosine generator
+Cube writer         top, west    none                     1,000     packs the two beats of a range bin into one 128-bit word and addresses the skewed cube
+Chirp table         top, centre  1 x fakeram7_128x64      wrapper   frequency offset and start time of each chirp
+Twiddle generator   top, centre  reads the chirp table    12,000    L phases f(d) x t(c) a cycle, L sine/cosine generators, 32L-bit broadcast
+Frame sequencer     top, centre  none                     2,000     frame states and the lockstep schedule
+Spine crossbar      top, centre  none                     15,000    hub joining 10 requesters to 8 slices at a fixed latency (section 7)
+Spine registers     top, spine   none                     6,000     port, repeater and balancing registers of the crossbar and the twiddle trunk
+Map unit            top, east    32L words, flip-flops    7,000     collects the slices' map words in a FIFO and drives the map stream
+Read port           top, east    none                     1,000     detection reads through the crossbar
+Register block      top, east    none                     2,500     AXI4-Lite slave on ``lite_clk``, configuration, status and the chirp table window
+Bank array          slice        16 x fakeram_256x128     4,000     bank controller with lane writes by read-modify-write, 16:1 read mux
+Engine              slice        1 x fakeregfile_128x64   20,000    column loader, ping-pong buffer, L complex MAC lanes, result rounding, write-back
+Map stage           slice        sum buffer, 128 x 16     7,000     magnitude, its log2 and the sum over the four receivers, in that order
+==================  ===========  =======================  ========  ==========================================
+
+This gives 55,500 cells at the top and 31,000 in each slice, 303,500 in all, against the 310,000 planned.
+There are 137 macros: 128 cube banks, 8 ping-pong buffers and the chirp table. The map unit's FIFO holds
+32L words of 32 bits, and its 4,096 flip-flops and read mux make up most of that unit.
+
+The kit gives the three memories a LEF and a typical Liberty view only. Timing through them is taken
+from that view with a 10% derate and is an estimate. The project writes the simulation models of
+``fakeram7_128x64`` and ``fakeregfile_128x64`` from their LEF pins, because the kit ships no model of
+the first and a model with other ports for the second.
+
+4 Cube and schedule
+===================
+
+4.1 Cube mapping
+----------------
+
+The cube is stored skewed, so that the eight engines in lockstep never meet on one slice in one cycle.
+A 128-bit word holds the four receivers of one cell (r, c), with r the range bin and c the chirp, or the
+Doppler bin d once the results have replaced the samples. The mapping is given below (integer division).
+
+=========  ==============================================
+Field      Value
+=========  ==============================================
+Slice      (c + r) mod 8
+Bank       c mod 16
+Word       (c / 16) x 32 + r / 8
+Lane       receiver k, bits [32k+31:32k]
+=========  ==============================================
+
+4.2 Engine schedule
+-------------------
+
+Engine e (the engine of slice e) owns the range bins r = 8j + e, j = 0 to 31. A column is one pair (r, k)
+and holds N_c samples. The engine works through its columns in order of j and then of k. It loads the next
+column into the free half of its ping-pong buffer while its lanes work on the other half.
+
+The lanes take L consecutive Doppler bins at a time, called a group. In each MAC step one sample x(c) is read
+from the buffer and shared by all lanes, and lane l adds x(c) x W(d0 + l, c), where d0 is the group's first
+bin. W does not depend on r or k, so the twiddle generator makes one stream of L twiddles a cycle and
+broadcasts it to every engine. A group takes N_c steps.
+
+When a group completes, its L results are rounded and written back to lane k of the word that held
+x(r, k, c = d), which is a read-modify-write in the slice's bank controller. The L results of a group go
+to L different banks, because the bank is d mod 16. Lanes with d >= N_d are masked and write nothing.
+
+Every engine request goes through the crossbar in a slot that the sequencer broadcasts with the twiddles.
+A slot is idle, a load of one sample, or a write-back of one result. The sequencer keeps four rules, and
+the slice may assert them.
+
+1. In one cycle every engine gets the same slot, so the eight requests go to eight different slices.
+2. After a write-back slot, the next two slots are write-backs or idle, never a load. A write-back's read
+   takes place at the stage-7 edge and its merged write two edges later. Write-backs that close
+   together belong to one group, whose L bins lie in L different banks, so no other request reaches
+   the bank in its write cycle.
+3. A column is fully in its buffer half before its first MAC step, and a half is not refilled while its
+   MAC steps are pending.
+4. A group's write-back slots come after its results are complete and before the next group completes.
+
+4.3 Frame time
+--------------
+
+A frame of N_c chirps and N_d Doppler bins needs 256 x 4 x N_c x N_d multiply-accumulates. Each engine
+handles 128 columns, each in ceil(N_d / L) groups of N_c steps, so the frame's compute takes
+
+    T = 128 x N_c x ceil(N_d / L) cycles,
+
+which is 2,097,152 / L at 128 by 128. Column loads and write-backs run in slots beside the MAC steps, so
+only the first column load and the last drain add to T. They are allowed 1% of T, which is 327 cycles at
+32 by 32 with L = 4.
+
+L must divide 32, the smallest N_d, or the last group of a column leaves lanes idle. L = 3 and L = 5 would
+take 3.1% and 9.4% longer than T at N_d = 32. L is 4 (``LANES``), and 2 is allowed.
+
+4.4 Map pacing
+--------------
+
+The map stage emits one word for each (r, d) after the receiver-3 column of r. At N_c = 32 and L = 4 the
+eight slices make 8L / N_c = 1 word a cycle during a receiver-3 column, which is all the stream can carry.
+The sequencer therefore counts map words in flight. It starts a receiver-3 group only when the map FIFO
+has 8L words free after the words reserved for earlier groups, reserves 8L words when it starts one, and
+frees one word when the map unit sends one. Otherwise it inserts idle cycles between groups in every
+engine at once, so the lockstep holds. The FIFO holds 32L words.
+
+5 Frame states
+==============
+
+A frame passes through four states. After ``rst_n`` the state is HELD and the cube content is undefined.
+Only one class of requester uses the crossbar in each state. The table below gives what each state allows.
+
+=========  ===============  ===============  ==========================  ===================
+State      ``rfft_tready``  Detection reads  Table and configuration     Crossbar user
+                                             writes, table reads
+=========  ===============  ===============  ==========================  ===================
+HELD       low              accepted         accepted                    read port
+IDLE       high             refused          refused (SLVERR)            none
+INPUT      high             refused          refused (SLVERR)            cube writer
+COMPUTE    low              refused          refused (SLVERR)            engines
+=========  ===============  ===============  ==========================  ===================
+
+A write of 1 to CONTROL.release in HELD moves the frame to IDLE. At that move the configuration registers
+(CHIRPS, DOPPLER_BINS, DOPPLER_STEP, RESULT_SHIFT) are copied into working registers in the ``clk``
+domain, which the frame uses from then on. In IDLE, beats without ``rfft_tuser`` are taken and discarded.
+A beat with ``rfft_tuser`` is taken as chirp 0, range bin 0, first beat, and the state moves to INPUT.
+After the last beat of chirp N_c - 1 the state moves to COMPUTE. When every result has been written back
+and the last map word has been sent, the state moves to HELD and FRAME_COUNT is incremented. The cube
+then holds X(r, k, d) in cells d < N_d and the corrected samples in cells N_d <= c < N_c. The ports and
+registers are specified in the Lapis-DPU interface, sections 2 to 5.
+
+6 Numeric formats and arithmetic
+================================
+
+6.1 Parameters
+--------------
+
+The parameters below are fixed in the package ``dpu_pkg``.
+
+================  =========  ===============================================================
+Name              Value      Meaning
+================  =========  ===============================================================
+``LANES``         4 (or 2)   L, complex MAC lanes per engine
+``SLICES``        8          slices and engines
+``RANGE_BINS``    256        r = 0 to 255
+``MAX_CHIRPS``    128        c or d = 0 to 127
+``RECEIVERS``     4          k = 0 to 3
+``BANKS``         16         banks per slice
+``XBAR_LATENCY``  12         cycles from the engine request register to the engine response
+                             register (section 7)
+================  =========  ===============================================================
+
+6.2 Formats
+-----------
+
+A complex sample is 32 bits, with the imaginary part in bits [31:16] and the real part in bits [15:0],
+each signed Q1.15. A phase is an unsigned 32-bit fraction of a turn (p / 2^32 turns). sat16(v) limits
+v to the range -32768 to 32767, and >>> is an arithmetic shift right.
+
+6.3 Sine and cosine
+-------------------
+
+The correction and the twiddle generator use one sine/cosine generator. For a phase p[31:0] the quadrant
+is q = p[31:30] and the index is i = p[29:22], truncated. The table holds
+
+    T[i] = round(32767 x sin(pi/2 x (i + 0.5) / 256)), i = 0 to 255,
+
+rounded half away from zero (all entries are positive). The outputs are signed 16-bit values, as given
+below.
+
+===  ==============  ==============
+q    cos             sin
+===  ==============  ==============
+0    T[255 - i]      T[i]
+1    -T[i]           T[255 - i]
+2    -T[255 - i]     -T[i]
+3    T[i]            -T[255 - i]
+===  ==============  ==============
+
+The rotator is w(p) = cos - j sin = exp(-j 2 pi p / 2^32), so w.re = cos and w.im = -sin.
+
+6.4 Complex multiply with rounding
+----------------------------------
+
+y = x x w is formed at full precision as re = x.re w.re - x.im w.im and im = x.re w.im + x.im w.re, each
+up to 33 bits. Each part of the output is sat16((v + 2^14) >>> 15).
+
+6.5 Correction
+--------------
+
+The sample of range bin r in chirp c, for each receiver of a beat, is rotated by the phase
+
+    phase = (offset(c) x r) mod 2^32,
+
+where offset(c) is the chirp's 32-bit frequency offset from the chirp table. The sample is replaced by
+y = x x w(phase), rounded as in section 6.4. The cube holds the corrected samples.
+
+6.6 Doppler DFT
+---------------
+
+The Doppler frequency of bin d is f(d) = (d x DOPPLER_STEP) mod 2^32, in UQ0.32 cycles per unit of time.
+The start time t(c) is the chirp table's UQ16.16 value. The twiddle is
+
+    phase(d, c) = bits [47:16] of the 64-bit unsigned product f(d) x t(c),
+    W(d, c) = w(phase(d, c)),
+
+with w from section 6.3. The engine forms
+
+    acc(r, k, d) = sum over c = 0 to N_c - 1 of x(r, k, c) x W(d, c)
+
+exactly, with the full products and a signed accumulator of at least 41 bits for each part. The result
+is X(r, k, d) = sat16((acc + 2^(14 + s)) >>> (15 + s)) for each part, with s = RESULT_SHIFT (0 to 7,
+5 after reset). X replaces lane k of the word that held x(r, k, c = d), for d = 0 to N_d - 1.
+
+With DOPPLER_STEP at its reset value 0x0200_0000 and t(c) = c (0x0001_0000 x c), W(d, c) is the
+kernel of the ordinary 128-point DFT.
+
+6.7 Map
+-------
+
+For each result X(r, k, d), a = \|re\| and b = \|im\| as 16-bit unsigned values (\|-32768\| = 32768).
+The magnitude is
+
+    mag = max(a, b) + (min(a, b) >> 2),
+
+alpha-max-plus-beta-min with alpha = 1 and beta = 1/4. It is at most 40,960 and fits 16 bits. Its log2
+is a UQ4.8 value in 12 bits. It is 0 for mag = 0, and otherwise n x 256 + m, where n (0 to 15) is the
+position of the leading one and m holds the 8 bits below it, truncated:
+
+    m = (mag >> (n - 8)) & 0xFF for n >= 8,
+    m = (mag << (8 - n)) & 0xFF for n < 8.
+
+The map value sum(r, d) is the sum of the four receivers' log2 values, unsigned in 14 bits. The map
+word and its order on the stream are given in the Lapis-DPU interface, section 2.3.
+
+7 Spine crossbar
+================
+
+The crossbar is a hub at the spine centre, between the second and third pairs, beside the twiddle
+generator. It joins ten requesters to the bank arrays of the eight slices. The engines are requesters
+0 to 7, the cube writer is 8 and the read port is 9. The writer and the read port enter the hub at the
+timing of stage 4, with their request registers standing for stages 1 to 3, so their latency is fixed too.
+A read takes 12 cycles from the engine's request register to its response register, for every bank near
+or far, in the stages below.
+
+=====  ====================================================================  =====
+Stage  Register                                                              Level
+=====  ====================================================================  =====
+1      engine request, slice output port                                     slice
+2      spine input beside the requesting slice                               top
+3      spine repeater (a balancing register for the inner pairs)             top
+4      hub, after the target select                                          top
+5      spine output beside the target slice                                  top
+6      bank request, slice input port                                        slice
+7      SRAM read (the 16:1 read mux ends in stage 8)                         slice
+8      bank response, slice output port                                      slice
+9      spine input beside the target slice                                   top
+10     hub, after the requester select                                       top
+11     spine output beside the requesting slice                              top
+12     engine response, slice input port                                     slice
+=====  ====================================================================  =====
+
+The ports of both levels and the SRAM read take nine stages and the spine three. The longest hop is about
+350 um plus the detour round the keep-out. The bus widths below are chosen to keep the spine narrow.
+
+================  =====  =========================================================================
+Bus               Bits   Fields
+================  =====  =========================================================================
+Bank request      146    valid, write, 4-bit lane mask, 4-bit bank, 8-bit word, 128-bit data
+Bank response     65     valid, one 64-bit half chosen by the request
+Engine request    51     valid, write, 2-bit lane, 3-bit slice, 4-bit bank, 8-bit word, 32-bit data
+Engine response   33     valid, 32-bit lane
+Twiddle trunk     182    32L bits of twiddles and 54 bits of schedule fields (at L = 4)
+================  =====  =========================================================================
+
+The twiddle trunk leaves the centre to the west and to the east, with a tap at each pair and the same
+number of stages to every slice, so all slices see a slot in the same cycle.
+
+8 Clocks, resets and modes
+==========================
+
+The clock and reset inputs are listed below. There are no asynchronous domains, and both clocks are
+timed together.
+
+================  ==============================================================================
+Port              Function
+================  ==============================================================================
+``clk``           core clock, 694 ps
+``lite_clk``      AXI4-Lite clock, 1,388 ps, from the SoC's clock unit and the same source, rising
+                  with every second rising edge of ``clk``
+``rst_n``         synchronous reset of the ``clk`` domain, active low
+``lite_rst_n``    synchronous reset of the ``lite_clk`` domain, active low
+``scan_en``       scan shift enable
+``test_mode``     test enable of every clock gate
+================  ==============================================================================
+
+The modes are ``func`` (``clk`` at 694 ps, ``lite_clk`` at 1,388 ps) and ``shift`` (both clocks at 10 ns,
+``scan_en`` and ``test_mode`` at 1). The slice has ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` only.
+
+The engine and map stage of each slice sit behind one clock gate. It is enabled from the frame's first
+column load until every slice reports its write-back queue and map stage empty, and also while
+``rst_n`` is asserted, so that the synchronous reset reaches every gated register.
+
+``rst_n`` alone abandons the frame and returns the state to HELD. Every ``clk``-domain pipeline and FIFO
+is emptied, and FRAME_COUNT and STATUS.framing_error are cleared. While it is low the register block
+accepts no AXI4-Lite access and completes an access already accepted with SLVERR. The register block
+keeps its ``lite_clk``-domain registers, and the chirp table keeps its content.
+
+``lite_rst_n`` alone returns the register block to its reset values, with no access pending. The
+``clk`` domain keeps running the frame on its working registers. A table access that was handed to the
+``clk`` domain but has not completed is dropped, and the ``clk`` side of that handshake is held clear
+while ``lite_rst_n`` is low.
+
+The outcome of each reset at the ports is specified in the Lapis-DPU interface, section 5.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle twice as wide as it is tall. The spine runs west to east through the middle,
+with four slice pairs mirrored across it, numbered 1 to 4 from the west. Pair p holds slice 2p - 2 on the
+north side and slice 2p - 1 on the south side. Four slices and three channels of 10 um span the width,
+two slices and the spine span the height, and a margin of 2 um lies at the die edge. For a slice of
+w x h um and a spine of S um,
+
+    width = 4w + 34, height = 2h + S + 4,
+
+and width = 2 x height gives w = h + S/2 - 6.5.
+
+The slice holds 22,753 um2 of macros (table below) and about 4,300 um2 of cells and taps, so at 63%
+utilization its area is A = 43,000 um2 (estimate). With S = 88 um this gives h = 189.5 um and w = 227.0 um,
+and a die of about 942 x 471 um. The slice is rounded to the row and site grid first, and the die is
+derived from it. The real A follows from the first synthesis.
+
+The macro sizes are taken from the kit's LEF views, as given below.
+
+=======================  ==================  ======  ================
+Macro                    Size (um)           Count   Area (um2)
+=======================  ==================  ======  ================
+fakeram_256x128          16.72 x 84.0        16      22,472 per slice
+fakeregfile_128x64       8.36 x 33.6         1       281 per slice
+fakeram7_128x64          16.72 x 21.6        1       361 at the top
+=======================  ==================  ======  ================
+
+9.2 Spine
+---------
+
+About 1,550 signals cross the spine at its centre: four slices' bus sets of 295 bits (section 7), the
+182-bit twiddle trunk, the writer's 146-bit request bus and the 33-bit map bus. At roughly 25 usable
+horizontal tracks per um on M2, M4 and M6 together, they take 62 um, and the port registers and
+repeaters of the spine need the rest of S = 88 um.
+
+The SoC's process and temperature monitor takes a keep-out of 30 x 30 um, centred on the spine's axis and
+on the channel between pairs 1 and 2. It is closed to cells and to M1 through M7. About 950 signals pass
+it (two slices' bus sets, the trunk, the writer's bus and the map bus), in the (88 - 30) = 58 um left
+beside it, which holds 1,450 tracks. Rows, rails and straps on M1 to M7 are cut round the keep-out, and
+M8 and M9 pass over it.
+
+The correction unit and the cube writer lie at the west end, where the range-FFT stream enters. The hub,
+twiddle generator, sequencer and chirp table lie at the centre. The map unit, read port and register
+block lie at the east end with the map, read port and AXI4-Lite pins.
+
+9.3 Slice
+---------
+
+The banks stand in two rows of eight on the side of the slice away from the spine. Each row is split four
+and four around a central column of about 60 um, which holds the engine and the map stage. The banks
+stand in mirrored pairs (FN and N) that face one shared pin channel. The port registers, the bank
+controller and the read mux lie in a band along the spine edge, with the read mux at its centre.
+
+Each bank has its pins on one 84 um edge, with ``rd_out`` nearest the spine and the address and enables at
+the far end. The far row's ``rd_out`` pins are therefore 190 to 225 um from the read mux, and its address
+and enables about 270 um from the bank request registers. Stages 6 to 8 are timed on these lengths, taken
+from the LEF pin positions. Their timing rests on the SRAM's typical-only view and is an estimate.
+Macros are placed N or FN.
+
+All 526 signal pins of the slice lie on its spine edge, in groups: engine request and response, bank
+request and response, twiddle and schedule, map words, with the clock in the middle. That is 2.3 pins per
+um, well within the vertical layers' tracks. North slices are placed N and south slices MX, on the same
+tracks. The slice index arrives on three pins that the top ties, since the eight copies are one netlist.
+
+10 Power grid and bumps
+=======================
+
+The slice's grid has M1 rails, M5 straps across the banks' M4 supply pins, and M6 straps that are the
+slice's supply pins. The top adds M7 straps over everything but the keep-out, and M8 and M9 straps that
+stand for the SoC's power layers. The top's own rows have M1 rails joined to the M7 straps.
+
+The grid is fed at the SoC's bumps. Each rail has a bump every 50 um in both directions, and the two
+rails' bump grids are offset by 25 um in x and y, as given below. Only bumps whose 16 um pad lies wholly
+on the die are used. Each bump is modelled as feed points on the M9 straps of its rail under its pad, at
+the pad's centre line and 6 um either side. The M9 strap pitch puts at least two straps of a rail under
+each of that rail's pads.
+
+=====  ===============================  ==============
+Rail   Bump centres (um)                Pad
+=====  ===============================  ==============
+VDD    (25 + 50i, 25 + 50j)             16 x 16 um
+VSS    (50 + 50i, 50 + 50j)             16 x 16 um
+=====  ===============================  ==============
+
+The static drop is limited to 3% per rail and shared as 0.6% in the slice and 2.4% at the top, 4.2 mV and
+16.8 mV at the typical corner's 0.70 V. The slice's current flows through the top's grid to the bumps, so
+the two drops add. Every 256x128 bank counts 4 mW and every 128x64 memory 2 mW, all taken as active.
+That is 66 mW of memories per slice, 1.53 W/mm2 over its 0.043 mm2 (estimate), and 530 mW of memories in
+all. The top's IR run counts each slice instance with that slice's own power from its run (66 mW of
+memories plus logic), so the top's figure includes the slices' current. This is to be confirmed on the
+first IR run of the top.
+
+11 Clock tree
+=============
+
+``clk`` enters at the middle of the north edge and runs down the channel between pairs 2 and 3 to the
+root at the spine centre. A balanced trunk along the spine feeds the eight slice clock pins, the top's
+port registers beside each slice, the hub and the two ends. Each slice has its own tree, and the top
+balances its sinks against the slice's insertion delay from the slice's timing view. The SRAM clock pins
+are on the register tree, not on a separate macro tree, at both levels.
+
+``lite_clk`` enters at the east edge, and its tree is balanced to ``clk`` at the east end, since the
+register block exchanges data with the ``clk`` domain in every ``lite_clk`` cycle. The port registers of
+each interface lie within 30 ps of their clock's mean arrival.
+
+12 Scan
+=======
+
+Every flip-flop is on a scan chain, and chains are formed by clock domain. The slice has four chains on
+``clk``. The top has nine: chain k (k = 0 to 7) runs through its share of the top's ``clk`` flip-flops and
+then through slice k's four chains, and chain 8 holds the ``lite_clk`` flip-flops. The top's ``clk``
+flip-flops are shared evenly over chains 0 to 7 and stitched by location. In ``shift`` mode ``test_mode``
+opens every clock gate. The RTL declares the scan ports and ties ``scan_out`` low, and scan insertion
+connects them.
+
+13 Verification and sign-off
+============================
+
+A bit-exact reference model written from sections 4 to 6 comes before the RTL. The top's self-checking
+testbench is written from this specification and the Lapis-DPU interface, and compares the map stream,
+the read port data and the registers with the model. The slice has its own bench for short runs, which
+also asserts the four rules of section 4.2 and that no bank gets two accesses in one cycle.
+
+The top bench's workload runs a frame of 32 chirps by 32 Doppler bins and prints the four lines below.
+
+=========================  ==================================================================
+Line                       Value
+=========================  ==================================================================
+``FIGURE frame_cycles N``  cycles from the edge that takes the frame's last range-FFT beat to
+                           the edge that sends its last map word, with ``map_tready`` high
+``FIGURE lanes L``         L
+``FIGURE chirps N``        N_c
+``FIGURE doppler_bins N``  N_d
+=========================  ==================================================================
+
+The throughput goal holds frame_cycles x L / (N_c x N_d x 128) at 1.01 or less. A full-size frame of 128
+by 128 takes longer than the bench's time, so it runs as a test of its own in ``make signoff`` with the
+same figure. The top bench has the runs below.
+
+===========================  ===================================================================
+Run                          Checks
+===========================  ===================================================================
+``+test=workload``           32 x 32 frame against the model, throughput figures, activity
+``+test=odd_counts``         counts that L does not divide, masked lanes, N_c and N_d of 32 and 128
+``+test=config_lock``        table and configuration writes in every state, release ordering
+``+test=core_reset``         ``rst_n`` alone mid-frame and mid-access, access in its first cycle after
+``+test=lite_reset``         ``lite_rst_n`` alone mid-frame and mid-access, access in its first cycle
+``+test=map_stall``          ``map_tready`` low for 1,000 cycles and at random
+``+test=back_to_back``       two frames back to back, next frame offered in COMPUTE and HELD
+``+test=backpressure``       gaps on ``rfft_tvalid``, ``det_rsp_ready`` low and at random
+``+test=resync``             stray beats in IDLE, framing errors, a frame after ``rst_n`` mid-input
+``+test=held_reads``         detection reads offered in every state, credits and ordering
+===========================  ===================================================================
+
+The sign-off command runs, at each level, the testbench on RTL and netlists, coverage and mutants,
+equivalence, timing in both modes at the slow and fast corners with 5% OCV, port budgets and skew,
+electrical rules, placement, routing, the power grid, static IR drop, DRC and LVS. The project's own
+scripts cover the rest: utilization and channel widths, the keep-out, pin sides, macro orientation, the
+SLVT share, a scan shift simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across both levels with both levels' parasitics, the slice's
+budgets in all eight placements, and the farthest-bank latency on the routed netlists. Results are
+recorded in runs/.
