@@ -102,13 +102,21 @@ module dpu_bank_array
     end
   end
 
+  // The response valid also takes rst_n from the pin, so it is low from the
+  // first edge that samples the reset.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n || !core_rst_n) begin
       rsp_valid <= 1'b0;
-      s8_merge  <= 1'b0;
     end else begin
       rsp_valid <= s7_read;
-      s8_merge  <= s7_merge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      s8_merge <= 1'b0;
+    end else begin
+      s8_merge <= s7_merge;
     end
   end
 

@@ -55,7 +55,7 @@ module dpu_engine
 
   // Step control is numbered by the cycles after the step's input register:
   // 1 buffer read, 2 sample register, 3 to 5 multiplier, 6 accumulator.
-  localparam int STEP_STAGES = 6;
+  localparam int STEP_STAGES = 3 + CMUL_LATENCY;
 
   // ---- Column load tags -----------------------------------------------------
   logic [7:0] tag [TAG_STAGES];
@@ -92,7 +92,7 @@ module dpu_engine
 
   // ---- Step control ---------------------------------------------------------
   logic [STEP_STAGES:1] step_valid;
-  logic [STEP_STAGES:1] step_first;
+  logic [STEP_STAGES-2:1] step_first;
   logic [STEP_STAGES:1] step_last;
 
   always_ff @(posedge clk) begin
@@ -104,7 +104,7 @@ module dpu_engine
   end
 
   always_ff @(posedge clk) begin
-    step_first <= {step_first[STEP_STAGES-1:1], mac_first};
+    step_first <= {step_first[STEP_STAGES-3:1], mac_first};
     step_last  <= {step_last[STEP_STAGES-1:1], mac_last};
   end
 
@@ -126,20 +126,32 @@ module dpu_engine
   assign group_done = step_valid[STEP_STAGES] & step_last[STEP_STAGES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    // Every lane registers its own copy of the sample, so that one flop drives
-    // the multipliers of one lane only. Synthesis keeps the equal copies apart.
+    // Every lane registers its own copy of the sample and of the accumulator
+    // controls, so that one flop drives the multipliers or the accumulator of
+    // one lane only. Synthesis keeps the equal copies apart.
     logic [31:0] sample;
+    logic        accumulate;
+    logic        first;
 
     always_ff @(posedge clk) begin
       sample <= read_sample;
+      first  <= step_first[STEP_STAGES-2];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        accumulate <= 1'b0;
+      end else begin
+        accumulate <= step_valid[STEP_STAGES-2];
+      end
     end
 
     dpu_mac_lane u_lane (
       .clk        (clk),
       .sample     (sample),
       .twiddle    (twiddle[32*l +: 32]),
-      .accumulate (step_valid[STEP_STAGES-1]),
-      .first      (step_first[STEP_STAGES-1]),
+      .accumulate (accumulate),
+      .first      (first),
       .complete   (group_done),
       .shift      (shift),
       .result     (results[32*l +: 32])

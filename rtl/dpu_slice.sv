@@ -220,15 +220,23 @@ module dpu_slice
   );
 
   // ---- Output registers -----------------------------------------------------
+  // The valid outputs also take rst_n from the pin, so they are low from the
+  // first edge that samples the reset, one cycle before core_rst_n acts.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n || !core_rst_n) begin
       eng_req_valid <= 1'b0;
       map_valid     <= 1'b0;
-      slice_idle    <= 1'b1;
     end else begin
       eng_req_valid <= req_valid;
       map_valid     <= word_valid;
-      slice_idle    <= ~engine_busy & ~map_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slice_idle <= 1'b1;
+    end else begin
+      slice_idle <= ~engine_busy & ~map_busy;
     end
   end
 
