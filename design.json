@@ -93,7 +93,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "dpu_slice"
   ],
   "platform": "asap7",
   "flow": {

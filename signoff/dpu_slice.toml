@@ -1,0 +1,36 @@
+# ============================================================================
+# dpu_slice.toml : sign-off configuration of the slice
+# ============================================================================
+include = "signoff/dpu_slice.limits.toml"
+design  = "designs/dpu_slice.json"
+
+# ---- Implementation files ---------------------------------------------------
+[files]
+synth = "build/dpu_slice/synth.v"
+def   = "build/dpu_slice/final.def"
+gds   = "build/dpu_slice/final.gds"
+
+# ---- Modes ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/dpu_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/dpu_slice/shift.sdc"]
+
+# ---- Memories ---------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ---- Scan -------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"

@@ -1,0 +1,47 @@
+# ============================================================================
+# lapis_dpu.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/lapis_dpu.limits.toml"
+design  = "design.json"
+related_clocks = [["clk", "lite_clk"]]
+
+# ---- Implementation files ---------------------------------------------------
+[files]
+synth = "build/lapis_dpu/synth.v"
+def   = "build/lapis_dpu/final.def"
+gds   = "build/lapis_dpu/final.gds"
+
+# ---- Modes ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/lapis_dpu/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/lapis_dpu/shift.sdc"]
+
+# ---- Memories and the hardened slice ---------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "dpu_slice"
+lef  = "build/dpu_slice/dpu_slice.lef"
+gds  = "build/dpu_slice/final.gds"
+lib  = { slow = "build/dpu_slice/dpu_slice_SS.lib", typical = "build/dpu_slice/dpu_slice_TT.lib", fast = "build/dpu_slice/dpu_slice_FF.lib" }
+
+# ---- Scan -------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
