@@ -1,0 +1,52 @@
+# ============================================================================
+# place.tcl : dpu_slice scan stitching and placement
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db [file join $build_dir floorplan.odb]
+read_sdc [file join $level_dir func.sdc]
+
+# The layout leaves scan enable free, so that shift paths get hold repair.
+# Its setup is timed in shift mode at sign-off, at 10 ns.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_max_fanout 24 [current_design]
+
+# ---- First placement --------------------------------------------------------
+global_placement -density 0.55
+
+# ---- Scan chains ------------------------------------------------------------
+set chains [scan_order [scan_flops_of_clock $scan_clock] $scan_chains]
+scan_stitch $chains [ports_matching {scan_in*}] [ports_matching {scan_out*}]
+
+# ---- Timing-driven placement ------------------------------------------------
+global_placement -timing_driven -virtual_cts -density 0.55 -incremental
+estimate_parasitics -placement
+
+# Buffer trees for scan enable and other wide nets, and slew and load limits
+repair_design
+repair_tie_fanout -separation 2
+
+detailed_placement
+
+# ---- Setup repair -----------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
+# SLVT cells with slack to spare go back to LVT.
+limit_slvt $slvt_limit_pct 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---- Reports ----------------------------------------------------------------
+estimate_parasitics -placement
+report_place_figures $build_dir place $corners
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [file join $build_dir place_setup_SS.txt]
+report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 > [file join $build_dir place_hold_FF.txt]
+
+write_db  [file join $build_dir place.odb]
+write_def [file join $build_dir place.def]

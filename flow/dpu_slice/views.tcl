@@ -1,0 +1,28 @@
+# ============================================================================
+# views.tcl : dpu_slice abstract and timing view of one corner
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set corner [lindex $corners 0]
+read_db [file join $build_dir place.odb]
+
+# The views are written without port drivers: the timing model would count
+# the driver of the clock port into every arc.
+set in [open [file join $level_dir func.sdc]]
+set text [read $in]
+close $in
+set views_sdc [file join $build_dir views_func.sdc]
+set out [open $views_sdc w]
+foreach line [split $text \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} { puts $out $line }
+}
+close $out
+read_sdc $views_sdc
+
+estimate_parasitics -placement
+write_timing_model -corner $corner -library_name ${design}_$corner [file join $build_dir ${design}_$corner.lib]
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers [file join $build_dir $design.lef]
+}

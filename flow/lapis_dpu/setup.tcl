@@ -1,0 +1,58 @@
+# ============================================================================
+# setup.tcl : lapis_dpu libraries, corners, layers and RC
+# ============================================================================
+
+set design      lapis_dpu
+set slice       dpu_slice
+set build_dir   [file join $::env(BUILD_DIR) $design]
+set slice_dir   [file join $::env(BUILD_DIR) $slice]
+set flow_dir    $::env(FLOW_DIR)
+set level_dir   [file join $flow_dir $design]
+
+foreach file [glob -directory [file join $flow_dir common] *.tcl] {
+  if {[file tail $file] ne "check_floorplan.tcl"} { source $file }
+}
+
+# ---- Libraries --------------------------------------------------------------
+# The slice enters as its abstract and its timing views, one per corner.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(SRAM_LEFS)] { read_lef $lef }
+read_lef [file join $slice_dir $slice.lef]
+
+# ---- Corners ----------------------------------------------------------------
+# SS for setup, FF for hold. The chirp table has a typical view only, read at
+# both corners under the SDC's 10% derate.
+set corners {SS FF}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $::env(LIB_FILES_$corner) $::env(SRAM_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner [file join $slice_dir ${slice}_$corner.lib]
+}
+
+# ---- Layers -----------------------------------------------------------------
+# Signals on M2 to M7. The slices block M1 to M6, so M7 is the only layer
+# that crosses them; M8 and M9 carry the SoC's power.
+set signal_layers  {M2 M7}
+set clock_layers   {M4 M7}
+set pin_layer_hor  M4
+set pin_layer_ver  M5
+
+# ---- RC ---------------------------------------------------------------------
+source [file join $::env(PLATFORM_DIR) setRC.tcl]
+# The clock trunk runs on M5 to M7, not at the platform's mean of all layers.
+set_wire_rc -clock -layer M5
+
+# ---- Cells ------------------------------------------------------------------
+set site          asap7sc7p5t
+set tap_cell      TAPCELL_ASAP7_75t_R
+set fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ---- Targets ----------------------------------------------------------------
+# Chains 0 to 7 run on clk, each through its slice's four chains and then a
+# share of the top's flops; chain 8 holds the lite_clk flops.
+set scan_chains_core 8
+set scan_clock_core  clk
+set scan_clock_lite  lite_clk
