@@ -19,6 +19,26 @@ sdc  = ["flow/dpu_slice/func.sdc"]
 name = "shift"
 sdc  = ["flow/dpu_slice/shift.sdc"]
 
+# ---- Port budgets ----------------------------------------------------------
+# Every slice port is registered on both sides of the slice edge. The slice
+# takes 40% of the 694 ps hop (278 ps) and the spine register beside it 60%,
+# so the outside share is 416 ps in both directions.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.416]
+output_ns = [0.0, 0.416]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 # ---- Memories ---------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x128"
