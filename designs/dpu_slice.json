@@ -44,7 +44,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=bank +seed=1"
+      "+test=bank +seed=1",
+      "+test=bank +seed=2",
+      "+test=engine +seed=1",
+      "+test=engine +seed=2",
+      "+test=engine +seed=3",
+      "+test=engine +seed=4",
+      "+test=engine +seed=5",
+      "+test=engine +seed=6",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3",
+      "+test=gate +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -88,6 +88,8 @@ module dpu_slice
   logic [2:0]          shift;
   logic [32*LANES-1:0] twiddle;
 
+  // A slot that arrives with the engine gate closed is dropped, because the
+  // engine's gated state still holds the last group and would resend it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_on <= 1'b0;
@@ -96,7 +98,7 @@ module dpu_slice
     end else begin
       engine_on <= sched_engine_on;
       mac_valid <= sched_mac_valid;
-      op        <= sched_op;
+      op        <= sched_engine_on ? sched_op : OP_IDLE;
     end
   end
 
