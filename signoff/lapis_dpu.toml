@@ -20,6 +20,25 @@ sdc  = ["flow/lapis_dpu/func.sdc"]
 name = "shift"
 sdc  = ["flow/lapis_dpu/shift.sdc"]
 
+# ---- Port budgets beyond the specification's ---------------------------------
+# The resets are driven by the SoC's reset synchronizers, which are given half
+# of their clock's period. Shift mode gives every port half of the 10 ns cycle.
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.347]
+
+[[timing.port]]
+name     = "lite_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.694]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # ---- Memories and the hardened slice ---------------------------------------
 [[macro]]
 name  = "fakeram_256x128"

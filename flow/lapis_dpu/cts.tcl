@@ -26,7 +26,7 @@ $table_clock disconnect
 # reaches the spine centre, where the tree branches along the spine. The
 # slices' clock pins count with the insertion delay of their timing view, so
 # the top's flops beside each slice are balanced against the slice's own.
-# lite_clk's tree at the east end is built against clk in the same call.
+# lite_clk gets its own tree at the east end in the same call.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \

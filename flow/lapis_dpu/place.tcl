@@ -18,8 +18,10 @@ set_max_fanout 24 [current_design]
 set block [ord::get_db_block]
 
 # Every port that switches gets a buffer of its own between the pin and its
-# register.
+# register. buffer_ports passes by test_mode, which case analysis holds in
+# both modes, so that one gets its buffer by hand.
 buffer_ports
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # ---- First placement --------------------------------------------------------
 global_placement -density 0.6

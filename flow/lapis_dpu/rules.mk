@@ -1,5 +1,5 @@
 # ============================================================================
-# rules.mk : lapis_dpu synthesis, floorplan and placement rules
+# rules.mk : lapis_dpu make rules by stage
 # ============================================================================
 # Included by the Makefile, which defines the libraries, the stamp macro and
 # the tool commands.
