@@ -18,24 +18,52 @@ test-function:
 	@$(STEP) slice-function        $(SIGNOFF) run signoff/dpu_slice.toml --only lock,design,bench,mutants
 	@$(STEP) top-function          $(SIGNOFF) run signoff/lapis_dpu.toml --only lock,design,bench,mutants
 
+# ---- Flow gate --------------------------------------------------------------
+# flow-gate LEVEL=... GATE_STAGE=...   the stage's checks against signoff/pending
+GATE_STAGE ?= place
+flow-gate:
+	$(PYTHON) scripts/flow_gate.py $(BUILD) $(LEVEL) $(GATE_STAGE)
+
+# The gate on a stage report with planted misses: it must fail.
+flow-gate-fault:
+	@if $(PYTHON) scripts/flow_gate.py tests/cases/flow_gate dpu_slice place tests/cases/flow_gate/pending; then \
+	  echo "flow gate passed a faulty stage report"; exit 1; \
+	else echo "flow gate failed on the faulty stage report, as it must"; fi
+
 # ---- Flow at full size ------------------------------------------------------
 test-flow:
+	@$(STEP) flow-gate-fault       $(MAKE) --no-print-directory flow-gate-fault
 	@$(STEP) slice-flow            $(MAKE) --no-print-directory slice
+	@$(STEP) slice-place-gate      $(MAKE) --no-print-directory flow-gate LEVEL=dpu_slice GATE_STAGE=place
 	@$(STEP) slice-floorplan-check $(MAKE) --no-print-directory check-floorplan LEVEL=dpu_slice
 	@$(STEP) floorplan-check-fault $(MAKE) --no-print-directory check-floorplan-fault
 	@$(STEP) slice-early           $(SIGNOFF) run signoff/dpu_slice.toml --early $(BUILD)/dpu_slice/place.def
 	@$(STEP) top-flow              $(MAKE) --no-print-directory top
+	@$(STEP) top-place-gate        $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=place
 	@$(STEP) top-floorplan-check   $(MAKE) --no-print-directory check-floorplan LEVEL=lapis_dpu
 	@$(STEP) top-early             $(SIGNOFF) run signoff/lapis_dpu.toml --early $(BUILD)/lapis_dpu/place.def
+	@$(STEP) slice-equiv           $(MAKE) --no-print-directory equiv-slice
+	@$(STEP) top-equiv             $(MAKE) --no-print-directory equiv-top
+	@$(STEP) equiv-fault           $(MAKE) --no-print-directory equiv-fault
+
+# ---- Own checks -------------------------------------------------------------
+test-own:
+	@$(STEP) reset-x               $(MAKE) --no-print-directory own-reset-x
+	@$(STEP) reset-x-fault         $(MAKE) --no-print-directory own-reset-x-fault
+	@$(STEP) latency               $(MAKE) --no-print-directory own-latency
+	@$(STEP) latency-fault         $(MAKE) --no-print-directory own-latency-fault
+	@$(STEP) slvt                  $(MAKE) --no-print-directory own-slvt OWN_TOP_NETLIST=$(BUILD)/lapis_dpu/synth.v OWN_SLICE_NETLIST=$(BUILD)/dpu_slice/synth.v
+	@$(STEP) slvt-fault            $(MAKE) --no-print-directory own-slvt-fault
 
 test:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory test-function
 	@$(MAKE) --no-print-directory test-flow
+	@$(MAKE) --no-print-directory test-own
 	@passed=$$(grep -c ' PASS ' $(RESULTS) || true); \
 	 failed=$$(grep -c ' FAIL ' $(RESULTS) || true); \
 	 echo "$$passed passed, $$failed failed"; \
 	 test "$$failed" -eq 0
 
-.PHONY: test test-function test-flow
+.PHONY: test test-function test-own test-flow flow-gate flow-gate-fault
