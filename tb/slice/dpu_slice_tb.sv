@@ -252,7 +252,14 @@ module dpu_slice_tb;
     int ready;
     int group;
     int order[L];
+    bit tail;
   } writeback_t;
+
+  typedef struct {
+    int    from;
+    int    to;
+    string what;
+  } idle_window_t;
 
   // ==========================================================================
   // Models
@@ -289,6 +296,13 @@ module dpu_slice_tb;
   logic      engine_on_rest = 1'b0;
   bit        expect_idle_high = 1'b0;
 
+  // Schedule shape: idle cycles between the steps of a group, and write-backs
+  // of a block's last group held back and spread out
+  int        step_gap_percent = 0;
+  int        tail_wait = 0;
+  int        tail_spread = 0;
+  int        tail_last_lane = -1;
+
   // Crossbar and bank pipelines, indexed by cycle
   bank_req_t   xbar_bank [PIPE_RING];
   logic        rsp_valid [PIPE_RING];
@@ -313,9 +327,11 @@ module dpu_slice_tb;
   int           first_slot = -1;
   int           outstanding = 0;
 
-  // slice_idle history for checks made after the fact
-  logic idle_hist [HISTORY];
-  int   idle_stamp [HISTORY];
+  // slice_idle history for checks made after the fact, and windows in which
+  // it must be low
+  logic         idle_hist [HISTORY];
+  int           idle_stamp [HISTORY];
+  idle_window_t idle_low_q [$];
 
   // Counters printed at the end
   int count_loads = 0;
@@ -404,9 +420,28 @@ module dpu_slice_tb;
     check_engine_request();
     check_bank_response();
     check_map();
+    check_idle_windows();
 
     if (expect_idle_high && slice_idle !== 1'b1)
       fail("slice_idle low while the slice has no work");
+  endtask
+
+  task automatic check_idle_windows();
+    int keep;
+    keep = 0;
+    foreach (idle_low_q[i]) begin
+      if (cyc >= idle_low_q[i].from && cyc <= idle_low_q[i].to && slice_idle !== 1'b0) begin
+        fail($sformatf("slice_idle high in cycle %0d while %s (cycles %0d to %0d)",
+                       cyc, idle_low_q[i].what, idle_low_q[i].from, idle_low_q[i].to));
+        idle_low_q[i].to = cyc;
+      end
+      if (idle_low_q[i].to > cyc) begin
+        idle_low_q[keep] = idle_low_q[i];
+        keep++;
+      end
+    end
+    while (idle_low_q.size() > keep)
+      void'(idle_low_q.pop_back());
   endtask
 
   task automatic check_engine_request();
@@ -570,6 +605,7 @@ module dpu_slice_tb;
       for (int c = 0; c < 128; c++)
         buffer_ok[h][c] = 1'b0;
     map_q.delete();
+    idle_low_q.delete();
     outstanding = 0;
   endtask
 
@@ -764,7 +800,9 @@ module dpu_slice_tb;
     sched_op_half <= slot.op_half;
     sched_shift <= 3'(frame_shift);
 
-    if (have_slot && slot.engine_on)
+    // With test_mode high the gate is open, so MAC steps run whatever
+    // sched_engine_on is; crossbar slots still need sched_engine_on
+    if (have_slot && (slot.engine_on || test_mode))
       expect_slot(slot, next);
   endtask
 
@@ -804,7 +842,7 @@ module dpu_slice_tb;
     expected.kind = SLOT_NONE;
     expected.stamp = now;
     expected.data = '0;
-    if (slot.op == OP_LOAD) begin
+    if (slot.engine_on && slot.op == OP_LOAD) begin
       int c;
       c = int'(slot.op_index);
       buffer_x[slot.op_half][c] = engine_sample(slot.op_j, slot.op_k, c);
@@ -817,7 +855,7 @@ module dpu_slice_tb;
       expected.bank = cell_bank(c);
       expected.word = cell_word(c, slot.op_j);
     end
-    else if (slot.op == OP_WRITE) begin
+    else if (slot.engine_on && slot.op == OP_WRITE) begin
       int group;
       int lane;
       int d;
@@ -831,8 +869,9 @@ module dpu_slice_tb;
         expected.bank = cell_bank(d);
         expected.word = cell_word(d, result_j[group]);
         expected.data = result_x[group][lane];
-        // The result waits for this slot in the write-back queue
-        for (int t = result_last[group] + 2 + W_LAT; t < now; t++)
+        // From the last step on, the result is in the rounding pipeline or
+        // waits for this slot in the write-back queue
+        for (int t = result_last[group] + 2; t < now; t++)
           if (idle_stamp[t % HISTORY] == t && idle_hist[t % HISTORY] !== 1'b0)
             fail($sformatf("slice_idle high in cycle %0d while a result waits for write-back", t));
       end
@@ -875,6 +914,20 @@ module dpu_slice_tb;
 
     if (!slot.mac_last)
       return;
+
+    // Results are in the rounding and map pipeline until the last map word
+    // of the group is at the output
+    if (slot.mac_k == 3) begin
+      idle_window_t window;
+      int last_lane;
+      last_lane = frame_nd - 1 - int'(slot.mac_d0);
+      if (last_lane > L - 1)
+        last_lane = L - 1;
+      window.from = now + 2;
+      window.to = now + M_LAT + engine_index * L + last_lane;
+      window.what = $sformatf("map words of j %0d, d0 %0d are to come", slot.mac_j, slot.mac_d0);
+      idle_low_q.push_back(window);
+    end
 
     group = slot.mac_group % 64;
     result_j[group] = int'(slot.mac_j);
@@ -1073,6 +1126,8 @@ module dpu_slice_tb;
         mac_gap--;
         mac_ok = 1'b0;
       end
+      if (mac_ok && c > 0 && rand_below(100) < step_gap_percent)
+        mac_ok = 1'b0;
       if (mac_ok) begin
         slot.mac_valid = 1'b1;
         slot.mac_first = c == 0;
@@ -1092,6 +1147,7 @@ module dpu_slice_tb;
           writeback_t entry;
           entry.ready = t + W_LAT + (extra_limit > 0 ? rand_below(extra_limit + 1) : 0);
           entry.group = group_serial;
+          entry.tail = column == columns - 1 && group == groups - 1;
           for (int l = 0; l < L; l++)
             entry.order[l] = l;
           for (int l = L - 1; l > 0; l--) begin
@@ -1101,6 +1157,17 @@ module dpu_slice_tb;
             keep = entry.order[l];
             entry.order[l] = entry.order[other];
             entry.order[other] = keep;
+          end
+
+          // Last group of the block: no later group bounds its write-backs
+          if (entry.tail) begin
+            entry.ready += tail_wait;
+            if (tail_last_lane >= 0)
+              for (int l = 0; l < L - 1; l++)
+                if (entry.order[l] == tail_last_lane) begin
+                  entry.order[l] = entry.order[L - 1];
+                  entry.order[L - 1] = tail_last_lane;
+                end
           end
           pending.push_back(entry);
           group_serial++;
@@ -1124,6 +1191,8 @@ module dpu_slice_tb;
         for (int l = 0; l < L - 1; l++)
           pending[0].order[l] = pending[0].order[l + 1];
         pending[0].order[L - 1] = -1;
+        if (pending[0].tail && tail_spread > 0)
+          pending[0].ready = t + 1 + rand_below(tail_spread + 1);
         if (pending[0].order[0] < 0)
           void'(pending.pop_front());
         wb_gap = 2;
@@ -1291,6 +1360,23 @@ module dpu_slice_tb;
 
   task automatic test_bank();
     int banks_words [$];
+
+    // Every word gets its own data before any is read, so two words that
+    // share a location show up as a wrong read
+    $display("bank test: distinct data in every word of every bank, then read back");
+    for (int i = 0; i < 16 * 256; i++) begin
+      int b;
+      int w;
+      b = seed % 2 == 1 ? i % 16 : 15 - i / 256;
+      w = seed % 2 == 1 ? i / 16 : 255 - i % 256;
+      bank_q.push_back(bank_write(b, w, rand128()));
+    end
+    for (int i = 0; i < 16 * 256; i++) begin
+      bank_q.push_back(bank_read(i / 256, i % 256, 4'b0001 << rand_below(2)));
+      bank_q.push_back(bank_read(i / 256, i % 256, 4'b0100 << rand_below(2)));
+    end
+    wait_drained(100);
+
     $display("bank test: plain writes on every bank");
     for (int i = 0; i < 6; i++) begin
       int word;
@@ -1363,6 +1449,32 @@ module dpu_slice_tb;
 
     foreach (js[b])
       read_back(js[b]);
+    wait_drained(100);
+
+    // Steps of a group need not come in consecutive cycles, and the last
+    // group's write-backs may wait, one lane at a time
+    $display("engine test: idle cycles inside groups, last write-backs held back");
+    begin
+      int j;
+      do
+        j = rand_below(32);
+      while (contains(js, j));
+      js.delete();
+      js.push_back(j);
+      fill_cube(j);
+      preload(j);
+      wait_drained(100);
+    end
+    step_gap_percent = 20;
+    tail_wait = 30 + rand_below(30);
+    tail_spread = 24;
+    tail_last_lane = (seed + 1) % L;
+    run_blocks(js, 2, 6, 10, 1'b0);
+    step_gap_percent = 0;
+    tail_wait = 0;
+    tail_spread = 0;
+    tail_last_lane = -1;
+    read_back(js[0]);
     wait_drained(100);
   endtask
 
@@ -1464,7 +1576,13 @@ module dpu_slice_tb;
     $display("gate test: gate opened with the first load slot");
     preload(j);
     wait_drained(100);
+    tail_wait = 40;
+    tail_spread = 16;
+    tail_last_lane = 2;
     run_blocks(js, 1, 4, 0, 1'b1);
+    tail_wait = 0;
+    tail_spread = 0;
+    tail_last_lane = -1;
     read_back(j);
     wait_drained(100);
 
@@ -1472,6 +1590,29 @@ module dpu_slice_tb;
     gate_closed(js, 1'b1, 1'b0);
     $display("gate test: load and write-back slots with sched_engine_on low");
     gate_closed(js, 1'b1, 1'b1);
+    read_back(j);
+    wait_drained(100);
+
+    // The clock gate's test enable keeps the engine and map stage running
+    // with sched_engine_on low. Load and write-back slots carry
+    // sched_engine_on, and extra write-back slots without it are dropped.
+    $display("gate test: test_mode high, MAC steps with sched_engine_on low");
+    fill_cube(j);
+    preload(j);
+    wait_drained(100);
+    test_mode = 1'b1;
+    build_schedule(js, 1'b1, 1, 4, 0);
+    foreach (sched_q[i])
+      sched_q[i].engine_on = sched_q[i].op != OP_IDLE;
+    for (int i = 0; i + 2 < sched_q.size(); i++)
+      if (sched_q[i].op == OP_IDLE && sched_q[i + 1].op != OP_LOAD && sched_q[i + 2].op != OP_LOAD &&
+          rand_below(6) == 0) begin
+        sched_q[i].op = OP_WRITE;
+        sched_q[i].op_index = 7'(rand_below(L));
+      end
+    wait_drained(400);
+    check_goes_idle();
+    test_mode = 1'b0;
     read_back(j);
     wait_drained(100);
   endtask
