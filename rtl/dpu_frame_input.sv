@@ -61,18 +61,21 @@ module dpu_frame_input
   end
 
   // ---- Frame beats --------------------------------------------------------
+  // frame_start and input_done come from the port registers alone, so the
+  // state that the sequencer keeps at the spine centre is not in their
+  // paths. frame_start only counts in IDLE, and last_beat is only set in
+  // INPUT.
   logic in_idle;
   logic in_input;
   logic chirp_end;
-  logic frame_end;
+  logic last_beat;
 
   assign in_idle     = (state == STATE_IDLE);
   assign in_input    = (state == STATE_INPUT);
   assign beat_valid  = beat_taken && (in_input || (in_idle && beat_user));
-  assign frame_start = beat_taken && in_idle && beat_user;
+  assign frame_start = beat_taken && beat_user;
   assign chirp_end   = (beat_range == 8'd255) && beat_second;
-  assign frame_end   = chirp_end && (8'(beat_chirp) == frame_chirps - 8'd1);
-  assign input_done  = beat_valid && in_input && frame_end;
+  assign input_done  = beat_taken && last_beat;
 
   // ---- Beat counters ------------------------------------------------------
   logic [6:0] next_chirp;
@@ -167,21 +170,52 @@ module dpu_frame_input
     end
   end
 
+  // ---- Last beat ----------------------------------------------------------
+  // last_beat is set when the counters move to the frame's last beat and
+  // next_to_last one beat earlier, so the ready register finds the next
+  // position's flag among registers. The local copy of N_c - 1 trails the
+  // frame's working copy by a cycle, which only matters in the first IDLE
+  // cycle, far from any last beat.
+  logic [6:0] chirp_last;
+  logic       final_next;
+  logic       next_to_last;
+  logic       final_coming;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chirp_last <= 7'd127;
+    end else begin
+      chirp_last <= 7'(frame_chirps - 8'd1);
+    end
+  end
+
+  assign final_next = in_input
+                   && (next_chirp == chirp_last)
+                   && (next_range == 8'd255)
+                   && next_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(in_idle || in_input)) begin
+      last_beat    <= 1'b0;
+      next_to_last <= 1'b0;
+    end else begin
+      last_beat    <= final_next;
+      next_to_last <= (next_chirp == chirp_last) && (next_range == 8'd255) && !next_second;
+    end
+  end
+
+  assign final_coming = in_input && (beat_valid ? next_to_last : last_beat);
+
   // ---- Ready register -----------------------------------------------------
   // The beat taken at the coming edge is only seen one cycle later, so when
   // one beat is left tready is held high for single cycles until it arrives.
-  logic final_next;
   logic ready_next;
 
-  assign final_next = in_input
-                   && (8'(next_chirp) == frame_chirps - 8'd1)
-                   && (next_range == 8'd255)
-                   && next_second;
   assign ready_next = rst_n
                    && (in_idle || in_input)
                    && !input_done
                    && (fetch_count == 2'd2)
-                   && !(final_next && rfft_tready);
+                   && !(final_coming && rfft_tready);
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin

@@ -4,13 +4,17 @@
 
 module dpu_map_unit
   import dpu_pkg::*;
-(
+#(
+  // Buses that bring map words, one a slice or one a pair of slices
+  parameter int SOURCES = SLICES
+) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   port_rst_n,
 
   // ---- Map words from the slices ------------------------------------------
-  input  logic [SLICES-1:0]                      slice_map_valid,
-  input  logic [SLICES-1:0][31:0]                slice_map_data,
+  input  logic [SOURCES-1:0]                     slice_map_valid,
+  input  logic [SOURCES-1:0][31:0]               slice_map_data,
 
   // ---- Sequencer ----------------------------------------------------------
   input  logic                                   map_reserve,
@@ -28,19 +32,25 @@ module dpu_map_unit
 
   localparam int DEPTH         = 32 * LANES;
   localparam int GROUP_WORDS   = SLICES * LANES;
+  localparam int READ_BANKS    = 8;
+  localparam int BANK_BITS     = $clog2(READ_BANKS);
+  localparam int ROWS          = DEPTH / READ_BANKS;
+  localparam int ROW_BITS      = $clog2(ROWS);
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
   localparam int RESERVE_WIDTH = $clog2(GROUP_WORDS + 1);
+  localparam int BYTE_GROUPS   = 4;
 
   // ---- Collect ------------------------------------------------------------
-  // Slices present their words in disjoint cycles, so the words are OR-ed.
+  // The sources present their words in disjoint cycles, so the words are
+  // OR-ed.
   logic        collect_valid;
   logic [31:0] collect_data;
   logic [31:0] merged_data;
 
   always_comb begin
     merged_data = 32'd0;
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < SOURCES; s++) begin
       merged_data = merged_data | (slice_map_valid[s] ? slice_map_data[s] : 32'd0);
     end
   end
@@ -57,12 +67,10 @@ module dpu_map_unit
     collect_data <= merged_data;
   end
 
-  // ---- FIFO ---------------------------------------------------------------
+  // ---- FIFO storage -------------------------------------------------------
   logic [DEPTH-1:0][31:0]   fifo_data;
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [COUNT_WIDTH-1:0]   fifo_count;
-  logic                     fifo_pop;
+  logic                     written;
 
   always_ff @(posedge clk) begin
     if (collect_valid) begin
@@ -73,18 +81,48 @@ module dpu_map_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
-      fifo_count    <= '0;
+      written       <= 1'b0;
     end else begin
       if (collect_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (fifo_pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
-      fifo_count <= fifo_count + COUNT_WIDTH'(collect_valid) - COUNT_WIDTH'(fifo_pop);
+      written <= collect_valid;
     end
   end
+
+  // ---- Bank heads ---------------------------------------------------------
+  // Word i lies in read bank i mod 8. Each bank's oldest word is copied into
+  // a head register every cycle, so the output only selects among eight
+  // registers. A word becomes readable one cycle after its write, when its
+  // head register holds it.
+  logic [READ_BANKS-1:0][ROW_BITS-1:0] bank_row;
+  logic [READ_BANKS-1:0][31:0]         bank_head;
+  logic [BANK_BITS-1:0]                read_bank;
+  logic [COUNT_WIDTH-1:0]              fifo_count;
+  logic                                fifo_pop;
+  logic [31:0]                         read_word;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < READ_BANKS; b++) begin
+      bank_head[b] <= fifo_data[{bank_row[b], BANK_BITS'(b)}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_row   <= '0;
+      read_bank  <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (fifo_pop) begin
+        bank_row[read_bank] <= bank_row[read_bank] + 1'b1;
+        read_bank           <= read_bank + 1'b1;
+      end
+      fifo_count <= fifo_count + COUNT_WIDTH'(written) - COUNT_WIDTH'(fifo_pop);
+    end
+  end
+
+  assign read_word = bank_head[read_bank];
 
   // ---- Frame position -----------------------------------------------------
   // A frame has 256 x N_d words; the last one leaves with map_tlast.
@@ -104,39 +142,60 @@ module dpu_map_unit
   end
 
   // ---- Output buffer ------------------------------------------------------
-  // The head register drives the port. map_tready only selects its next
-  // value, because a flop-only ready would halve the throughput. The FIFO
-  // feeds the head and a second register from registered state alone.
-  logic        skid_valid;
-  logic [31:0] skid_data;
-  logic        skid_last;
-  logic        head_load;
+  // The head register drives the port and the skid register catches the word
+  // popped while map_tready is low. Only the head's load depends on
+  // map_tready, and each byte group of the head takes its load enable from a
+  // copy of the valid register, so the pin drives few gates. map_tvalid
+  // itself also resets from the pin, so it is low from the first edge that
+  // samples rst_n low.
+  logic                   skid_valid;
+  logic [31:0]            skid_data;
+  logic                   skid_last;
+  logic                   head_load;
+  logic                   valid_next;
+  logic [BYTE_GROUPS-1:0] valid_copy;
 
-  assign fifo_pop  = (fifo_count != '0) && !(map_tvalid && skid_valid);
-  assign head_load = !map_tvalid || map_tready;
+  assign fifo_pop   = (fifo_count != '0) && !(map_tvalid && skid_valid);
+  assign head_load  = !map_tvalid || map_tready;
+  assign valid_next = skid_valid || fifo_pop || !head_load;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      map_tvalid <= 1'b0;
+    end else begin
+      map_tvalid <= valid_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      map_tvalid <= 1'b0;
-      map_tlast  <= 1'b0;
+      valid_copy <= '0;
       skid_valid <= 1'b0;
     end else begin
-      if (head_load) begin
-        map_tvalid <= skid_valid || fifo_pop;
-        map_tlast  <= skid_valid ? skid_last : pop_last;
-        skid_valid <= skid_valid && fifo_pop;
-      end else begin
-        skid_valid <= skid_valid || fifo_pop;
+      valid_copy <= {BYTE_GROUPS{valid_next}};
+      skid_valid <= head_load ? (skid_valid && fifo_pop) : (skid_valid || fifo_pop);
+    end
+  end
+
+  for (genvar g = 0; g < BYTE_GROUPS; g++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (!valid_copy[g] || map_tready) begin
+        map_tdata[8*g +: 8] <= skid_valid ? skid_data[8*g +: 8] : read_word[8*g +: 8];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      map_tdata <= skid_valid ? skid_data : fifo_data[read_pointer];
+    if (!valid_copy[BYTE_GROUPS-1] || map_tready) begin
+      map_tlast <= skid_valid ? skid_last : pop_last;
     end
-    if (!skid_valid || head_load) begin
-      skid_data <= fifo_data[read_pointer];
+  end
+
+  // The skid register is only loaded while empty, because a full one is
+  // always behind a valid head and no word is popped then.
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= read_word;
       skid_last <= pop_last;
     end
   end
@@ -175,7 +234,7 @@ module dpu_map_unit
     if (rst_n) begin
       assert ($onehot0(slice_map_valid))
         else $error("map unit: two slices presented a word in one cycle");
-      assert (!(collect_valid && (fifo_count == COUNT_WIDTH'(DEPTH))))
+      assert (!(collect_valid && ((fifo_count + COUNT_WIDTH'(written)) == COUNT_WIDTH'(DEPTH))))
         else $error("map unit: FIFO overflow");
       assert (!(map_reserve && (claimed + COUNT_WIDTH'(map_reserve_words) > COUNT_WIDTH'(DEPTH))))
         else $error("map unit: reservation without room");

@@ -7,6 +7,7 @@ module dpu_read_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        held_next,
 
   // ---- Detection port -----------------------------------------------------
@@ -31,6 +32,7 @@ module dpu_read_port #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int BYTE_GROUPS   = 8;
 
   // ---- Port input registers -----------------------------------------------
   logic        req_valid_in;
@@ -108,55 +110,105 @@ module dpu_read_port #(
   end
 
   // ---- Output buffer ------------------------------------------------------
-  // The head register drives the port. det_rsp_ready only selects its next
-  // value, because a flop-only ready would halve the throughput. The FIFO
-  // feeds the head and a second register from registered state alone.
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        head_load;
+  // The head register drives the port and the skid register catches the word
+  // popped while det_rsp_ready is low. Only the head's load depends on
+  // det_rsp_ready, and each byte group of the head takes its load enable
+  // from a copy of the valid register, so the pin drives few gates.
+  // det_rsp_valid itself also resets from the pin, so it is low from the
+  // first edge that samples rst_n low.
+  logic                   skid_valid;
+  logic [63:0]            skid_data;
+  logic                   head_load;
+  logic                   valid_next;
+  logic [BYTE_GROUPS-1:0] valid_copy;
+  logic [63:0]            read_word;
 
-  assign fifo_pop  = (fifo_count != '0) && !(det_rsp_valid && skid_valid);
-  assign head_load = !det_rsp_valid || det_rsp_ready;
+  assign read_word  = fifo_data[read_pointer];
+  assign fifo_pop   = (fifo_count != '0) && !(det_rsp_valid && skid_valid);
+  assign head_load  = !det_rsp_valid || det_rsp_ready;
+  assign valid_next = skid_valid || fifo_pop || !head_load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       det_rsp_valid <= 1'b0;
-      skid_valid    <= 1'b0;
     end else begin
-      if (head_load) begin
-        det_rsp_valid <= skid_valid || fifo_pop;
-        skid_valid    <= skid_valid && fifo_pop;
-      end else begin
-        skid_valid    <= skid_valid || fifo_pop;
-      end
+      det_rsp_valid <= valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      det_rsp_data <= skid_valid ? skid_data : fifo_data[read_pointer];
+    if (!rst_n) begin
+      valid_copy <= '0;
+      skid_valid <= 1'b0;
+    end else begin
+      valid_copy <= {BYTE_GROUPS{valid_next}};
+      skid_valid <= head_load ? (skid_valid && fifo_pop) : (skid_valid || fifo_pop);
     end
-    if (!skid_valid || head_load) begin
-      skid_data <= fifo_data[read_pointer];
+  end
+
+  for (genvar g = 0; g < BYTE_GROUPS; g++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (!valid_copy[g] || det_rsp_ready) begin
+        det_rsp_data[8*g +: 8] <= skid_valid ? skid_data[8*g +: 8] : read_word[8*g +: 8];
+      end
+    end
+  end
+
+  // The skid register is only loaded while empty, because a full one is
+  // always behind a valid head and no word is popped then.
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= read_word;
     end
   end
 
   // ---- Credit counter -----------------------------------------------------
   // A request holds a credit from its handshake until its response leaves the
   // FIFO. The ready register is set one cycle ahead, so a handshake may still
-  // land in the cycle it is computed in; that one is counted as well.
+  // land in the cycle it is computed in; that one is counted as well. The
+  // ready register resets from the pin, and in the last cycle of a reset it
+  // rises as for the HELD state with no credit in use, which is the state
+  // that the reset leaves.
   logic [COUNT_WIDTH-1:0] credits_used;
   logic [COUNT_WIDTH-1:0] credits_next;
+  logic [2:0]             room;
+  logic                   room_ok;
 
   assign credits_next = credits_used + COUNT_WIDTH'(accept) - COUNT_WIDTH'(fifo_pop);
 
+  // room[n] holds credits_used + n < DEPTH, registered beside the count, so
+  // the ready register only picks a flag by the cycle's handshakes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_used  <= '0;
-      det_req_ready <= 1'b0;
+      credits_used <= '0;
+      room         <= '1;
     end else begin
-      credits_used  <= credits_next;
-      det_req_ready <= held_next && ((credits_next + COUNT_WIDTH'(det_req_ready)) < COUNT_WIDTH'(DEPTH));
+      credits_used <= credits_next;
+      for (int n = 0; n < 3; n++) begin
+        room[n] <= credits_next < COUNT_WIDTH'(DEPTH - n);
+      end
+    end
+  end
+
+  always_comb begin
+    case ({accept, det_req_ready, fifo_pop})
+      3'b000:  room_ok = room[0];
+      3'b001:  room_ok = 1'b1;
+      3'b011:  room_ok = room[0];
+      3'b101:  room_ok = room[0];
+      3'b111:  room_ok = room[1];
+      3'b110:  room_ok = room[2];
+      default: room_ok = room[1];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      det_req_ready <= 1'b0;
+    end else if (!rst_n) begin
+      det_req_ready <= 1'b1;
+    end else begin
+      det_req_ready <= held_next && room_ok;
     end
   end
 

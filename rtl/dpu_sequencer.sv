@@ -42,6 +42,10 @@ module dpu_sequencer
   // ---- Slices, through the return path ------------------------------------
   input  logic        slices_idle,
 
+  // ---- Start time read for the next step ----------------------------------
+  output logic        time_req,
+  output logic [6:0]  time_index,
+
   // ---- Raw schedule step --------------------------------------------------
   output logic        sched_engine_on,
   output logic        sched_mac_valid,
@@ -111,19 +115,27 @@ module dpu_sequencer
                    || ((state == STATE_COMPUTE) && compute_done));
 
   // ---- Working copies -----------------------------------------------------
+  // The last chirp index and the one before it are kept beside the count, so
+  // that the end-of-count compares start from registers.
   logic [2:0] frame_shift;
+  logic [6:0] chirp_last;
+  logic [6:0] chirp_before_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_chirps <= 8'd128;
-      frame_bins   <= 8'd128;
-      frame_step   <= 32'h0200_0000;
-      frame_shift  <= 3'd5;
+      frame_chirps      <= 8'd128;
+      frame_bins        <= 8'd128;
+      frame_step        <= 32'h0200_0000;
+      frame_shift       <= 3'd5;
+      chirp_last        <= 7'd127;
+      chirp_before_last <= 7'd126;
     end else if (state == STATE_HELD && release_frame) begin
-      frame_chirps <= cfg_chirps;
-      frame_bins   <= cfg_bins;
-      frame_step   <= cfg_step;
-      frame_shift  <= cfg_shift;
+      frame_chirps      <= cfg_chirps;
+      frame_bins        <= cfg_bins;
+      frame_step        <= cfg_step;
+      frame_shift       <= cfg_shift;
+      chirp_last        <= 7'(cfg_chirps - 8'd1);
+      chirp_before_last <= 7'(cfg_chirps - 8'd2);
     end
   end
 
@@ -176,8 +188,6 @@ module dpu_sequencer
   logic [31:0] group_step;
 
   assign group_d0    = 7'({mac_group, {LANE_BITS{1'b0}}});
-  assign group_final = (8'(group_d0) + 8'(LANES)) >= frame_bins;
-  assign step_final  = (8'(mac_c) == frame_chirps - 8'd1);
   assign group_step  = frame_step << LANE_BITS;
 
   always_comb begin
@@ -200,6 +210,10 @@ module dpu_sequencer
                      && ((start_column[1:0] != 2'd3) || map_room);
   assign start_group  = start_ok && (!mac_running || step_final);
 
+  // step_final marks the group's last step (mac_c at N_c - 1) and
+  // group_final the column's last group. Both are set a cycle ahead, from
+  // the next step and the next group; mac_c stays 0 between groups and N_c
+  // and N_d are at least 32, so neither is set at a group's first step.
   always_ff @(posedge clk) begin
     if (!rst_n || !computing) begin
       mac_column  <= 8'd0;
@@ -207,7 +221,10 @@ module dpu_sequencer
       mac_c       <= 7'd0;
       mac_running <= 1'b0;
       group_freq  <= 32'd0;
+      step_final  <= 1'b0;
+      group_final <= 1'b0;
     end else begin
+      step_final <= mac_running && !step_final && (mac_c == chirp_before_last);
       if (mac_running) begin
         mac_c <= mac_c + 7'd1;
         if (step_final) begin
@@ -216,12 +233,19 @@ module dpu_sequencer
           group_freq  <= next_freq;
           mac_c       <= 7'd0;
           mac_running <= start_group;
+          group_final <= (8'(7'({next_group, {LANE_BITS{1'b0}}})) + 8'(LANES)) >= frame_bins;
         end
       end else if (start_group) begin
         mac_running <= 1'b1;
       end
     end
   end
+
+  // t(c) is requested from the step counters, a cycle before the step
+  // registers, so that it reaches the twiddle generator with the lane
+  // frequencies.
+  assign time_req   = mac_running;
+  assign time_index = mac_c;
 
   // ---- Map reservation ----------------------------------------------------
   logic [7:0] reserve_bins_left;
@@ -265,7 +289,7 @@ module dpu_sequencer
   logic       load_final;
 
   assign group_end  = mac_running && step_final;
-  assign load_final = (8'(load_c) == frame_chirps - 8'd1);
+  assign load_final = (load_c == chirp_last);
 
   // A half is refilled only after the next column's first step has left, so
   // every step that reads the old column is ahead of the refill.
@@ -340,6 +364,7 @@ module dpu_sequencer
 
   logic [$clog2(IDLE_GUARD+1)-1:0] guard_count;
   logic                            schedule_done;
+  logic                            done_armed;
 
   assign schedule_done = (mac_column == 8'(COLUMNS)) && !wb_pending;
 
@@ -351,8 +376,18 @@ module dpu_sequencer
     end
   end
 
-  assign compute_done = schedule_done
-                     && (guard_count == ($clog2(IDLE_GUARD+1))'(IDLE_GUARD))
+  // done_armed is set from the guard count a cycle ahead, so only the idle
+  // flags that return from the slices and the map unit are left in the path
+  // to the state. Once the schedule is done it stays done for the frame.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !computing) begin
+      done_armed <= 1'b0;
+    end else begin
+      done_armed <= schedule_done && (guard_count >= ($clog2(IDLE_GUARD+1))'(IDLE_GUARD - 1));
+    end
+  end
+
+  assign compute_done = done_armed
                      && slices_idle
                      && map_idle;
 

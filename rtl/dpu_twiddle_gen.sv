@@ -28,7 +28,7 @@ module dpu_twiddle_gen
   input  logic [31:0]         step_freq,
   input  logic [31:0]         frame_step,
 
-  // ---- Start time of the step's chirp, two cycles after the step ----------
+  // ---- Start time of the step's chirp, one cycle after the step -----------
   input  logic [31:0]         time_data,
 
   // ---- Aligned twiddles and schedule --------------------------------------
@@ -51,9 +51,9 @@ module dpu_twiddle_gen
   output logic [2:0]          sched_shift
 );
 
-  // Lane frequency, table read, two multiplier stages, the sine table and
-  // the output register
-  localparam int DELAY        = 2 + 2 + SINCOS_LATENCY + 1;
+  // Lane frequency, three multiplier stages, the sine table and the output
+  // register
+  localparam int DELAY        = 1 + 3 + SINCOS_LATENCY + 1;
   localparam int CONTROL_BITS = 6;
   localparam int FIELD_BITS   = 7 + 1 + 7 + 8 + 5 + 2 + 7 + 5 + 2 + 1 + 3;
 
@@ -65,13 +65,11 @@ module dpu_twiddle_gen
   // registers because DOPPLER_STEP only changes between frames.
   logic [LANES-1:0][31:0] lane_offset;
   logic [LANES-1:0][31:0] lane_freq;
-  logic [LANES-1:0][31:0] lane_freq_delayed;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      lane_offset[l]       <= 32'(l) * frame_step;
-      lane_freq[l]         <= step_freq + lane_offset[l];
-      lane_freq_delayed[l] <= lane_freq[l];
+      lane_offset[l] <= 32'(l) * frame_step;
+      lane_freq[l]   <= step_freq + lane_offset[l];
     end
   end
 
@@ -81,41 +79,77 @@ module dpu_twiddle_gen
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
 
-    // ---- Partial products, 16 x 8 bits --------------------------------
-    logic [1:0][3:0][23:0] partial;
+    // ---- Partial products, 16 x 4 bits --------------------------------
+    // f x t is split into the 16-bit halves of f and the nibbles of t. Only
+    // bits 47 to 16 of the product are kept, so f_high x t_high is needed
+    // modulo 2^16 alone, and its partial products are cut to that width.
+    logic [15:0] freq_low;
+    logic [15:0] freq_high;
+
+    assign freq_low  = lane_freq[l][15:0];
+    assign freq_high = lane_freq[l][31:16];
+
+    logic [7:0][19:0] partial_low;
+    logic [3:0][19:0] partial_cross;
+    logic [15:0]      partial_top_0;
+    logic [11:0]      partial_top_1;
+    logic [7:0]       partial_top_2;
+    logic [3:0]       partial_top_3;
 
     always_ff @(posedge clk) begin
-      for (int a = 0; a < 2; a++) begin
-        for (int b = 0; b < 4; b++) begin
-          partial[a][b] <= 24'(lane_freq_delayed[l][16*a +: 16] * time_data[8*b +: 8]);
-        end
+      for (int b = 0; b < 8; b++) begin
+        partial_low[b] <= 20'(freq_low * time_data[4*b +: 4]);
       end
+      for (int b = 0; b < 4; b++) begin
+        partial_cross[b] <= 20'(freq_high * time_data[4*b +: 4]);
+      end
+      partial_top_0 <= 16'(freq_high * time_data[19:16]);
+      partial_top_1 <= 12'(freq_high[11:0] * time_data[23:20]);
+      partial_top_2 <= 8'(freq_high[7:0] * time_data[27:24]);
+      partial_top_3 <= 4'(freq_high[3:0] * time_data[31:28]);
     end
 
-    // ---- Products of each frequency half -------------------------------
-    // Only bits 47 to 16 of f x t are kept, so the low half's product keeps
-    // its upper 32 bits and the high half's product its lower 32 bits.
+    // ---- Half products ---------------------------------------------------
+    // f_low x t_low keeps only its upper half, which still needs the carries
+    // of the lower one.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [47:0] low_sum;
+    logic [31:0] low_low_sum;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [31:0] high_sum;
+    logic [15:0] low_low;
+    logic [31:0] low_high;
+    logic [31:0] high_low;
+    logic [15:0] high_high;
+
+    assign low_low_sum = 32'(partial_low[0])
+                       + (32'(partial_low[1]) << 4)
+                       + (32'(partial_low[2]) << 8)
+                       + (32'(partial_low[3]) << 12);
+
+    always_ff @(posedge clk) begin
+      low_low   <= low_low_sum[31:16];
+      low_high  <= 32'(partial_low[4])
+                 + (32'(partial_low[5]) << 4)
+                 + (32'(partial_low[6]) << 8)
+                 + (32'(partial_low[7]) << 12);
+      high_low  <= 32'(partial_cross[0])
+                 + (32'(partial_cross[1]) << 4)
+                 + (32'(partial_cross[2]) << 8)
+                 + (32'(partial_cross[3]) << 12);
+      high_high <= partial_top_0
+                 + {partial_top_1, 4'd0}
+                 + {partial_top_2, 8'd0}
+                 + {partial_top_3, 12'd0};
+    end
+
+    // ---- Pair sums -------------------------------------------------------
+    // bits 47 to 16 of f x t = f_low x t_low / 2^16 + f_low x t_high
+    //                        + f_high x t_low + (f_high x t_high) x 2^16
     logic [31:0] low_product;
     logic [31:0] high_product;
 
-    always_comb begin
-      low_sum  = 48'(partial[0][0])
-               + (48'(partial[0][1]) << 8)
-               + (48'(partial[0][2]) << 16)
-               + (48'(partial[0][3]) << 24);
-      high_sum = 32'(partial[1][0])
-               + (32'(partial[1][1]) << 8)
-               + (32'(partial[1][2]) << 16)
-               + (32'(partial[1][3]) << 24);
-    end
-
     always_ff @(posedge clk) begin
-      low_product  <= low_sum[47:16];
-      high_product <= high_sum;
+      low_product  <= 32'(low_low) + low_high;
+      high_product <= high_low + {high_high, 16'd0};
     end
 
     // ---- Phase and sine table ------------------------------------------

@@ -73,11 +73,20 @@ module lapis_dpu
   // Resets
   // ==========================================================================
 
-  logic core_rst_n;
-  logic lite_core_rst_n;
+  // rst_n is registered once for each region of the spine and once for each
+  // slice, so that no single register drives the whole die. The copies are
+  // equal registers, which synthesis keeps apart.
+  logic              west_rst_n;
+  logic              centre_rst_n;
+  logic              east_rst_n;
+  logic [SLICES-1:0] slice_rst_n;
+  logic              lite_core_rst_n;
 
   always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
+    west_rst_n   <= rst_n;
+    centre_rst_n <= rst_n;
+    east_rst_n   <= rst_n;
+    slice_rst_n  <= {SLICES{rst_n}};
   end
 
   always_ff @(posedge lite_clk) begin
@@ -110,7 +119,7 @@ module lapis_dpu
     .lite_rst_n      (lite_core_rst_n),
     .lite_port_rst_n (lite_rst_n),
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (east_rst_n),
     .port_rst_n      (rst_n),
     .axil_awvalid    (axil_awvalid),
     .axil_awready    (axil_awready),
@@ -169,7 +178,7 @@ module lapis_dpu
 
   dpu_frame_input u_frame_input (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (west_rst_n),
     .port_rst_n    (rst_n),
     .rfft_tdata    (rfft_tdata),
     .rfft_tvalid   (rfft_tvalid),
@@ -203,7 +212,7 @@ module lapis_dpu
 
   dpu_correction u_correction (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (west_rst_n),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_chirp   (beat_chirp),
@@ -227,7 +236,7 @@ module lapis_dpu
 
   dpu_cube_writer u_cube_writer (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (west_rst_n),
     .in_valid     (corrected_valid),
     .in_data      (corrected_data),
     .in_chirp     (corrected_chirp),
@@ -255,7 +264,7 @@ module lapis_dpu
     .DATA_WIDTH    (143)
   ) u_writer_hop_west (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (west_rst_n),
     .control_in  (writer_valid),
     .data_in     ({writer_slice, writer_bank, writer_word, writer_data}),
     .control_out (writer_hop_valid),
@@ -267,7 +276,7 @@ module lapis_dpu
     .DATA_WIDTH    (143)
   ) u_writer_hop_centre (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (centre_rst_n),
     .control_in  (writer_hop_valid),
     .data_in     (writer_hop_data),
     .control_out (hub_writer_valid),
@@ -301,12 +310,14 @@ module lapis_dpu
   logic                                   step_op_half;
   logic [2:0]                             step_shift;
   logic [31:0]                            step_freq;
+  logic                                   time_req;
+  logic [6:0]                             time_index;
 
   dpu_sequencer #(
     .IDLE_GUARD (IDLE_GUARD)
   ) u_sequencer (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (centre_rst_n),
     .cfg_chirps        (cfg_chirps),
     .cfg_bins          (cfg_bins),
     .cfg_step          (cfg_step),
@@ -326,6 +337,8 @@ module lapis_dpu
     .map_reserve       (map_reserve),
     .map_reserve_words (map_reserve_words),
     .slices_idle       (slices_idle),
+    .time_req          (time_req),
+    .time_index        (time_index),
     .sched_engine_on   (step_engine_on),
     .sched_mac_valid   (step_mac_valid),
     .sched_mac_first   (step_mac_first),
@@ -349,9 +362,9 @@ module lapis_dpu
 
   dpu_chirp_table u_chirp_table (
     .clk           (clk),
-    .rst_n         (core_rst_n),
-    .time_req      (step_mac_valid),
-    .time_index    (step_mac_c),
+    .rst_n         (centre_rst_n),
+    .time_req      (time_req),
+    .time_index    (time_index),
     .time_data     (time_data),
     .offset_req    (offset_req),
     .offset_index  (offset_index),
@@ -372,7 +385,7 @@ module lapis_dpu
 
   dpu_twiddle_gen u_twiddle_gen (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (centre_rst_n),
     .step_engine_on  (step_engine_on),
     .step_mac_valid  (step_mac_valid),
     .step_mac_first  (step_mac_first),
@@ -429,7 +442,7 @@ module lapis_dpu
     .DATA_WIDTH    (TRUNK_DATA)
   ) u_trunk_west_inner (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (centre_rst_n),
     .control_in  (trunk_control),
     .data_in     (trunk_data),
     .control_out (west_inner_control),
@@ -440,7 +453,7 @@ module lapis_dpu
     .DATA_WIDTH    (TRUNK_DATA)
   ) u_trunk_west_outer (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (west_rst_n),
     .control_in  (west_inner_control),
     .data_in     (west_inner_data),
     .control_out (pair_control[0]),
@@ -451,7 +464,7 @@ module lapis_dpu
     .DATA_WIDTH    (TRUNK_DATA)
   ) u_trunk_west_balance (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (slice_rst_n[2]),
     .control_in  (west_inner_control),
     .data_in     (west_inner_data),
     .control_out (pair_control[1]),
@@ -462,7 +475,7 @@ module lapis_dpu
     .DATA_WIDTH    (TRUNK_DATA)
   ) u_trunk_east_inner (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (centre_rst_n),
     .control_in  (trunk_control),
     .data_in     (trunk_data),
     .control_out (east_inner_control),
@@ -473,7 +486,7 @@ module lapis_dpu
     .DATA_WIDTH    (TRUNK_DATA)
   ) u_trunk_east_outer (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .control_in  (east_inner_control),
     .data_in     (east_inner_data),
     .control_out (pair_control[3]),
@@ -484,7 +497,7 @@ module lapis_dpu
     .DATA_WIDTH    (TRUNK_DATA)
   ) u_trunk_east_balance (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (slice_rst_n[4]),
     .control_in  (east_inner_control),
     .data_in     (east_inner_data),
     .control_out (pair_control[2]),
@@ -550,7 +563,7 @@ module lapis_dpu
 
   dpu_xbar_hub u_hub (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (centre_rst_n),
     .eng_req_valid  (hub_eng_req_valid),
     .eng_req_write  (hub_eng_req_write),
     .eng_req_lane   (hub_eng_req_lane),
@@ -588,7 +601,8 @@ module lapis_dpu
 
   dpu_read_port u_read_port (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (east_rst_n),
+    .port_rst_n    (rst_n),
     .held_next     (held_next),
     .det_req_valid (det_req_valid),
     .det_req_addr  (det_req_addr),
@@ -609,7 +623,7 @@ module lapis_dpu
     .DATA_WIDTH    (16)
   ) u_reader_hop_request (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .control_in  (reader_valid),
     .data_in     ({reader_slice, reader_bank, reader_word, reader_half}),
     .control_out (hub_reader_valid),
@@ -620,7 +634,7 @@ module lapis_dpu
     .DATA_WIDTH    (64)
   ) u_reader_hop_response (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .control_in  (hub_reader_rsp_valid),
     .data_in     (hub_reader_rsp_data),
     .control_out (reader_rsp_valid),
@@ -630,24 +644,41 @@ module lapis_dpu
   // Map unit (east end)
   // ==========================================================================
 
-  // Every slice's map words and idle flag take two return stages after the
-  // spine port, so the slices' fixed word slots stay disjoint at the unit.
-  logic [SLICES-1:0]       return_map_valid;
-  logic [SLICES-1:0][31:0] return_map_data;
-  logic [SLICES-1:0]       return_idle;
-  logic [SLICES-1:0]       middle_map_valid;
-  logic [SLICES-1:0][31:0] middle_map_data;
-  logic [SLICES-1:0]       middle_idle;
+  // The two slices of a pair present their map words in disjoint cycles, so
+  // each pair's words are gated and merged beside its spine ports, and one
+  // bus a pair takes two return stages to the unit. The idle flags are
+  // merged the same way. Every slice has the same stage count, so the fixed
+  // word slots stay disjoint at the unit.
+  localparam int PAIRS = SLICES / 2;
+
+  logic [PAIRS-1:0]        pair_map_valid;
+  logic [PAIRS-1:0][31:0]  pair_map_data;
+  logic [PAIRS-1:0]        pair_idle;
+  logic [PAIRS-1:0]        middle_map_valid;
+  logic [PAIRS-1:0][31:0]  middle_map_data;
+  logic [PAIRS-1:0]        middle_idle;
+  logic [PAIRS-1:0]        return_map_valid;
+  logic [PAIRS-1:0][31:0]  return_map_data;
+  logic [PAIRS-1:0]        return_idle;
   logic [SLICES-1:0]       near_idle;
+
+  always_comb begin
+    for (int q = 0; q < PAIRS; q++) begin
+      pair_map_valid[q] = port_map_valid[2*q] || port_map_valid[2*q+1];
+      pair_map_data[q]  = (port_map_valid[2*q] ? port_map_data[2*q] : 32'd0)
+                        | (port_map_valid[2*q+1] ? port_map_data[2*q+1] : 32'd0);
+      pair_idle[q]      = near_idle[2*q] && near_idle[2*q+1];
+    end
+  end
 
   dpu_spine_stage #(
     .CONTROL_WIDTH (2),
     .DATA_WIDTH    (32)
   ) u_map_return_0_first (
     .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({port_map_valid[0], near_idle[0]}),
-    .data_in     (port_map_data[0]),
+    .rst_n       (slice_rst_n[0]),
+    .control_in  ({pair_map_valid[0], pair_idle[0]}),
+    .data_in     (pair_map_data[0]),
     .control_out ({middle_map_valid[0], middle_idle[0]}),
     .data_out    (middle_map_data[0])
   );
@@ -656,7 +687,7 @@ module lapis_dpu
     .DATA_WIDTH    (32)
   ) u_map_return_0_second (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .control_in  ({middle_map_valid[0], middle_idle[0]}),
     .data_in     (middle_map_data[0]),
     .control_out ({return_map_valid[0], return_idle[0]}),
@@ -667,9 +698,9 @@ module lapis_dpu
     .DATA_WIDTH    (32)
   ) u_map_return_1_first (
     .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({port_map_valid[1], near_idle[1]}),
-    .data_in     (port_map_data[1]),
+    .rst_n       (slice_rst_n[2]),
+    .control_in  ({pair_map_valid[1], pair_idle[1]}),
+    .data_in     (pair_map_data[1]),
     .control_out ({middle_map_valid[1], middle_idle[1]}),
     .data_out    (middle_map_data[1])
   );
@@ -678,7 +709,7 @@ module lapis_dpu
     .DATA_WIDTH    (32)
   ) u_map_return_1_second (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .control_in  ({middle_map_valid[1], middle_idle[1]}),
     .data_in     (middle_map_data[1]),
     .control_out ({return_map_valid[1], return_idle[1]}),
@@ -689,9 +720,9 @@ module lapis_dpu
     .DATA_WIDTH    (32)
   ) u_map_return_2_first (
     .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({port_map_valid[2], near_idle[2]}),
-    .data_in     (port_map_data[2]),
+    .rst_n       (slice_rst_n[4]),
+    .control_in  ({pair_map_valid[2], pair_idle[2]}),
+    .data_in     (pair_map_data[2]),
     .control_out ({middle_map_valid[2], middle_idle[2]}),
     .data_out    (middle_map_data[2])
   );
@@ -700,7 +731,7 @@ module lapis_dpu
     .DATA_WIDTH    (32)
   ) u_map_return_2_second (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .control_in  ({middle_map_valid[2], middle_idle[2]}),
     .data_in     (middle_map_data[2]),
     .control_out ({return_map_valid[2], return_idle[2]}),
@@ -711,9 +742,9 @@ module lapis_dpu
     .DATA_WIDTH    (32)
   ) u_map_return_3_first (
     .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({port_map_valid[3], near_idle[3]}),
-    .data_in     (port_map_data[3]),
+    .rst_n       (slice_rst_n[6]),
+    .control_in  ({pair_map_valid[3], pair_idle[3]}),
+    .data_in     (pair_map_data[3]),
     .control_out ({middle_map_valid[3], middle_idle[3]}),
     .data_out    (middle_map_data[3])
   );
@@ -722,114 +753,37 @@ module lapis_dpu
     .DATA_WIDTH    (32)
   ) u_map_return_3_second (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .control_in  ({middle_map_valid[3], middle_idle[3]}),
     .data_in     (middle_map_data[3]),
     .control_out ({return_map_valid[3], return_idle[3]}),
     .data_out    (return_map_data[3])
   );
-  dpu_spine_stage #(
-    .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (32)
-  ) u_map_return_4_first (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({port_map_valid[4], near_idle[4]}),
-    .data_in     (port_map_data[4]),
-    .control_out ({middle_map_valid[4], middle_idle[4]}),
-    .data_out    (middle_map_data[4])
-  );
-  dpu_spine_stage #(
-    .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (32)
-  ) u_map_return_4_second (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({middle_map_valid[4], middle_idle[4]}),
-    .data_in     (middle_map_data[4]),
-    .control_out ({return_map_valid[4], return_idle[4]}),
-    .data_out    (return_map_data[4])
-  );
-  dpu_spine_stage #(
-    .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (32)
-  ) u_map_return_5_first (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({port_map_valid[5], near_idle[5]}),
-    .data_in     (port_map_data[5]),
-    .control_out ({middle_map_valid[5], middle_idle[5]}),
-    .data_out    (middle_map_data[5])
-  );
-  dpu_spine_stage #(
-    .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (32)
-  ) u_map_return_5_second (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({middle_map_valid[5], middle_idle[5]}),
-    .data_in     (middle_map_data[5]),
-    .control_out ({return_map_valid[5], return_idle[5]}),
-    .data_out    (return_map_data[5])
-  );
-  dpu_spine_stage #(
-    .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (32)
-  ) u_map_return_6_first (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({port_map_valid[6], near_idle[6]}),
-    .data_in     (port_map_data[6]),
-    .control_out ({middle_map_valid[6], middle_idle[6]}),
-    .data_out    (middle_map_data[6])
-  );
-  dpu_spine_stage #(
-    .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (32)
-  ) u_map_return_6_second (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({middle_map_valid[6], middle_idle[6]}),
-    .data_in     (middle_map_data[6]),
-    .control_out ({return_map_valid[6], return_idle[6]}),
-    .data_out    (return_map_data[6])
-  );
-  dpu_spine_stage #(
-    .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (32)
-  ) u_map_return_7_first (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({port_map_valid[7], near_idle[7]}),
-    .data_in     (port_map_data[7]),
-    .control_out ({middle_map_valid[7], middle_idle[7]}),
-    .data_out    (middle_map_data[7])
-  );
-  dpu_spine_stage #(
-    .CONTROL_WIDTH (2),
-    .DATA_WIDTH    (32)
-  ) u_map_return_7_second (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .control_in  ({middle_map_valid[7], middle_idle[7]}),
-    .data_in     (middle_map_data[7]),
-    .control_out ({return_map_valid[7], return_idle[7]}),
-    .data_out    (return_map_data[7])
-  );
   // slice_idle takes the same first register as the map words in the port
+  for (genvar e = 0; e < SLICES; e++) begin : g_near_idle
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[e]) begin
+        near_idle[e] <= 1'b0;
+      end else begin
+        near_idle[e] <= slice_idle[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      near_idle   <= '0;
+    if (!centre_rst_n) begin
       slices_idle <= 1'b0;
     end else begin
-      near_idle   <= slice_idle;
       slices_idle <= &return_idle;
     end
   end
 
-  dpu_map_unit u_map_unit (
+  dpu_map_unit #(
+    .SOURCES (PAIRS)
+  ) u_map_unit (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (east_rst_n),
+    .port_rst_n        (rst_n),
     .slice_map_valid   (return_map_valid),
     .slice_map_data    (return_map_data),
     .map_reserve       (map_reserve),
@@ -851,7 +805,7 @@ module lapis_dpu
   // ---- Slice 0, pair 0 north ----
   dpu_spine_port u_spine_port_0 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n[0]),
     .slice_eng_req_valid  (slice_eng_req_valid[0]),
     .slice_eng_req_write  (slice_eng_req_write[0]),
     .slice_eng_req_lane   (slice_eng_req_lane[0]),
@@ -899,7 +853,7 @@ module lapis_dpu
 
   dpu_slice u_slice_0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         ({slice_0_scan_out[2:0], scan_in[0]}),
@@ -947,7 +901,7 @@ module lapis_dpu
   // ---- Slice 1, pair 0 south ----
   dpu_spine_port u_spine_port_1 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n[1]),
     .slice_eng_req_valid  (slice_eng_req_valid[1]),
     .slice_eng_req_write  (slice_eng_req_write[1]),
     .slice_eng_req_lane   (slice_eng_req_lane[1]),
@@ -995,7 +949,7 @@ module lapis_dpu
 
   dpu_slice u_slice_1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         ({slice_1_scan_out[2:0], scan_in[1]}),
@@ -1043,7 +997,7 @@ module lapis_dpu
   // ---- Slice 2, pair 1 north ----
   dpu_spine_port u_spine_port_2 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n[2]),
     .slice_eng_req_valid  (slice_eng_req_valid[2]),
     .slice_eng_req_write  (slice_eng_req_write[2]),
     .slice_eng_req_lane   (slice_eng_req_lane[2]),
@@ -1091,7 +1045,7 @@ module lapis_dpu
 
   dpu_slice u_slice_2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         ({slice_2_scan_out[2:0], scan_in[2]}),
@@ -1139,7 +1093,7 @@ module lapis_dpu
   // ---- Slice 3, pair 1 south ----
   dpu_spine_port u_spine_port_3 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n[3]),
     .slice_eng_req_valid  (slice_eng_req_valid[3]),
     .slice_eng_req_write  (slice_eng_req_write[3]),
     .slice_eng_req_lane   (slice_eng_req_lane[3]),
@@ -1187,7 +1141,7 @@ module lapis_dpu
 
   dpu_slice u_slice_3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         ({slice_3_scan_out[2:0], scan_in[3]}),
@@ -1235,7 +1189,7 @@ module lapis_dpu
   // ---- Slice 4, pair 2 north ----
   dpu_spine_port u_spine_port_4 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n[4]),
     .slice_eng_req_valid  (slice_eng_req_valid[4]),
     .slice_eng_req_write  (slice_eng_req_write[4]),
     .slice_eng_req_lane   (slice_eng_req_lane[4]),
@@ -1283,7 +1237,7 @@ module lapis_dpu
 
   dpu_slice u_slice_4 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[4]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         ({slice_4_scan_out[2:0], scan_in[4]}),
@@ -1331,7 +1285,7 @@ module lapis_dpu
   // ---- Slice 5, pair 2 south ----
   dpu_spine_port u_spine_port_5 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n[5]),
     .slice_eng_req_valid  (slice_eng_req_valid[5]),
     .slice_eng_req_write  (slice_eng_req_write[5]),
     .slice_eng_req_lane   (slice_eng_req_lane[5]),
@@ -1379,7 +1333,7 @@ module lapis_dpu
 
   dpu_slice u_slice_5 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[5]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         ({slice_5_scan_out[2:0], scan_in[5]}),
@@ -1427,7 +1381,7 @@ module lapis_dpu
   // ---- Slice 6, pair 3 north ----
   dpu_spine_port u_spine_port_6 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n[6]),
     .slice_eng_req_valid  (slice_eng_req_valid[6]),
     .slice_eng_req_write  (slice_eng_req_write[6]),
     .slice_eng_req_lane   (slice_eng_req_lane[6]),
@@ -1475,7 +1429,7 @@ module lapis_dpu
 
   dpu_slice u_slice_6 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[6]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         ({slice_6_scan_out[2:0], scan_in[6]}),
@@ -1523,7 +1477,7 @@ module lapis_dpu
   // ---- Slice 7, pair 3 south ----
   dpu_spine_port u_spine_port_7 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n[7]),
     .slice_eng_req_valid  (slice_eng_req_valid[7]),
     .slice_eng_req_write  (slice_eng_req_write[7]),
     .slice_eng_req_lane   (slice_eng_req_lane[7]),
@@ -1571,7 +1525,7 @@ module lapis_dpu
 
   dpu_slice u_slice_7 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[7]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         ({slice_7_scan_out[2:0], scan_in[7]}),
