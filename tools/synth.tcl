@@ -42,8 +42,14 @@ read_rtl {*}$read_options {*}[setting RTL_FILES]
 
 set_tie_cells -per_port
 
-# The leakage price of SLVT twins sets the threshold mix.
-set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]
+# The leakage price of SLVT twins sets the threshold mix. The estimate does
+# not apply the SDC's derates, so the 5% late derate of sign-off is given as
+# a figure, and the aim keeps a share of the period for what placement, the
+# clock tree and routing take from every path.
+set_layout_estimate -figures [list \
+  leak_price [setting SYNTH_LEAK_PRICE 0.04] \
+  derate     [setting SYNTH_DERATE 0.05] \
+  aim        [setting SYNTH_AIM 0.95]]
 
 read_sdc -read_dir [setting SDC_DIR /opt/signoff] [setting SDC_FILE]
 
