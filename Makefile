@@ -36,6 +36,7 @@ SC_LEFS       = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 SRAM_MACROS   = fakeram_256x128 fakeregfile_128x64 fakeram7_128x64
 SRAM_LEFS     = $(foreach m,$(SRAM_MACROS),$(LEF_DIR)/$(m).lef)
 SRAM_LIBS     = $(foreach m,$(SRAM_MACROS),$(LIB_DIR)/$(m).lib)
+GDS_FILES     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*
 SYNTH_LEAK_PRICE ?= 0.04
@@ -76,7 +77,11 @@ SLICE_SYNTH_IN = $(SLICE_RTL) $(RTL_INCLUDES) $(SLICE_JSON) flow/$(SLICE)/func.s
 $(eval $(call stamp,$(SLICE),synth,$(SLICE_SYNTH_IN),$(LIB_FILES_SS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE)))
 $(eval $(call stamp,$(SLICE),floorplan,$(B_SLICE)/synth.hash $(FLOW_COMMON) $(addprefix flow/$(SLICE)/,setup.tcl floorplan.tcl pdn.tcl),))
 $(eval $(call stamp,$(SLICE),place,$(B_SLICE)/floorplan.hash $(addprefix flow/$(SLICE)/,place.tcl func.sdc shift.sdc),))
-$(eval $(call stamp,$(SLICE),views,$(B_SLICE)/place.hash flow/$(SLICE)/views.tcl,))
+$(eval $(call stamp,$(SLICE),cts,$(B_SLICE)/place.hash flow/$(SLICE)/cts.tcl tools/pnr_options.tcl,))
+$(eval $(call stamp,$(SLICE),grt,$(B_SLICE)/cts.hash flow/$(SLICE)/grt.tcl,))
+$(eval $(call stamp,$(SLICE),route,$(B_SLICE)/grt.hash flow/$(SLICE)/route.tcl,))
+$(eval $(call stamp,$(SLICE),gds,$(B_SLICE)/route.hash flow/common/gds_merge.py,$(GDS_FILES)))
+$(eval $(call stamp,$(SLICE),views,$(B_SLICE)/route.hash flow/$(SLICE)/views.tcl,))
 
 $(B_SLICE)/synth.v: $(B_SLICE)/synth.hash
 	DESIGN=$(SLICE) NETLIST=$@ REPORT_DIR=$(B_SLICE)/reports \
@@ -92,10 +97,29 @@ $(B_SLICE)/floorplan.odb: $(B_SLICE)/floorplan.hash | $(B_SLICE)/synth.v
 $(B_SLICE)/place.odb: $(B_SLICE)/place.hash | $(B_SLICE)/floorplan.odb
 	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/place.log flow/$(SLICE)/place.tcl > /dev/null
 
+$(B_SLICE)/cts.odb: $(B_SLICE)/cts.hash | $(B_SLICE)/place.odb
+	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/cts.log flow/$(SLICE)/cts.tcl > /dev/null
+
+$(B_SLICE)/grt.odb: $(B_SLICE)/grt.hash | $(B_SLICE)/cts.odb
+	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/grt.log flow/$(SLICE)/grt.tcl > /dev/null
+
+# The routed database, its DEF, netlist and parasitics
+SLICE_FINAL = $(addprefix $(B_SLICE)/final.,odb def v) $(foreach c,SS TT FF,$(B_SLICE)/final_$(c).spef)
+$(B_SLICE)/final.odb: $(B_SLICE)/route.hash | $(B_SLICE)/grt.odb
+	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/route.log flow/$(SLICE)/route.tcl > /dev/null
+$(filter-out %.odb,$(SLICE_FINAL)): $(B_SLICE)/final.odb
+
+# Memories have no layout in the kit and stay empty cells in the GDS.
+$(B_SLICE)/final.gds: $(B_SLICE)/gds.hash | $(B_SLICE)/final.odb
+	$(GDS_RUN) flow/common/gds_merge.py -rd def_file=$(B_SLICE)/final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fake.*' \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS)" -rd gds_files="$(GDS_FILES)" \
+	  > $(B_SLICE)/logs/gds.log 2>&1 || { tail -20 $(B_SLICE)/logs/gds.log; exit 1; }
+
 # One session per corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output.
 SLICE_VIEWS = $(B_SLICE)/$(SLICE).lef $(foreach c,SS TT FF,$(B_SLICE)/$(SLICE)_$(c).lib)
-$(B_SLICE)/views.stamp: $(B_SLICE)/views.hash | $(B_SLICE)/place.odb
+$(B_SLICE)/views.stamp: $(B_SLICE)/views.hash | $(B_SLICE)/final.odb
 	for corner in SS TT FF; do \
 	  $(STAGE_ENV) VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/views_$$corner.log \
 	    flow/$(SLICE)/views.tcl > /dev/null || exit 1; \
@@ -111,9 +135,13 @@ $(B_SLICE)/views.stamp: $(B_SLICE)/views.hash | $(B_SLICE)/place.odb
 synth:     $(BUILD)/$(LEVEL)/synth.v
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 place:     $(BUILD)/$(LEVEL)/place.odb
+cts:       $(BUILD)/$(LEVEL)/cts.odb
+grt:       $(BUILD)/$(LEVEL)/grt.odb
+route:     $(BUILD)/$(LEVEL)/final.odb
 slice-views: $(B_SLICE)/views.stamp
 
 slice: $(B_SLICE)/place.odb $(B_SLICE)/views.stamp
+slice-route: $(SLICE_FINAL) $(B_SLICE)/final.gds
 top:   $(B_TOP)/place.odb
 
 # ---- Floorplan check --------------------------------------------------------
@@ -134,7 +162,7 @@ check-floorplan-fault: $(B_SLICE)/place.odb
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)
 
-.PHONY: synth floorplan place slice-views slice top check-floorplan check-floorplan-fault clean-level FORCE
+.PHONY: synth floorplan place cts grt route slice-views slice slice-route top check-floorplan check-floorplan-fault clean-level FORCE
 FORCE:
 
 # ---- Equivalence, own checks and the test command ---------------------------

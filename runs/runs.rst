@@ -7,14 +7,33 @@ Lapis-DPU run table
 ====================
 
 Every run that decided something is listed below, with a record of its own where the record column
-names one. Slack is at the SS corner in ps (hold at FF), overflow is the global router's, and area is
-the standard-cell area in um2. A dash marks a figure that the stage does not produce.
+names one. Slack is at the SS corner in ps (hold at FF), TNS in ps, overflow is the global router's in
+tracks, and area is the standard-cell area in um2. Figures are those of the last stage reached: for a
+run that failed at global routing, slack is that of the clock tree stage before it. A dash marks a
+figure that the stage does not produce.
 
-======  =========  ===========  ========  =========  =========  ========  =====  ========  ==========================
-Run     Level      Stage        WNS       TNS        Hold WNS   Overflow  DRC    Area      Record
-======  =========  ===========  ========  =========  =========  ========  =====  ========  ==========================
-S1      dpu_slice  synthesis    --        --         --         --        --     --        synth_lanes.rst (L = 4)
-S2      dpu_slice  synthesis    --        --         --         --        --     --        synth_lanes.rst (L = 2)
-T1      lapis_dpu  synthesis    --        --         --         --        --     --        synth_lanes.rst (L = 4)
-T2      lapis_dpu  synthesis    --        --         --         --        --     --        synth_lanes.rst (L = 2)
-======  =========  ===========  ========  =========  =========  ========  =====  ========  ==========================
+======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
+Run     Level      Stage           WNS       TNS        Hold WNS   Overflow  DRC    Area      Record
+======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
+S1      dpu_slice  synthesis       --        --         --         --        --     --        synth_lanes.rst (L = 4)
+S2      dpu_slice  synthesis       --        --         --         --        --     --        synth_lanes.rst (L = 2)
+T1      lapis_dpu  synthesis       --        --         --         --        --     --        synth_lanes.rst (L = 4)
+T2      lapis_dpu  synthesis       --        --         --         --        --     --        synth_lanes.rst (L = 2)
+S3      dpu_slice  placement       +10.6     0          -9.1       --        --     5,421     slice_1_synth_margin.rst
+S4      dpu_slice  placement       +24.1     0          -8.2       --        --     5,421     slice_1_synth_margin.rst
+S5      dpu_slice  clock tree      -418.0    -324,025   +0.1       --        --     6,160     slice_2_memory_clocks.rst
+S6      dpu_slice  clock tree      -50.7     -1,910     +4.3       --        --     5,712     slice_2_memory_clocks.rst
+S7      dpu_slice  global route    +5.3      0          +4.9       39,328    --     5,676     slice_3_scan_order.rst
+S8      dpu_slice  global route    +1.3      0          +9.2       41,935    --     5,805     slice_3_scan_order.rst
+S9      dpu_slice  global route    -4.2      -7         +9.8       1,561     --     5,662     slice_3_scan_order.rst
+S10     dpu_slice  detailed route  --        --         --         1,514     12     5,662     slice_4_bank_gap.rst
+S11     dpu_slice  detailed route  +21.7     0          +4.3       960       0      5,569     slice_5_routed.rst
+S12     dpu_slice  detailed route  +20.6     0          +9.6       630       0      5,485     slice_5_routed.rst
+TF1     lapis_dpu  clock tree      -259.3    -228,177   +2.1       --        --     14,264    top_1_clock_tree.rst
+TF2     lapis_dpu  clock tree      -218.0    -112,229   +1.7       --        --     --        top_1_clock_tree.rst
+TF3     lapis_dpu  global route    -218.0    -112,229   +1.7       411,632   --     --        top_2_spine_congestion.rst
+TF4     lapis_dpu  clock tree      -301.2    -330,763   +1.3       696,149   --     14,898    top_2_spine_congestion.rst
+TF5     lapis_dpu  placement       -118.6    -37,214    +5.4       47,647    --     --        top_2_spine_congestion.rst
+TF6     lapis_dpu  placement       -100.4    -29,748    -5.5       7,443     --     13,037    top_2_spine_congestion.rst
+======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
+

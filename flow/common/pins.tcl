@@ -35,3 +35,45 @@ proc place_pin_column {ports x y pitch layer} {
   }
   return $y
 }
+
+# Whether an instance drives a clock, as a clock gate does
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && [sta::is_clock $pin]} { return 1 }
+  }
+  return 0
+}
+
+# Puts a buffer between each input port and its loads where the port meets
+# any cell other than a register, so that no port drives logic directly.
+# The buffers are kept from later repairs, which would take them out again.
+proc buffer_logic_inputs {master skip} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    set logic 0
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential] || [drives_clock $inst]} { set logic 1 }
+    }
+    if {!$logic} continue
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $cell ${name}_port_buffer]
+    set inner [odb::dbNet_create $block ${name}_port_net]
+    foreach iterm $loads { $iterm connect $inner }
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} { $pin connect $net }
+      if {[$pin isOutputSignal]} { $pin connect $inner }
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    incr count
+  }
+  puts "pins: $count input ports buffered"
+}

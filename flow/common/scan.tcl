@@ -76,11 +76,14 @@ proc scan_flops_of_clock {clock} {
 
 # Orders the flops in a serpentine over horizontal bands of the core, so that
 # neighbours in a chain are neighbours in the layout, and cuts the order into
-# chains of equal length.
+# chains of equal length. A band is ten rows tall: in taller bands the chain
+# zigzags up and down between flops sorted by x alone, and the scan wires
+# alone took a third of the slice's wire length.
 proc scan_order {names chains} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set bands [expr {max(1, 2 * $chains)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bands [expr {max(2 * $chains, ([$core yMax] - [$core yMin]) / (10 * $row_height))}]
   set band_height [expr {max(1, ([$core yMax] - [$core yMin]) / $bands)}]
   set keyed {}
   foreach name $names {
@@ -90,7 +93,8 @@ proc scan_order {names chains} {
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $name]
   }
-  set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }]
+  # The last sort decides: bands first, then the position along each band.
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
   set per_chain [expr {int(ceil([llength $ordered] / double($chains)))}]
   set result {}
   for {set i 0} {$i < $chains} {incr i} {

@@ -81,8 +81,11 @@ if {$channel < 4.0} { error "floorplan: pin channels of $channel um are too narr
 puts [format "floorplan: pin channels %.2f um, central column %.2f um" $channel \
   [expr {$die_width - 2 * $core_left - 8 * $bank_width - 4 * $channel}]]
 
+# The banks' clock pins sit at their top corner, so the near row stands
+# 1.08 um below the far row, and the router reaches those pins from above.
+set row_gap 1.08
 set far_y  [expr {$core_top - $bank_height}]
-set near_y [expr {$far_y - $bank_height}]
+set near_y [expr {$far_y - $bank_height - $row_gap}]
 if {$near_y - $core_y < 15.0} { error "floorplan: the band along the spine edge is under 15 um" }
 set pair   [expr {2 * $bank_width + $channel}]
 set pair_x [list $core_left [expr {$core_left + $pair}] \

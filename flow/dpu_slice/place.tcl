@@ -5,15 +5,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db [file join $build_dir floorplan.odb]
-read_sdc [file join $level_dir func.sdc]
-
-# The layout leaves scan enable free, so that shift paths get hold repair.
-# Its setup is timed in shift mode at sign-off, at 10 ns.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+read_func_sdc
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_max_fanout 24 [current_design]
+
+# ---- Port buffers -----------------------------------------------------------
+# Inputs that reach logic other than registers get a buffer at the port, the
+# clock aside.
+buffer_logic_inputs BUFx4_ASAP7_75t_R clk
 
 # ---- First placement --------------------------------------------------------
 global_placement -density 0.55

@@ -46,10 +46,26 @@ set site          asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_R
 set tie_high      {TIEHIx1_ASAP7_75t_R H}
 set tie_low       {TIELOx1_ASAP7_75t_R L}
-set fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill and decap cells of every threshold flavour, since a gap takes fill of
+# its neighbours' flavour
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 # Scan flops are barred from synthesis only; the layout sizes them.
 unset_dont_use {SDFHx*}
+
+# ---- Constraints ------------------------------------------------------------
+# The layout leaves scan enable free, so that shift paths get hold repair.
+# Its setup is timed in shift mode at sign-off, at 10 ns.
+proc read_func_sdc {} {
+  read_sdc [file join $::level_dir func.sdc]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # ---- Targets ----------------------------------------------------------------
 set utilization_target 0.63

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set corner [lindex $corners 0]
-read_db [file join $build_dir place.odb]
+read_db [file join $build_dir final.odb]
 
 # The views are written without port drivers: the timing model would count
 # the driver of the clock port into every arc.
@@ -18,9 +18,9 @@ foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell\s} $line]} { puts $out $line }
 }
 close $out
+set ::clock_tree_built 1
 read_sdc $views_sdc
-
-estimate_parasitics -placement
+read_spef [file join $build_dir final_$corner.spef]
 write_timing_model -corner $corner -library_name ${design}_$corner [file join $build_dir ${design}_$corner.lib]
 
 if {$corner eq "SS"} {
