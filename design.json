@@ -85,7 +85,8 @@
       "+test=back_to_back",
       "+test=backpressure +seed=7",
       "+test=resync",
-      "+test=held_reads +seed=8"
+      "+test=held_reads +seed=8",
+      "+test=framing"
     ]
   },
   "spec": "doc/plan.rst",
