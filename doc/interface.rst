@@ -62,8 +62,8 @@ Name                  Dir   Width  Clock       Meaning
 
 The range-FFT stream, the map stream and both channels of the detection read port use the AXI4-Stream
 handshake. A transfer takes place at a rising edge of ``clk`` at which valid and ready are both high. Once
-Lapis-DPU raises a valid output, it holds the valid and its data until the transfer, except when
-``rst_n`` is asserted (section 5). A ready output can fall without a transfer.
+Lapis-DPU raises a valid output, it holds the valid and its data until the transfer, except when a
+reset takes effect (section 5). A ready output can fall without a transfer.
 
 2.2 Range-FFT stream
 --------------------
@@ -145,7 +145,7 @@ answered with SLVERR because of ``rst_n`` (section 5).
 ============  ============================================================================
 Response      Case
 ============  ============================================================================
-SLVERR        access accepted and not yet answered when ``rst_n`` is asserted (section 5)
+SLVERR        access accepted and not yet answered when ``rst_n`` takes effect (section 5.1)
 DECERR        address outside the register map (0x020 to 0x3FC, 0x800 to 0xFFC)
 SLVERR        write with ``axil_wstrb`` other than 4'hF
 SLVERR        write to ID, STATUS or FRAME_COUNT
@@ -193,13 +193,42 @@ in the ``clk`` domain, and leaves the other half unchanged.
 5 Resets
 ========
 
-Each reset is sampled at the rising edges of its own clock. A reset starts at the first edge that samples
-it low (R0) and ends at the first edge that samples it high (E0). A transfer at R0 or before counts as
-made before the reset. From R0 until E0 no port of the domain takes or offers a transfer, because every
-ready and valid output of the domain is low in the cycles after R0. This is the only case in which a valid
-is withdrawn before its transfer. From E0 on the ports follow their normal rules, so an access offered in
-the first cycle after the reset ends, between E0 and the next edge, is accepted at that edge whenever the
-state allows it.
+5.1 Reset timing
+----------------
+
+Both resets are synchronous and active low, and each is sampled at the rising edges of its own clock. For
+either reset, R0 is the first edge that samples it low and E the first edge that samples it high again.
+
+``rst_n`` is sampled by a register beside its pin and reaches the ``clk`` domain through a second register
+in each region of the die (the west end, the centre, the east end and each slice), so the reset pipeline
+has a depth of D = 2 on every path. The ``clk`` domain is in reset from edge R0 + 2 to edge E + 2: the
+top's registers and the slices' port registers take their reset values at the edges R0 + 2 to E + 1 and
+work normally from E + 2 on. Before R0 + 2 the domain works normally. Inside the slice the engine and bank
+array take one more register of their own, which no port shows. ``rst_n`` must be low for at least two
+``clk`` cycles (E >= R0 + 2), so that the reset includes a ``lite_clk`` edge.
+
+``lite_rst_n`` is taken by the register block without a pipeline (D = 0), and must be low for at least one
+``lite_clk`` cycle. The register block samples the reset state of the ``clk`` domain at ``lite_clk``
+edges, so at the AXI4-Lite port a reset of the ``clk`` domain takes effect and ends at ``lite_clk`` edges.
+The table below gives, for each reset and port, the edge S at which the reset takes effect and the edge F
+at which it ends.
+
+==================  =====================  ===========================================  ===========================================
+Reset               Ports                  S                                            F
+==================  =====================  ===========================================  ===========================================
+``rst_n``           ``rfft_``, ``map_``,   R0 + 2                                       E + 2
+                    ``det_``
+``rst_n``           ``axil_``              first ``lite_clk`` edge at or after R0 + 2   first ``lite_clk`` edge at or after E + 2
+``lite_rst_n``      ``axil_``              R0                                           E
+==================  =====================  ===========================================  ===========================================
+
+A transfer at S or before counts as made before the reset. From S until F the port takes and offers no
+transfer, because its ready and valid outputs are low in every cycle between edge S and edge F. This is the only case in which a valid is withdrawn before its transfer. From F on the
+port follows its normal rules, so an access offered in the first cycle after the reset ends, between F
+and the next edge, is accepted at that edge whenever the state allows it.
+
+5.2 Outcome of each reset
+-------------------------
 
 The outcome of ``rst_n`` alone, asserted at any point of a frame or an access, is given below.
 
@@ -207,10 +236,10 @@ The outcome of ``rst_n`` alone, asserted at any point of a frame or an access, i
 Part                Outcome of ``rst_n`` alone
 ==================  ==========================================================================================
 Frame               The frame is abandoned and the state is HELD. FRAME_COUNT and STATUS.framing_error are 0 and the cube is undefined.
-Range-FFT stream    ``rfft_tready`` is low. Beats already taken are discarded with the frame. After E0 the state is HELD, so beats wait for a release.
-Map stream          ``map_tvalid`` is low. Words not yet sent are lost, and the abandoned frame gets no ``map_tlast``.
-Read port           ``det_req_ready`` and ``det_rsp_valid`` are low, and accepted reads and waiting responses are dropped. A read offered in the first cycle after E0 is accepted.
-AXI4-Lite           From the first ``lite_clk`` edge that samples ``rst_n`` low, no access is accepted. An access accepted and not yet answered completes with SLVERR without waiting for the reset to end, and a release so answered has no effect. From the first ``lite_clk`` edge that samples ``rst_n`` high, accesses are accepted as in HELD.
+Range-FFT stream    ``rfft_tready`` is low after R0 + 2. Beats already taken are discarded with the frame. From E + 2 the state is HELD, so beats wait for a release.
+Map stream          ``map_tvalid`` is low after R0 + 2. Words not yet sent are lost, and the abandoned frame gets no ``map_tlast``.
+Read port           ``det_req_ready`` and ``det_rsp_valid`` are low after R0 + 2, and accepted reads and waiting responses are dropped. ``det_req_ready`` is high after E + 2, so a read offered in the first cycle after E + 2 is accepted at the next edge.
+AXI4-Lite           No access is accepted after S. An access accepted at S or before and not yet answered completes with SLVERR without waiting for the reset to end, and a release so answered has no effect. A write counts as accepted once both its address and its data are taken. From F accesses are accepted as in HELD, so an access offered in the first ``lite_clk`` cycle after F is accepted at the next edge, unless the response of an access taken at S is still waiting to be taken.
 Registers           The configuration registers keep their values. A configuration or table write answered with SLVERR leaves its register or table word at the old or the new value.
 ==================  ==========================================================================================
 

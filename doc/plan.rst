@@ -351,10 +351,15 @@ The engine and map stage of each slice sit behind one clock gate. It is enabled 
 column load until every slice reports its write-back queue and map stage empty, and also while
 ``rst_n`` is asserted, so that the synchronous reset reaches every gated register.
 
+``rst_n`` is taken by a register beside its pin and then by one register in each region (the west end,
+the centre, the east end and each slice), which resets that region's registers and drives the slices'
+``rst_n`` pins. Every path from the pin has these two stages, so the whole ``clk`` domain enters and
+leaves reset on one edge, and no wire from the pin has to cross the die in one cycle.
+
 ``rst_n`` alone abandons the frame and returns the state to HELD. Every ``clk``-domain pipeline and FIFO
-is emptied, and FRAME_COUNT and STATUS.framing_error are cleared. While it is low the register block
-accepts no AXI4-Lite access and completes an access already accepted with SLVERR. The register block
-keeps its ``lite_clk``-domain registers, and the chirp table keeps its content.
+is emptied, and FRAME_COUNT and STATUS.framing_error are cleared. While the ``clk`` domain is in reset
+the register block accepts no AXI4-Lite access and completes an access already accepted with SLVERR. The
+register block keeps its ``lite_clk``-domain registers, and the chirp table keeps its content.
 
 ``lite_rst_n`` alone returns the register block to its reset values, with no access pending. The
 ``clk`` domain keeps running the frame on its working registers. A table access that was handed to the

@@ -2,14 +2,17 @@
 // dpu_chirp_table.sv : chirp offset and start time table
 // ============================================================================
 
-module dpu_chirp_table (
+module dpu_chirp_table #(
+  // Equal copies of the start time, one for each group of its readers
+  parameter int TIME_COPIES = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
   // ---- Start time reads, every compute cycle ------------------------------
   input  logic        time_req,
   input  logic [6:0]  time_index,
-  output logic [31:0] time_data,
+  output logic [TIME_COPIES-1:0][31:0] time_data,
 
   // ---- Offset reads, once per chirp ---------------------------------------
   input  logic        offset_req,
@@ -144,7 +147,7 @@ module dpu_chirp_table (
   end
 
   always_ff @(posedge clk) begin
-    time_data <= ram_rdata[63:32];
+    time_data <= {TIME_COPIES{ram_rdata[63:32]}};
     if (offset_pending) begin
       offset_data <= ram_rdata[31:0];
     end

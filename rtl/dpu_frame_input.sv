@@ -7,7 +7,6 @@ module dpu_frame_input
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
 
   // ---- Range-FFT stream pins ----------------------------------------------
   input  logic [63:0] rfft_tdata,
@@ -47,7 +46,7 @@ module dpu_frame_input
   logic beat_user;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
       beat_taken <= 1'b0;
     end else begin
       beat_taken <= rfft_tvalid && rfft_tready;
@@ -61,21 +60,50 @@ module dpu_frame_input
   end
 
   // ---- Frame beats --------------------------------------------------------
-  // frame_start and input_done come from the port registers alone, so the
-  // state that the sequencer keeps at the spine centre is not in their
-  // paths. frame_start only counts in IDLE, and last_beat is only set in
-  // INPUT.
+  // last_beat is only set in INPUT.
   logic in_idle;
   logic in_input;
   logic chirp_end;
   logic last_beat;
+  logic start_taken;
+  logic last_taken;
 
-  assign in_idle     = (state == STATE_IDLE);
-  assign in_input    = (state == STATE_INPUT);
   assign beat_valid  = beat_taken && (in_input || (in_idle && beat_user));
-  assign frame_start = beat_taken && beat_user;
+  assign start_taken = beat_taken && beat_user && in_idle;
   assign chirp_end   = (beat_range == 8'd255) && beat_second;
-  assign input_done  = beat_taken && last_beat;
+  assign last_taken  = beat_taken && last_beat;
+
+  // ---- Local frame state --------------------------------------------------
+  // IDLE and INPUT are kept here as well, so that the beat and ready logic
+  // stays at the west end instead of reaching for the sequencer's state. The
+  // flags leave IDLE and INPUT one edge before the sequencer does, and enter
+  // IDLE one edge after it, which only delays the rise of tready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_idle  <= 1'b0;
+      in_input <= 1'b0;
+    end else if (start_taken) begin
+      in_idle  <= 1'b0;
+      in_input <= 1'b1;
+    end else if (in_input && last_taken) begin
+      in_input <= 1'b0;
+    end else if (!in_idle && !in_input && state == STATE_IDLE) begin
+      in_idle <= 1'b1;
+    end
+  end
+
+  // ---- Frame events to the sequencer --------------------------------------
+  // Registered here, so that the wire to the spine centre has a cycle of its
+  // own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start <= 1'b0;
+      input_done  <= 1'b0;
+    end else begin
+      frame_start <= start_taken;
+      input_done  <= last_taken;
+    end
+  end
 
   // ---- Beat counters ------------------------------------------------------
   logic [6:0] next_chirp;
@@ -171,15 +199,13 @@ module dpu_frame_input
   end
 
   // ---- Last beat ----------------------------------------------------------
-  // last_beat is set when the counters move to the frame's last beat and
-  // next_to_last one beat earlier, so the ready register finds the next
-  // position's flag among registers. The local copy of N_c - 1 trails the
-  // frame's working copy by a cycle, which only matters in the first IDLE
-  // cycle, far from any last beat.
+  // last_beat is set when the counters move to the frame's last beat. The
+  // local copy of N_c - 1 trails the frame's working copy by a cycle, which
+  // only matters in the first IDLE cycle, far from any last beat.
   logic [6:0] chirp_last;
-  logic       final_next;
-  logic       next_to_last;
-  logic       final_coming;
+  logic       active;
+  logic       last_next;
+  logic       next_to_last_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,39 +215,50 @@ module dpu_frame_input
     end
   end
 
-  assign final_next = in_input
-                   && (next_chirp == chirp_last)
-                   && (next_range == 8'd255)
-                   && next_second;
+  assign active            = in_idle || in_input;
+  assign last_next         = in_input
+                          && (next_chirp == chirp_last) && (next_range == 8'd255) && next_second;
+  assign next_to_last_next = active
+                          && (next_chirp == chirp_last) && (next_range == 8'd255) && !next_second;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !(in_idle || in_input)) begin
-      last_beat    <= 1'b0;
-      next_to_last <= 1'b0;
+    if (!rst_n) begin
+      last_beat <= 1'b0;
     end else begin
-      last_beat    <= final_next;
-      next_to_last <= (next_chirp == chirp_last) && (next_range == 8'd255) && !next_second;
+      last_beat <= last_next;
     end
   end
-
-  assign final_coming = in_input && (beat_valid ? next_to_last : last_beat);
 
   // ---- Ready register -----------------------------------------------------
   // The beat taken at the coming edge is only seen one cycle later, so when
   // one beat is left tready is held high for single cycles until it arrives.
-  logic ready_next;
+  // The decision is registered a cycle ahead for each count of the events
+  // that it waits for (a beat taken, tready high), so the ready register
+  // beside the pin only picks one of three registers. ready_case rises a cycle
+  // after its conditions and falls with the last beat.
+  logic       allowed_next;
+  logic [2:0] ready_case;
+  logic [1:0] events;
 
-  assign ready_next = rst_n
-                   && (in_idle || in_input)
-                   && !input_done
-                   && (fetch_count == 2'd2)
-                   && !(final_coming && rfft_tready);
+  assign allowed_next = active && (fetch_count == 2'd2) && !last_taken;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
+      ready_case <= '0;
+    end else begin
+      ready_case[0] <= allowed_next;
+      ready_case[1] <= allowed_next && !last_next;
+      ready_case[2] <= allowed_next && !last_next && !next_to_last_next;
+    end
+  end
+
+  assign events = 2'(beat_taken) + 2'(rfft_tready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rfft_tready <= 1'b0;
     end else begin
-      rfft_tready <= ready_next;
+      rfft_tready <= ready_case[events];
     end
   end
 

@@ -10,7 +10,6 @@ module dpu_map_unit
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
-  input  logic                                   port_rst_n,
 
   // ---- Map words from the slices ------------------------------------------
   input  logic [SOURCES-1:0]                     slice_map_valid,
@@ -125,19 +124,25 @@ module dpu_map_unit
   assign read_word = bank_head[read_bank];
 
   // ---- Frame position -----------------------------------------------------
-  // A frame has 256 x N_d words; the last one leaves with map_tlast.
+  // A frame has 256 x N_d words; the last one leaves with map_tlast. pop_last
+  // is registered one word ahead, so the port's last flag starts from a
+  // register. N_d only changes at a release, long before the frame's first
+  // word.
   logic [15:0] word_index;
   logic [15:0] last_index;
   logic        pop_last;
 
-  assign last_index = {doppler_bins - 8'd1, 8'hFF};
-  assign pop_last   = (word_index == last_index);
+  always_ff @(posedge clk) begin
+    last_index <= {doppler_bins - 8'd1, 8'hFF};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_index <= '0;
+      pop_last   <= 1'b0;
     end else if (fifo_pop) begin
       word_index <= pop_last ? '0 : word_index + 1'b1;
+      pop_last   <= !pop_last && (word_index + 16'd1 == last_index);
     end
   end
 
@@ -145,9 +150,7 @@ module dpu_map_unit
   // The head register drives the port and the skid register catches the word
   // popped while map_tready is low. Only the head's load depends on
   // map_tready, and each byte group of the head takes its load enable from a
-  // copy of the valid register, so the pin drives few gates. map_tvalid
-  // itself also resets from the pin, so it is low from the first edge that
-  // samples rst_n low.
+  // copy of the valid register, so the pin drives few gates.
   logic                   skid_valid;
   logic [31:0]            skid_data;
   logic                   skid_last;
@@ -160,7 +163,7 @@ module dpu_map_unit
   assign valid_next = skid_valid || fifo_pop || !head_load;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n || !rst_n) begin
+    if (!rst_n) begin
       map_tvalid <= 1'b0;
     end else begin
       map_tvalid <= valid_next;

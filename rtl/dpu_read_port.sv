@@ -7,7 +7,6 @@ module dpu_read_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
   input  logic        held_next,
 
   // ---- Detection port -----------------------------------------------------
@@ -81,9 +80,11 @@ module dpu_read_port #(
   end
 
   // ---- Response FIFO ------------------------------------------------------
+  // The read side selects its word by a one-hot pointer, so the read mux
+  // starts from registers without a decoder in front of its 64 bits.
   logic [DEPTH-1:0][63:0]   fifo_data;
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [DEPTH-1:0]         read_select;
   logic [COUNT_WIDTH-1:0]   fifo_count;
   logic                     fifo_pop;
 
@@ -96,14 +97,14 @@ module dpu_read_port #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= DEPTH'(1);
       fifo_count    <= '0;
     end else begin
       if (rd_rsp_valid) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (fifo_pop) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       fifo_count <= fifo_count + COUNT_WIDTH'(rd_rsp_valid) - COUNT_WIDTH'(fifo_pop);
     end
@@ -114,8 +115,6 @@ module dpu_read_port #(
   // popped while det_rsp_ready is low. Only the head's load depends on
   // det_rsp_ready, and each byte group of the head takes its load enable
   // from a copy of the valid register, so the pin drives few gates.
-  // det_rsp_valid itself also resets from the pin, so it is low from the
-  // first edge that samples rst_n low.
   logic                   skid_valid;
   logic [63:0]            skid_data;
   logic                   head_load;
@@ -123,13 +122,19 @@ module dpu_read_port #(
   logic [BYTE_GROUPS-1:0] valid_copy;
   logic [63:0]            read_word;
 
-  assign read_word  = fifo_data[read_pointer];
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_word = read_word | (read_select[i] ? fifo_data[i] : 64'd0);
+    end
+  end
+
   assign fifo_pop   = (fifo_count != '0) && !(det_rsp_valid && skid_valid);
   assign head_load  = !det_rsp_valid || det_rsp_ready;
   assign valid_next = skid_valid || fifo_pop || !head_load;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n || !rst_n) begin
+    if (!rst_n) begin
       det_rsp_valid <= 1'b0;
     end else begin
       det_rsp_valid <= valid_next;
@@ -165,10 +170,7 @@ module dpu_read_port #(
   // ---- Credit counter -----------------------------------------------------
   // A request holds a credit from its handshake until its response leaves the
   // FIFO. The ready register is set one cycle ahead, so a handshake may still
-  // land in the cycle it is computed in; that one is counted as well. The
-  // ready register resets from the pin, and in the last cycle of a reset it
-  // rises as for the HELD state with no credit in use, which is the state
-  // that the reset leaves.
+  // land in the cycle it is computed in; that one is counted as well.
   logic [COUNT_WIDTH-1:0] credits_used;
   logic [COUNT_WIDTH-1:0] credits_next;
   logic [2:0]             room;
@@ -203,10 +205,8 @@ module dpu_read_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
       det_req_ready <= 1'b0;
-    end else if (!rst_n) begin
-      det_req_ready <= 1'b1;
     end else begin
       det_req_ready <= held_next && room_ok;
     end

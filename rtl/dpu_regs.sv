@@ -6,14 +6,12 @@ module dpu_regs
   import dpu_pkg::*;
 (
   // ---- Clocks and resets --------------------------------------------------
-  // The port resets come straight from the pins and only hold the ready
-  // registers low. Everything else takes the registered resets.
+  // lite_rst_n comes from its pin. rst_n is the clk domain's east copy, which
+  // the lite domain also samples to follow the clk domain's reset.
   input  logic        lite_clk,
   input  logic        lite_rst_n,
-  input  logic        lite_port_rst_n,
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
 
   // ---- AXI4-Lite slave ----------------------------------------------------
   // Accesses are word aligned, so address bits 1 and 0 are not decoded
@@ -103,6 +101,23 @@ module dpu_regs
   logic        acknowledge_toggle;
   logic [31:0] acknowledge_rdata;
 
+  // ---- Clk domain reset seen at lite_clk edges ---------------------------
+  // An access taken at the first lite_clk edge of a clk-domain reset is only
+  // decoded at the next edge, which may already follow the reset. The flag
+  // makes it end with SLVERR like every other access caught by the reset.
+  logic core_reset_seen;
+  logic core_reset;
+
+  always_ff @(posedge lite_clk) begin
+    if (!lite_rst_n) begin
+      core_reset_seen <= 1'b0;
+    end else begin
+      core_reset_seen <= !rst_n;
+    end
+  end
+
+  assign core_reset = !rst_n || core_reset_seen;
+
   // ---- Decode -------------------------------------------------------------
   logic        held;
   logic        ar_table;
@@ -170,7 +185,7 @@ module dpu_regs
       LITE_IDLE: begin
         if (ar_full) begin
           ar_full_next = 1'b0;
-          if (!rst_n) begin
+          if (core_reset) begin
             finish_read = 1'b1;
             finish_resp = RESP_SLVERR;
           end else if (ar_table) begin
@@ -192,7 +207,7 @@ module dpu_regs
           aw_full_next = 1'b0;
           w_full_next  = 1'b0;
           finish_write = 1'b1;
-          if (!rst_n || !strobe_ok) begin
+          if (core_reset || !strobe_ok) begin
             finish_resp = RESP_SLVERR;
           end else if (aw_table) begin
             if (held) begin
@@ -255,9 +270,9 @@ module dpu_regs
 
       LITE_WAIT: begin
         // A clk-domain reset drops the access, which then ends with SLVERR.
-        if (!rst_n || (acknowledge_toggle == request_toggle)) begin
-          finish_resp  = rst_n ? RESP_OKAY : RESP_SLVERR;
-          finish_rdata = rst_n ? acknowledge_rdata : 32'd0;
+        if (core_reset || (acknowledge_toggle == request_toggle)) begin
+          finish_resp  = core_reset ? RESP_SLVERR : RESP_OKAY;
+          finish_rdata = core_reset ? 32'd0 : acknowledge_rdata;
           if (request_is_read) begin
             finish_read     = 1'b1;
             lite_state_next = LITE_READ_RESP;
@@ -286,7 +301,7 @@ module dpu_regs
   logic accept_ok;
   logic channels_free;
 
-  assign accept_ok     = lite_port_rst_n && port_rst_n && (lite_state_next == LITE_IDLE);
+  assign accept_ok     = rst_n && (lite_state_next == LITE_IDLE);
   assign channels_free = !ar_full_next && !(aw_full_next && w_full_next);
 
   always_ff @(posedge lite_clk) begin
@@ -411,13 +426,23 @@ module dpu_regs
   // Clk domain
   // ==========================================================================
 
+  // ---- Lite reset for the clk side ----------------------------------------
+  // The clk side takes lite_rst_n through a lite_clk register, because the
+  // pin's input delay leaves no time before a clk edge that falls between two
+  // lite_clk edges.
+  logic handshake_rst_n;
+
+  always_ff @(posedge lite_clk) begin
+    handshake_rst_n <= lite_rst_n;
+  end
+
   // ---- Request detection --------------------------------------------------
   logic clk_reset;
   logic request_seen;
   logic request_new;
   logic table_busy;
 
-  assign clk_reset   = !rst_n || !lite_rst_n;
+  assign clk_reset   = !rst_n || !handshake_rst_n;
   assign request_new = (request_toggle != request_seen) && !table_busy;
 
   always_ff @(posedge clk) begin
@@ -454,7 +479,7 @@ module dpu_regs
   end
 
   // ---- Table request fields -----------------------------------------------
-  assign table_cancel = !lite_rst_n;
+  assign table_cancel = !handshake_rst_n;
   assign table_write  = request_write;
   assign table_index  = request_index;
   assign table_time   = request_time;

@@ -29,7 +29,8 @@ module dpu_twiddle_gen
   input  logic [31:0]         frame_step,
 
   // ---- Start time of the step's chirp, one cycle after the step -----------
-  input  logic [31:0]         time_data,
+  // One copy for each lane, so that no register drives all four multipliers
+  input  logic [LANES-1:0][31:0] time_data,
 
   // ---- Aligned twiddles and schedule --------------------------------------
   output logic [32*LANES-1:0] twid_data,
@@ -98,15 +99,15 @@ module dpu_twiddle_gen
 
     always_ff @(posedge clk) begin
       for (int b = 0; b < 8; b++) begin
-        partial_low[b] <= 20'(freq_low * time_data[4*b +: 4]);
+        partial_low[b] <= 20'(freq_low * time_data[l][4*b +: 4]);
       end
       for (int b = 0; b < 4; b++) begin
-        partial_cross[b] <= 20'(freq_high * time_data[4*b +: 4]);
+        partial_cross[b] <= 20'(freq_high * time_data[l][4*b +: 4]);
       end
-      partial_top_0 <= 16'(freq_high * time_data[19:16]);
-      partial_top_1 <= 12'(freq_high[11:0] * time_data[23:20]);
-      partial_top_2 <= 8'(freq_high[7:0] * time_data[27:24]);
-      partial_top_3 <= 4'(freq_high[3:0] * time_data[31:28]);
+      partial_top_0 <= 16'(freq_high * time_data[l][19:16]);
+      partial_top_1 <= 12'(freq_high[11:0] * time_data[l][23:20]);
+      partial_top_2 <= 8'(freq_high[7:0] * time_data[l][27:24]);
+      partial_top_3 <= 4'(freq_high[3:0] * time_data[l][31:28]);
     end
 
     // ---- Half products ---------------------------------------------------

@@ -73,25 +73,31 @@ module lapis_dpu
   // Resets
   // ==========================================================================
 
-  // rst_n is registered once for each region of the spine and once for each
-  // slice, so that no single register drives the whole die. The copies are
-  // equal registers, which synthesis keeps apart.
+  // rst_n passes a register beside its pin and then one register for each
+  // region: the west end, the centre, the east end and each slice beside its
+  // spine port. Every clk-domain register and each slice's rst_n pin take
+  // their region's copy, so the domain enters and leaves reset on one edge,
+  // two edges after the pin. The region copies are equal registers, which
+  // synthesis keeps apart.
+  logic              pin_rst_n;
   logic              west_rst_n;
   logic              centre_rst_n;
   logic              east_rst_n;
   logic [SLICES-1:0] slice_rst_n;
-  logic              lite_core_rst_n;
 
   always_ff @(posedge clk) begin
-    west_rst_n   <= rst_n;
-    centre_rst_n <= rst_n;
-    east_rst_n   <= rst_n;
-    slice_rst_n  <= {SLICES{rst_n}};
+    pin_rst_n <= rst_n;
   end
 
-  always_ff @(posedge lite_clk) begin
-    lite_core_rst_n <= lite_rst_n;
+  always_ff @(posedge clk) begin
+    west_rst_n   <= pin_rst_n;
+    centre_rst_n <= pin_rst_n;
+    east_rst_n   <= pin_rst_n;
+    slice_rst_n  <= {SLICES{pin_rst_n}};
   end
+
+  // lite_rst_n goes to the register block unregistered, since its pin lies
+  // at the east end beside the AXI4-Lite port.
 
   // ==========================================================================
   // Register block
@@ -116,11 +122,9 @@ module lapis_dpu
 
   dpu_regs u_regs (
     .lite_clk        (lite_clk),
-    .lite_rst_n      (lite_core_rst_n),
-    .lite_port_rst_n (lite_rst_n),
+    .lite_rst_n      (lite_rst_n),
     .clk             (clk),
     .rst_n           (east_rst_n),
-    .port_rst_n      (rst_n),
     .axil_awvalid    (axil_awvalid),
     .axil_awready    (axil_awready),
     .axil_awaddr     (axil_awaddr),
@@ -179,7 +183,6 @@ module lapis_dpu
   dpu_frame_input u_frame_input (
     .clk           (clk),
     .rst_n         (west_rst_n),
-    .port_rst_n    (rst_n),
     .rfft_tdata    (rfft_tdata),
     .rfft_tvalid   (rfft_tvalid),
     .rfft_tlast    (rfft_tlast),
@@ -358,9 +361,11 @@ module lapis_dpu
     .sched_freq        (step_freq)
   );
 
-  logic [31:0] time_data;
+  logic [LANES-1:0][31:0] time_data;
 
-  dpu_chirp_table u_chirp_table (
+  dpu_chirp_table #(
+    .TIME_COPIES (LANES)
+  ) u_chirp_table (
     .clk           (clk),
     .rst_n         (centre_rst_n),
     .time_req      (time_req),
@@ -602,7 +607,6 @@ module lapis_dpu
   dpu_read_port u_read_port (
     .clk           (clk),
     .rst_n         (east_rst_n),
-    .port_rst_n    (rst_n),
     .held_next     (held_next),
     .det_req_valid (det_req_valid),
     .det_req_addr  (det_req_addr),
@@ -783,7 +787,6 @@ module lapis_dpu
   ) u_map_unit (
     .clk               (clk),
     .rst_n             (east_rst_n),
-    .port_rst_n        (rst_n),
     .slice_map_valid   (return_map_valid),
     .slice_map_data    (return_map_data),
     .map_reserve       (map_reserve),

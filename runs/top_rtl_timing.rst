@@ -109,3 +109,88 @@ difference.
 
 The clock tree, routing and the FF corner after the tree were not run. The hold figures above are
 before the tree.
+
+=======================================
+Run P4 to P10: reset pipeline and ports
+=======================================
+
+The runs below use the routed slice's views (abstract and Liberty at SS, TT and FF) and the same
+constraints as P2, with ``rst_n`` at half a clock period outside the pin. P4 places the RTL of P2 with
+these views, so it is the reference for the changes that follow.
+
+4 Causes and fixes
+==================
+
+In P4 the four worst endpoints were the port registers that took ``rst_n`` from the pin, at both ends
+of the die (``det_req_ready`` -214.8 ps, ``map_tvalid`` -210.9 ps, ``axil_arready`` -196.8 ps,
+``beat_taken`` -192.7 ps). The interface required them to fall at the first edge that samples the pin
+low. It now specifies a reset pipeline of depth 2 instead (Lapis-DPU interface, section 5.1): a
+register beside the pin, then one register each for the west end, the centre, the east end and every
+slice. Every top register and every slice's ``rst_n`` pin take their region's copy, so the ``clk``
+domain enters and leaves reset at edges R0 + 2 and E + 2. ``lite_rst_n`` goes to the register block
+unregistered, since its pin lies beside the AXI4-Lite port, and the ``clk`` side of the table handshake
+takes it through one ``lite_clk`` register. The register block samples the east copy at ``lite_clk``
+edges, and an access taken at the first of those edges in a reset also ends with SLVERR.
+
+The frame input's ready logic then led (-74.5 ps in P5). ``beat_user`` reached ``rfft_tready`` and the
+sequencer's state at the centre through the same gates, which the placer put between the two. The
+frame input now keeps its own IDLE and INPUT flags, sends ``frame_start`` and ``input_done`` to the
+sequencer through registers, and registers the ready decision for each count of the events it waits for
+(beat taken, ``rfft_tready`` high), so the port register selects among three registers. The read
+port's response FIFO is read with a one-hot pointer instead of a decoded one (-50.3 ps in P7). The map
+unit's last-word compare is made one word ahead into a register. The chirp table gives each twiddle
+lane its own copy of the start time register, which drove all four lanes' multipliers.
+
+5 Results
+=========
+
+The figures below are at SS with estimated parasitics and no clock tree, from the placement stage's
+figures and from a report with the scan enable cut, as in P1 to P3.
+
+=====  ===========================================  =========  ==========  =============  =======
+Run    RTL                                          WNS (ps)   TNS (ns)    Cells placed   SLVT
+=====  ===========================================  =========  ==========  =============  =======
+P4     as P2, routed slice views                    -214.8     -8.92       89,619         10.2%
+P5     reset pipeline                               -80.1      -7.29       90,931         9.1%
+P6     P5 and local frame flags                     -114.3     -6.17       90,723         9.3%
+P7     P6 and registered frame events               -50.3      -0.42       91,301         11.6%
+P8     P7, read port, ready register, time copies   -69.4      -2.05       91,387         11.0%
+P9     P8 and map last flag                         -91.6      -7.74       90,282         9.3%
+P10    P9 and ready decision by event count         -58.3      -5.85       91,325         13.0%
+=====  ===========================================  =========  ==========  =============  =======
+
+The worst slack of each unit in P4 and P10 follows, in ps.
+
+=================  ========  ========
+Unit               P4        P10
+=================  ========  ========
+read port          -214.8    -10.8
+map unit           -210.9    -1.7
+register block     -196.8    +109.8
+frame input        -192.7    -24.1
+correction         -94.2     -58.3
+twiddle generator  -90.9     -57.1
+hub                -74.6     -21.4
+sequencer          -70.9     +64.7
+=================  ========  ========
+
+The ``rst_n`` input now has 235 ps of slack to the pin register, and the farthest slice copies
+(pairs 0 and 3) 60 ps. Synthesis gives 77,025 cells with 18,091 registers, against 76,295 and 17,958
+in P4. The frame takes 32,889 cycles at 32 x 32 (ratio 1.0037) as before, and frames of 32 x 32
+(two data sets), 48 x 40 and the resync case equal the model's map and cube. Every engine read takes
+12 stages, no control output is unknown after reset, and a testbench of the reset timing checks the
+port outputs at R0 + 1, R0 + 2, E + 1 and E + 2, reads taken at the first ``lite_clk`` edge of a
+reset, and accesses in the first cycle after each reset.
+
+6 Open paths
+============
+
+The misses left vary by 30 to 50 ps between placements of nearly equal netlists (P8 to P10). The
+correction's multipliers (``dpu_cmul`` stage 2) and the twiddle generator's half products miss by
+35 to 110 ps in every run. Their paths start at scan flops left at SDFHx1 (clock to output 80 to
+120 ps, setup 40 to 53 ps), which the top's layout does not size, while synthesis timed them with
+plain flops. The frame input's ready path is three gates long, but the placer puts them between the
+west port strip and the frame input's other registers, about 300 um from the pins. The hub's
+requester select from the far pairs misses by up to 21 ps.
+
+The clock tree, routing and the FF corner after the tree were not run.
