@@ -72,6 +72,13 @@ B_TOP         = $(BUILD)/$(TOP)
 # Variables that every layout stage reads
 STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow
 
+# One layout stage, flow/LEVEL/STAGE.tcl, logged to LEVEL/logs/STAGE.log. The
+# stage's checks and figures of an earlier run are removed first, so that
+# the flow gate never reads them for a stage that failed.
+# $(call run_stage,LEVEL,STAGE)
+run_stage = rm -f $(BUILD)/$(1)/$(2)_checks.txt $(BUILD)/$(1)/$(2)_figures.txt; \
+            $(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(BUILD)/$(1)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null
+
 # ---- Slice ------------------------------------------------------------------
 SLICE_SYNTH_IN = $(SLICE_RTL) $(RTL_INCLUDES) $(SLICE_JSON) flow/$(SLICE)/func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 $(eval $(call stamp,$(SLICE),synth,$(SLICE_SYNTH_IN),$(LIB_FILES_SS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE)))
@@ -81,7 +88,7 @@ $(eval $(call stamp,$(SLICE),cts,$(B_SLICE)/place.hash flow/$(SLICE)/cts.tcl too
 $(eval $(call stamp,$(SLICE),grt,$(B_SLICE)/cts.hash flow/$(SLICE)/grt.tcl,))
 $(eval $(call stamp,$(SLICE),route,$(B_SLICE)/grt.hash flow/$(SLICE)/route.tcl,))
 $(eval $(call stamp,$(SLICE),gds,$(B_SLICE)/route.hash flow/common/gds_merge.py,$(GDS_FILES)))
-$(eval $(call stamp,$(SLICE),views,$(B_SLICE)/route.hash flow/$(SLICE)/views.tcl,))
+$(eval $(call stamp,$(SLICE),views,$(B_SLICE)/route.hash flow/common/handoff/views.tcl,))
 
 $(B_SLICE)/synth.v: $(B_SLICE)/synth.hash
 	DESIGN=$(SLICE) NETLIST=$@ REPORT_DIR=$(B_SLICE)/reports \
@@ -92,21 +99,23 @@ $(B_SLICE)/synth.v: $(B_SLICE)/synth.hash
 	$(SYNTH_RUN) > $(B_SLICE)/logs/synth.log 2>&1 || { tail -20 $(B_SLICE)/logs/synth.log; exit 1; }
 
 $(B_SLICE)/floorplan.odb: $(B_SLICE)/floorplan.hash | $(B_SLICE)/synth.v
-	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/floorplan.log flow/$(SLICE)/floorplan.tcl > /dev/null
+	$(call run_stage,$(SLICE),floorplan)
 
 $(B_SLICE)/place.odb: $(B_SLICE)/place.hash | $(B_SLICE)/floorplan.odb
-	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/place.log flow/$(SLICE)/place.tcl > /dev/null
+	$(call run_stage,$(SLICE),place)
 
 $(B_SLICE)/cts.odb: $(B_SLICE)/cts.hash | $(B_SLICE)/place.odb
-	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/cts.log flow/$(SLICE)/cts.tcl > /dev/null
+	$(call run_stage,$(SLICE),cts)
 
 $(B_SLICE)/grt.odb: $(B_SLICE)/grt.hash | $(B_SLICE)/cts.odb
-	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/grt.log flow/$(SLICE)/grt.tcl > /dev/null
+	$(call run_stage,$(SLICE),grt)
 
-# The routed database, its DEF, netlist and parasitics
+# The routed database, its DEF, netlist and parasitics. A route that ends
+# with router violations has written its files for a look, but its database
+# is removed, so that make takes it up again.
 SLICE_FINAL = $(addprefix $(B_SLICE)/final.,odb def v) $(foreach c,SS TT FF,$(B_SLICE)/final_$(c).spef)
 $(B_SLICE)/final.odb: $(B_SLICE)/route.hash | $(B_SLICE)/grt.odb
-	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/route.log flow/$(SLICE)/route.tcl > /dev/null
+	$(call run_stage,$(SLICE),route) || { rm -f $@; exit 1; }
 $(filter-out %.odb,$(SLICE_FINAL)): $(B_SLICE)/final.odb
 
 # Memories have no layout in the kit and stay empty cells in the GDS.
@@ -118,13 +127,17 @@ $(B_SLICE)/final.gds: $(B_SLICE)/gds.hash | $(B_SLICE)/final.odb
 
 # One session per corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output.
-SLICE_VIEWS = $(B_SLICE)/$(SLICE).lef $(foreach c,SS TT FF,$(B_SLICE)/$(SLICE)_$(c).lib)
+# $(call write_views,LEVEL)
+define write_views
+for corner in SS TT FF; do \
+  $(STAGE_ENV) LEVEL=$(1) VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_LOG) $(BUILD)/$(1)/logs/views_$$corner.log \
+    flow/common/handoff/views.tcl > /dev/null || exit 1; \
+done
+cat $(BUILD)/$(1)/$(1).lef $(foreach c,SS TT FF,$(BUILD)/$(1)/$(1)_$(c).lib) | sha256sum > $@
+endef
+
 $(B_SLICE)/views.stamp: $(B_SLICE)/views.hash | $(B_SLICE)/final.odb
-	for corner in SS TT FF; do \
-	  $(STAGE_ENV) VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/views_$$corner.log \
-	    flow/$(SLICE)/views.tcl > /dev/null || exit 1; \
-	done
-	cat $(SLICE_VIEWS) | sha256sum > $@
+	$(call write_views,$(SLICE))
 
 # ---- Top --------------------------------------------------------------------
 # The top's stage rules ($(B_TOP)/synth.v, floorplan.odb, place.odb) come
@@ -140,7 +153,7 @@ grt:       $(BUILD)/$(LEVEL)/grt.odb
 route:     $(BUILD)/$(LEVEL)/final.odb
 slice-views: $(B_SLICE)/views.stamp
 
-slice: $(B_SLICE)/place.odb $(B_SLICE)/views.stamp
+slice: $(SLICE_FINAL) $(B_SLICE)/views.stamp
 slice-route: $(SLICE_FINAL) $(B_SLICE)/final.gds
 top:   $(B_TOP)/place.odb
 
@@ -162,10 +175,133 @@ check-floorplan-fault: $(B_SLICE)/place.odb
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)
 
+# ---- Hand-off views ---------------------------------------------------------
+# Each routed level is handed off as GDS, abstract, netlist, a timing view
+# and parasitics per corner, and the constraints of each mode as applied to
+# the routed design. The files come from the level's build folder, and a
+# file that is missing there fails the target.
+HANDOFF  = $(BUILD)/handoff
+CORNERS  = SS TT FF
+MODES    = func shift
+
+# $(call handoff_files,LEVEL)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach c,$(CORNERS),_$(c).lib _$(c).spef) \
+                  $(foreach m,$(MODES),_$(m).sdc))
+
+# $(call copy_file,SOURCE)
+define copy_file
+@test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }
+@mkdir -p $(@D)
+cp $(1) $@
+endef
+
+# The views of the top come from the same script as the slice's.
+$(eval $(call stamp,$(TOP),views,$(B_TOP)/route.hash flow/common/handoff/views.tcl,))
+$(B_TOP)/views.stamp: $(B_TOP)/views.hash | $(B_TOP)/final.odb
+	$(call write_views,$(TOP))
+
+# A hardened block that stayed an empty cell in a level's GDS fails the copy.
+# $(call handoff_rules,LEVEL)
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	$$(call copy_file,$$<)
+	@! grep -q '^gds: $(SLICE) has no layout' $(BUILD)/$(1)/logs/gds.log || \
+	  { rm -f $$@; echo "handoff: $(SLICE) is not merged into $$<"; exit 1; }
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	$$(call copy_file,$$<)
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
+	$$(call copy_file,$$<)
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
+	$$(call copy_file,$(BUILD)/$(1)/$(1).lef)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+	$$(call copy_file,$(BUILD)/$(1)/$(1)_$$*.lib)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/$(1)/%.sdc
+	@mkdir -p $$(@D)
+	$(STAGE_ENV) LEVEL=$(1) SDC_MODE=$$* SDC_OUT=$(abspath $$@) $(PNR_RUN) $(PNR_LOG) $(BUILD)/$(1)/logs/handoff_$$*.log \
+	  flow/common/handoff/sdc.tcl > /dev/null
+	@test -s $$@ || { echo "handoff: $$@ was not written"; exit 1; }
+endef
+$(eval $(call handoff_rules,$(SLICE)))
+$(eval $(call handoff_rules,$(TOP)))
+
+# The top is taken only once its route has written its database, and after
+# the slice, whose GDS its own GDS merges. Like every target, the hand-off
+# first remakes a level whose inputs have changed, the top's route included.
+handoff:
+	@$(MAKE) --no-print-directory handoff-slice
+	@$(MAKE) --no-print-directory handoff-top
+
+handoff-slice: $(call handoff_files,$(SLICE))
+	cd $(HANDOFF)/$(SLICE) && sha256sum $(notdir $^) > SHA256SUMS
+
+handoff-top:
+	@test -f $(B_TOP)/final.odb || { echo "handoff: $(B_TOP)/final.odb is missing, so the top is not routed"; exit 1; }
+	@test -f $(B_SLICE)/final.gds || { echo "handoff: $(B_SLICE)/final.gds is missing"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-top-files
+
+handoff-top-files: $(call handoff_files,$(TOP))
+	cd $(HANDOFF)/$(TOP) && sha256sum $(notdir $^) > SHA256SUMS
+
+# ---- Sign-off ---------------------------------------------------------------
+# Every level from a clean build to GDS, the slice first, then each level's
+# sign-off run and the project's own checks on the routed netlists. Every step
+# runs even after a failure, and the summary fails if any step failed or a
+# level did not reach SIGNOFF PASS. SIGNOFF_CLEAN=0 keeps the level builds
+# and lets make bring them up to date.
+SIGNOFF        ?= signoff
+SIGNOFF_DIR     = $(BUILD)/signoff
+SIGNOFF_RESULTS = $(SIGNOFF_DIR)/results.txt
+SIGNOFF_STEP    = .ci/step.sh $(SIGNOFF_RESULTS)
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_CLEAN  ?= 1
+SIGNOFF_LEVELS  = $(SLICE) $(TOP)
+
+# ECO stages, when the project has them: eco/ holds the patches, the target
+# eco builds them on the frozen databases, and each signoff/*_eco*.toml is
+# signed off after the levels.
+SIGNOFF_ECO     = $(if $(wildcard eco/*),eco)
+SIGNOFF_CONFIGS = $(SIGNOFF_LEVELS) $(basename $(notdir $(sort $(wildcard signoff/*_eco*.toml))))
+
+OWN_FINAL   = OWN_SOURCE=netlist OWN_TOP_NETLIST=$(B_TOP)/final.v OWN_SLICE_NETLIST=$(B_SLICE)/final.v \
+              SCAN_NETLIST=$(B_SLICE)/final.v
+OWN_SIGNOFF = own-reset-x own-reset-x-fault own-latency own-latency-fault own-slvt own-slvt-fault \
+              own-scan-slice own-scan-slice-fault own-flat-timing
+
+signoff:
+	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(HANDOFF); fi
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_RESULTS)
+	@$(SIGNOFF_STEP) build-$(SLICE) $(MAKE) --no-print-directory slice slice-route
+	@$(SIGNOFF_STEP) build-$(TOP)   $(MAKE) --no-print-directory top-route
+	@$(if $(SIGNOFF_ECO),$(SIGNOFF_STEP) build-eco $(MAKE) --no-print-directory eco,true)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF_STEP) signoff-$$config $(MAKE) --no-print-directory signoff-level SIGNOFF_CONFIG=$$config; \
+	done
+	@for check in $(OWN_SIGNOFF); do \
+	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check $(OWN_FINAL); \
+	done
+	@$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff
+	@echo; echo "Sign-off summary"; cat $(SIGNOFF_RESULTS)
+	@passed=$$(grep -c ' PASS ' $(SIGNOFF_RESULTS) || true); \
+	 failed=$$(grep -c ' FAIL ' $(SIGNOFF_RESULTS) || true); \
+	 echo "$$passed passed, $$failed failed"; \
+	 test "$$failed" -eq 0
+
+# One sign-off run, which passes on SIGNOFF PASS only: OPEN leaves items on
+# the pending list, and a design with open items is not signed off.
+signoff-level:
+	@test -n "$(SIGNOFF_CONFIG)" || { echo "signoff-level needs SIGNOFF_CONFIG"; exit 1; }
+	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG) \
+	  > $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG).log 2>&1 || true
+	@tail -3 $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG).log
+	@tail -1 $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG).log | grep -q '^SIGNOFF PASS'
+
 .PHONY: synth floorplan place cts grt route slice-views slice slice-route top check-floorplan check-floorplan-fault clean-level FORCE
+.PHONY: handoff handoff-slice handoff-top handoff-top-files signoff signoff-level
 FORCE:
 
 # ---- Equivalence, own checks and the test command ---------------------------
 include tools/equiv.mk
 include tests/own/rules.mk
+include tests/own/scan.mk
 include .ci/ci.mk

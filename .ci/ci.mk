@@ -35,6 +35,10 @@ test-flow:
 	@$(STEP) flow-gate-fault       $(MAKE) --no-print-directory flow-gate-fault
 	@$(STEP) slice-flow            $(MAKE) --no-print-directory slice
 	@$(STEP) slice-place-gate      $(MAKE) --no-print-directory flow-gate LEVEL=dpu_slice GATE_STAGE=place
+	@$(STEP) slice-cts-gate        $(MAKE) --no-print-directory flow-gate LEVEL=dpu_slice GATE_STAGE=cts
+	@$(STEP) slice-route-gate      $(MAKE) --no-print-directory flow-gate LEVEL=dpu_slice GATE_STAGE=route
+	@$(STEP) slice-scan            $(MAKE) --no-print-directory own-scan-slice
+	@$(STEP) slice-scan-fault      $(MAKE) --no-print-directory own-scan-slice-fault
 	@$(STEP) slice-floorplan-check $(MAKE) --no-print-directory check-floorplan LEVEL=dpu_slice
 	@$(STEP) floorplan-check-fault $(MAKE) --no-print-directory check-floorplan-fault
 	@$(STEP) slice-early           $(SIGNOFF) run signoff/dpu_slice.toml --early $(BUILD)/dpu_slice/place.def
@@ -42,7 +46,7 @@ test-flow:
 	@$(STEP) top-place-gate        $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=place
 	@$(STEP) top-floorplan-check   $(MAKE) --no-print-directory check-floorplan LEVEL=lapis_dpu
 	@$(STEP) top-early             $(SIGNOFF) run signoff/lapis_dpu.toml --early $(BUILD)/lapis_dpu/place.def
-	@$(STEP) slice-equiv           $(MAKE) --no-print-directory equiv-slice
+	@$(STEP) slice-equiv           $(MAKE) --no-print-directory equiv-slice NETLIST=$(BUILD)/dpu_slice/final.v
 	@$(STEP) top-equiv             $(MAKE) --no-print-directory equiv-top
 	@$(STEP) equiv-fault           $(MAKE) --no-print-directory equiv-fault
 

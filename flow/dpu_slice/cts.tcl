@@ -50,9 +50,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Clock and repair buffers join the supply nets.
+global_connect
+
 # ---- Reports ----------------------------------------------------------------
 estimate_parasitics -placement
 report_place_figures $build_dir cts $corners
+report_stage_checks $build_dir cts $sdc_files
 report_clock_skew -digits 1 > [file join $build_dir cts_skew.txt]
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [file join $build_dir cts_setup_SS.txt]
 report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 > [file join $build_dir cts_hold_FF.txt]

@@ -11,7 +11,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ---- Detailed route ---------------------------------------------------------
 # Signals and clocks stay on M1 to M6. M1 is left to the cells' own pins.
-detailed_route -output_drc [file join $build_dir route_drc.rpt] \
+set drc_report [file join $build_dir route_drc.rpt]
+file delete $drc_report
+detailed_route -output_drc $drc_report \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
   -verbose 1
 global_connect
@@ -22,13 +24,6 @@ check_placement -verbose
 write_db  [file join $build_dir final.odb]
 write_def [file join $build_dir final.def]
 write_verilog -remove_cells $fill_cells [file join $build_dir final.v]
-
-# ---- Router violations ------------------------------------------------------
-# A layout with violations left stops here, with its files written for a look.
-set report [open [file join $build_dir route_drc.rpt]]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-if {$violations > 0} { error "route: $violations violations left by the router" }
 
 # ---- Parasitics -------------------------------------------------------------
 # The kit has one set of extraction rules, so every corner gets the same RC.
@@ -44,6 +39,13 @@ foreach corner $corners {
 
 # ---- Reports ----------------------------------------------------------------
 report_place_figures $build_dir route $corners
+report_stage_checks $build_dir route $sdc_files $drc_report
 report_clock_skew -digits 1 > [file join $build_dir route_skew.txt]
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [file join $build_dir route_setup_SS.txt]
 report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 > [file join $build_dir route_hold_FF.txt]
+
+# ---- Router violations ------------------------------------------------------
+# A layout with violations left fails the stage once its files and reports
+# are written.
+set violations [count_router_violations $drc_report]
+if {$violations != 0} { error "route: router violations: $violations" }

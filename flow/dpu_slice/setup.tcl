@@ -59,6 +59,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use {SDFHx*}
 
 # ---- Constraints ------------------------------------------------------------
+# Every mode's constraints, for the stage checks of their object queries
+set sdc_files [list [file join $level_dir func.sdc] [file join $level_dir shift.sdc]]
+
 # The layout leaves scan enable free, so that shift paths get hold repair.
 # Its setup is timed in shift mode at sign-off, at 10 ns.
 proc read_func_sdc {} {

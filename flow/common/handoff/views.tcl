@@ -1,9 +1,15 @@
 # ============================================================================
-# views.tcl : dpu_slice abstract and timing view of one corner
+# views.tcl : abstract and timing view of a routed level
 # ============================================================================
+# Run once per corner (VIEW_CORNER) for the level in LEVEL. The level's
+# setup must then load that corner alone, since with several corners loaded
+# every view gets the slow corner's clock-to-output.
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join $::env(FLOW_DIR) $::env(LEVEL) setup.tcl]
 
+if {[llength $corners] != 1} {
+  error "views: $design loaded corners {$corners}; one corner per session is needed"
+}
 set corner [lindex $corners 0]
 read_db [file join $build_dir final.odb]
 
