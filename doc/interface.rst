@@ -5,9 +5,14 @@ Lapis-DPU interface
 1 Ports of lapis_dpu
 ====================
 
-The top, ``lapis_dpu``, has the ports below. Every signal port is registered at the top, with an input flip-flop
-right after the pin and an output flip-flop right before it. The ``rfft_`` ports lie on the west edge, the
-``map_``, ``det_``, ``axil_`` and scan ports on the east edge, and ``clk`` at the middle of the north edge.
+The top, ``lapis_dpu``, has the ports below. Every data and handshake port is registered at the top, with an
+input flip-flop right after the pin and an output flip-flop right before it, except the ready inputs
+``map_tready`` and ``det_rsp_ready``. Each of these drives one level of logic ahead of its registers,
+because it controls the skid buffer behind its port. The head register that drives the port loads only
+while the ready input is high, and a skid register catches the word in flight. The resets are sampled as
+section 5.1 states. The ``rfft_`` ports lie on the west edge, the ``map_``, ``det_``, ``axil_`` and scan
+ports, ``lite_clk`` and ``lite_rst_n`` on the east edge, and ``clk`` and ``rst_n`` at the middle of the
+north edge.
 
 ====================  ====  =====  ==========  ===================================================
 Name                  Dir   Width  Clock       Meaning
@@ -385,7 +390,9 @@ Name                   Dir   Width      Meaning
 Times at the slice count the cycles in which a value is held in the slice's port register. An input is
 in its input register one cycle after it was on the pin, and an output register drives its pin directly.
 All ``sched_*`` and ``twid_data`` fields reach the eight slices in the same cycle, because the top's trunk
-has the same number of stages to every slice.
+has the same number of stages to every slice. The top registers the other end of every slice port too,
+and the timing budget of each such hop (278 ps inside the slice, 416 ps outside) is derived in the
+Lapis-DPU specification, section 7.2.
 
 7.3 Schedule interface
 ----------------------
@@ -414,7 +421,13 @@ keeps its own tag pipeline for this and nothing else identifies a response.
 ``sched_engine_on`` enables the engine and map stage clock gate. The slice also opens the gate while
 ``rst_n`` is low and while ``test_mode`` is high. ``slice_idle`` is high when no write-back waits and no
 result is in the rounding or map pipeline. The top keeps ``sched_engine_on`` high from the frame's first
-column load until every slice shows ``slice_idle``.
+column load until every slice shows ``slice_idle``, and sends slots and MAC steps only while it is high.
+
+``sched_engine_on`` is sampled with ``sched_op`` in the same cycle. A load or write-back slot that arrives
+with ``sched_engine_on`` low is dropped and gives no engine request, whatever ``test_mode`` is, because
+the gated engine still holds its last group and would send that group's write-backs again. A MAC step
+that arrives with ``sched_engine_on`` low reaches the engine only while ``test_mode`` or ``rst_n`` holds
+the gate open, and is otherwise lost.
 
 The sequencer keeps the four rules of the Lapis-DPU specification, section 4.2, and never sends a
 write-back slot for a group before W_LAT has passed (section 7.5). The slice bench asserts these rules.

@@ -50,12 +50,12 @@ Frame time                       128 x N_c x ceil(N_d / L) cycles, plus 1% (sect
 3 Units
 =======
 
-The units are listed below with first cell estimates at L = 4. The macros are the kit's
-``fakeram_256x128`` (cube bank), ``fakeregfile_128x64`` (ping-pong buffer) and ``fakeram7_128x64``
-(chirp table), each behind a wrapper.
+The units are listed below with the first cell estimates at L = 4, made before any synthesis. The
+macros are the kit's ``fakeram_256x128`` (cube bank), ``fakeregfile_128x64`` (ping-pong buffer) and
+``fakeram7_128x64`` (chirp table), each behind a wrapper.
 
 ==================  ===========  =======================  ========  ==========================================
-Unit                Place        Memories                 Cells     Function
+Unit                Place        Memories                 Estimate  Function
 ==================  ===========  =======================  ========  ==========================================
 Correction          top, west    reads the chirp table    9,000     rotates each sample by the phase of its chirp's offset and range bin (section 6.5), with two complex multipliers and one sine/cosine generator
 Cube writer         top, west    none                     1,000     packs the two beats of a range bin into one 128-bit word and addresses the skewed cube
@@ -64,7 +64,7 @@ Twiddle generator   top, centre  reads the chirp table    12,000    L phases f(d
 Frame sequencer     top, centre  none                     2,000     frame states and the lockstep schedule
 Spine crossbar      top, centre  none                     15,000    hub joining 10 requesters to 8 slices at a fixed latency (section 7)
 Spine registers     top, spine   none                     6,000     port, repeater and balancing registers of the crossbar and the twiddle trunk
-Map unit            top, east    32L words, flip-flops    7,000     collects the slices' map words in a FIFO and drives the map stream
+Map unit            top, east    32L words, flip-flops    7,000     collects the slices' map words in a FIFO read through eight banked head registers (section 4.4) and drives the map stream
 Read port           top, east    none                     1,000     detection reads through the crossbar
 Register block      top, east    none                     2,500     AXI4-Lite slave on ``lite_clk``, configuration, status and the chirp table window
 Bank array          slice        16 x fakeram_256x128     4,000     bank controller with lane writes by read-modify-write, 16:1 read mux
@@ -72,14 +72,31 @@ Engine              slice        1 x fakeregfile_128x64   20,000    column loade
 Map stage           slice        sum buffer, 128 x 16     7,000     magnitude, its log2 and the sum over the four receivers, in that order
 ==================  ===========  =======================  ========  ==========================================
 
-This gives 55,500 cells at the top and 31,000 in each slice, 303,500 in all, against the 310,000 planned.
-There are 137 macros: 128 cube banks, 8 ping-pong buffers and the chirp table. The map unit's FIFO holds
-32L words of 32 bits, and its 4,096 flip-flops and read mux make up most of that unit.
+The estimates add up to 55,500 cells at the top and 31,000 in each slice, 303,500 in all. The first
+synthesis of the full design, at both lane counts that section 4.3 allows, measured the cell counts below
+(runs S1, S2, T1 and T2). The top was synthesized with the slice as a black box, so its count holds the
+top's own cells.
+
+=======================  ==========  ==========  ==========
+Level                    Estimate    L = 4       L = 2
+=======================  ==========  ==========  ==========
+Slice, each              31,000      31,361      20,397
+Top                      55,500      74,350      57,409
+Design, 8 slices + top   303,500     325,238     220,585
+=======================  ==========  ==========  ==========
+
+L = 4 comes within 4.9% of the 310,000 cells of the requirements and L = 2 falls 29% short, so L is 4.
+The measured counts replace the estimates as the planned size: about 31,400 cells a slice and 74,000 at
+the top. The top exceeds its estimate mostly in the map unit, whose FIFO of 32L words of 32 bits holds
+4,096 flip-flops, and in the spine registers. The timing changes made since (synthesis aimed at 95% of
+the period, and the top's RTL changes of runs P1 to P10) raised the counts to about 32,400 a slice and
+77,000 at the top. There are 137 macros: 128 cube banks, 8 ping-pong buffers and the chirp table.
 
 The kit gives the three memories a LEF and a typical Liberty view only. Timing through them is taken
 from that view with a 10% derate and is an estimate. The project writes the simulation models of
 ``fakeram7_128x64`` and ``fakeregfile_128x64`` from their LEF pins, because the kit ships no model of
-the first and a model with other ports for the second.
+the first and a model with other ports for the second. The register file's wrapper passes the macro's
+64-bit write mask, which the ping-pong buffer uses (section 4.2).
 
 4 Cube and schedule
 ===================
@@ -107,6 +124,11 @@ Engine e (the engine of slice e) owns the range bins r = 8j + e, j = 0 to 31. A 
 and holds N_c samples. The engine works through its columns in order of j and then of k. It loads the next
 column into the free half of its ping-pong buffer while its lanes work on the other half.
 
+The ping-pong buffer is one ``fakeregfile_128x64``. Word c holds sample c of both halves, half 0 in bits
+[31:0] and half 1 in bits [63:32]. A load writes its sample through the write mask, with ones in the 32
+bits of its half only, so the half that the lanes are reading is never disturbed. A MAC step reads word c
+and takes the 32 bits of its half.
+
 The lanes take L consecutive Doppler bins at a time, called a group. In each MAC step one sample x(c) is read
 from the buffer and shared by all lanes, and lane l adds x(c) x W(d0 + l, c), where d0 is the group's first
 bin. W does not depend on r or k, so the twiddle generator makes one stream of L twiddles a cycle and
@@ -129,6 +151,11 @@ the slice may assert them.
    MAC steps are pending.
 4. A group's write-back slots come after its results are complete and before the next group completes.
 
+The sequencer places the slots by the slice's fixed latencies W_LAT = 7, M_LAT = 12 and LOAD_LAT = 13
+cycles, which the Lapis-DPU interface, section 7.5, defines. It sends slots and MAC steps only while it
+holds the engine clock gate open (section 8). A slot that reaches a slice with the gate closed is dropped
+there, because the gated engine still holds its last group and would send that group's write-backs again.
+
 4.3 Frame time
 --------------
 
@@ -150,9 +177,20 @@ take 3.1% and 9.4% longer than T at N_d = 32. L is 4 (``LANES``), and 2 is allow
 The map stage emits one word for each (r, d) after the receiver-3 column of r. At N_c = 32 and L = 4 the
 eight slices make 8L / N_c = 1 word a cycle during a receiver-3 column, which is all the stream can carry.
 The sequencer therefore counts map words in flight. It starts a receiver-3 group only when the map FIFO
-has 8L words free after the words reserved for earlier groups, reserves 8L words when it starts one, and
-frees one word when the map unit sends one. Otherwise it inserts idle cycles between groups in every
-engine at once, so the lockstep holds. The FIFO holds 32L words.
+has 8L words free after the words reserved for earlier groups, and otherwise inserts idle cycles between
+groups in every engine at once, so the lockstep holds. The FIFO holds 32L words.
+
+The reservation is kept in the map unit. When a receiver-3 group starts, the sequencer reserves 8 words
+for each of the group's unmasked lanes, which is 8L words except in a last group with masked lanes, so
+no reservation is left over at the end of a frame. A word frees its place when it leaves the map port,
+seen one cycle later through registered copies of the handshake. The map unit tells the sequencer from a
+register that at most 32L - 8L words are claimed, and that none is, which ends COMPUTE once the last
+word has left.
+
+The FIFO is held in flip-flops. Word i lies in read bank i mod 8, and each bank copies its oldest word
+into a head register every cycle, so the port's register selects among eight registers instead of 128
+words. A word becomes readable one cycle after its write, which adds one cycle to the frame. A head and a
+skid register drive the port, and ``map_tlast`` comes from a flag that is registered one word ahead.
 
 5 Frame states
 ==============
@@ -286,6 +324,9 @@ word and its order on the stream are given in the Lapis-DPU interface, section 2
 7 Spine crossbar
 ================
 
+7.1 Stages and buses
+--------------------
+
 The crossbar is a hub at the spine centre, between the second and third pairs, beside the twiddle
 generator. It joins ten requesters to the bank arrays of the eight slices. The engines are requesters
 0 to 7, the cube writer is 8 and the read port is 9. The writer and the read port enter the hub at the
@@ -326,6 +367,37 @@ Twiddle trunk     182    32L bits of twiddles and 54 bits of schedule fields (at
 The twiddle trunk leaves the centre to the west and to the east, with a tap at each pair and the same
 number of stages to every slice, so all slices see a slot in the same cycle.
 
+7.2 Port budgets
+----------------
+
+Every port of the slice is registered inside the slice, and the top registers the other end of each hop
+beside the slice: crossbar stages 1 to 2, 5 to 6, 8 to 9 and 11 to 12, the trunk's last stage for
+``twid_data`` and the ``sched_`` fields, and the map return register for ``map_`` and ``slice_idle``. Each
+hop therefore has one cycle of 694 ps, counted from the mean clock arrival at the port registers. On the
+slice's side it runs about 20 um from the port registers in the band along the spine edge to the pin. On
+the top's side it crosses the 10 um channel and up to 50 um of spine to the register beside the slice. The
+slice takes 40% of the hop and the top the rest:
+
+    slice share = 0.4 x 694 ps = 278 ps,
+    outside share = 694 - 278 = 416 ps.
+
+The slice is closed with an input and output delay of 416 ps on every port, a hold budget of 0, a
+``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output (about 50 um of spine wire and one
+register pin). Because every slice pin is a register on both sides and the slices are placed N or MX on
+the same tracks, the budget is the same in all eight placements. The top must meet 416 ps on its side of
+every hop, which the flat timing check measures for each placement (section 13).
+
+The top's own ports take the budgets of section 2, counted the same way. Every data and handshake port of
+the top is registered beside its pin, with two exceptions. The ready inputs ``map_tready`` and
+``det_rsp_ready`` each pass one level of logic before their registers, because each controls a skid
+buffer. The head register that drives the port loads only while the sink is ready, and each byte group of
+it takes its load enable from its own copy of the valid register, so the pin drives one gate for each byte
+group.
+The resets are budgeted like other inputs, at half a period of their own clock (347 ps for ``rst_n`` and
+694 ps for ``lite_rst_n``). ``rst_n`` is registered beside its pin (section 8), and ``lite_rst_n``, whose
+pin lies beside the AXI4-Lite port, goes to the register block without a register of its own. In ``shift``
+mode every port has 5 ns, half the shift cycle.
+
 8 Clocks, resets and modes
 ==========================
 
@@ -348,13 +420,20 @@ The modes are ``func`` (``clk`` at 694 ps, ``lite_clk`` at 1,388 ps) and ``shift
 ``scan_en`` and ``test_mode`` at 1). The slice has ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` only.
 
 The engine and map stage of each slice sit behind one clock gate. It is enabled from the frame's first
-column load until every slice reports its write-back queue and map stage empty, and also while
-``rst_n`` is asserted, so that the synchronous reset reaches every gated register.
+column load until every slice reports its write-back queue and map stage empty, also while ``rst_n`` is
+asserted, so that the synchronous reset reaches every gated register, and while ``test_mode`` is high.
+The slice drops a load or write-back slot that arrives with the gate's enable low (section 4.2).
 
 ``rst_n`` is taken by a register beside its pin and then by one register in each region (the west end,
 the centre, the east end and each slice), which resets that region's registers and drives the slices'
-``rst_n`` pins. Every path from the pin has these two stages, so the whole ``clk`` domain enters and
-leaves reset on one edge, and no wire from the pin has to cross the die in one cycle.
+``rst_n`` pins. Every path from the pin has these two stages, so the top's registers and the slices'
+port registers enter and leave reset on one edge, two edges after the pin (R0 + 2 and E + 2 in the
+Lapis-DPU interface, section 5.1), and no wire from the pin has to cross the die in one cycle. Inside the
+slice the engine and bank array take one more register, which no port shows. ``rst_n`` must be low for
+at least two ``clk`` cycles, so that the reset includes a ``lite_clk`` edge. The register block samples
+the east end's copy at ``lite_clk`` edges. ``lite_rst_n`` reaches the register block without a pipeline
+and must be low for at least one ``lite_clk`` cycle, and the ``clk`` side of the chirp table handshake
+takes it through one ``lite_clk`` register.
 
 ``rst_n`` alone abandons the frame and returns the state to HELD. Every ``clk``-domain pipeline and FIFO
 is emptied, and FRAME_COUNT and STATUS.framing_error are cleared. While the ``clk`` domain is in reset
@@ -384,10 +463,37 @@ w x h um and a spine of S um,
 
 and width = 2 x height gives w = h + S/2 - 6.5.
 
-The slice holds 22,753 um2 of macros (table below) and about 4,300 um2 of cells and taps, so at 63%
-utilization its area is A = 43,000 um2 (estimate). With S = 88 um this gives h = 189.5 um and w = 227.0 um,
-and a die of about 942 x 471 um. The slice is rounded to the row and site grid first, and the die is
-derived from it. The real A follows from the first synthesis.
+The slice holds 22,753 um2 of macros (table below) and was first estimated at about 4,300 um2 of cells
+and taps, so at 63% utilization its area is A = 43,000 um2 (estimate). With S = 88 um this gives
+h = 189.5 um and w = 227.0 um, and a die of about 942 x 471 um.
+
+The floorplan scripts make the same derivation from the synthesized netlist. The slice's script takes the
+cell area after the scan flops are swapped in, adds 10% for the scan enable tree, hold buffers and clock
+tree still to come, and divides the sum with the macros by 0.63. It solves w - h = S/2 - 6.5 for S = 88 um,
+rounds the height up to two rows (0.54 um) and the width to 0.432 um, and keeps at least 2 x 84 + 15 um of
+height for the two bank rows and the band. The top's script then takes the slice from its abstract. It
+rounds the column pitch w + 10 um up to the 0.192 um grid of M5 and M7, and the margins to the grid and
+the rows, so the width is 4w + 3c + 2m. Half of it, rounded up to the 0.27 um rows, is the height, twice
+the height is the width, and the spine takes what is left. The table compares the estimate with the
+derivation's result (runs S12 and TF12).
+
+==============================  =====================  ========================
+Figure                          Estimate               Measured
+==============================  =====================  ========================
+Cells in the slice              4,300 um2 with taps    4,996 um2 synthesized
+Slice core area A               43,000 um2             44,846 um2
+Slice w x h                     227.0 x 189.5 um       233.28 x 196.56 um
+w - h against S/2 - 6.5         37.5 um                36.72 um against 37.50
+Channel c                       10 um                  10.176 um
+Margin m, x and y               2 um                   2.112 um and 2.160 um
+Width 4w + 3c + 2m              942 um                 967.872 um
+Die                             942 x 471 um           968.220 x 484.110 um
+Spine S                         88 um                  86.670 um
+Slice utilization, routed       63%                    63.1%
+==============================  =====================  ========================
+
+The routed slice holds 5,485 um2 of cells and 76 um2 of taps. The eight slices lie at x = 2.112,
+245.568, 489.024 and 732.480 um, the north ones at y = 285.390 um and the south ones at y = 2.160 um.
 
 The macro sizes are taken from the kit's LEF views, as given below.
 
@@ -405,13 +511,14 @@ fakeram7_128x64          16.72 x 21.6        1       361 at the top
 About 1,550 signals cross the spine at its centre: four slices' bus sets of 295 bits (section 7), the
 182-bit twiddle trunk, the writer's 146-bit request bus and the 33-bit map bus. At roughly 25 usable
 horizontal tracks per um on M2, M4 and M6 together, they take 62 um, and the port registers and
-repeaters of the spine need the rest of S = 88 um.
+repeaters of the spine need the rest of S = 88 um. The derived spine is 86.67 um.
 
 The SoC's process and temperature monitor takes a keep-out of 30 x 30 um, centred on the spine's axis and
 on the channel between pairs 1 and 2. It is closed to cells and to M1 through M7. About 950 signals pass
-it (two slices' bus sets, the trunk, the writer's bus and the map bus), in the (88 - 30) = 58 um left
-beside it, which holds 1,450 tracks. Rows, rails and straps on M1 to M7 are cut round the keep-out, and
-M8 and M9 pass over it.
+it (two slices' bus sets, the trunk, the writer's bus and the map bus), in the (86.67 - 30) = 56.7 um left
+beside it, which holds about 1,400 tracks. Rows, rails and straps on M1 to M7 are cut round the keep-out,
+and M8 and M9 pass over it. In the die's coordinates the keep-out spans (225.480, 227.055) to
+(255.480, 257.055) um.
 
 The correction unit and the cube writer lie at the west end, where the range-FFT stream enters. The hub,
 twiddle generator, sequencer and chirp table lie at the centre. The map unit, read port and register
@@ -422,8 +529,10 @@ block lie at the east end with the map, read port and AXI4-Lite pins.
 
 The banks stand in two rows of eight on the side of the slice away from the spine. Each row is split four
 and four around a central column of about 60 um, which holds the engine and the map stage. The banks
-stand in mirrored pairs (FN and N) that face one shared pin channel. The port registers, the bank
-controller and the read mux lie in a band along the spine edge, with the read mux at its centre.
+stand in mirrored pairs (FN and N) that face one shared pin channel of 9.2 um. The two rows stand
+1.08 um apart, so that the router reaches the clock pins at the near row's top corners (run S10). The port
+registers, the bank controller and the read mux lie in a band along the spine edge, with the read mux at
+its centre.
 
 Each bank has its pins on one 84 um edge, with ``rd_out`` nearest the spine and the address and enables at
 the far end. The far row's ``rd_out`` pins are therefore 190 to 225 um from the read mux, and its address
@@ -432,7 +541,7 @@ from the LEF pin positions. Their timing rests on the SRAM's typical-only view a
 Macros are placed N or FN.
 
 All 526 signal pins of the slice lie on its spine edge, in groups: engine request and response, bank
-request and response, twiddle and schedule, map words, with the clock in the middle. That is 2.3 pins per
+request and response, twiddle and schedule, map words, with the clock in the middle. That is 2.25 pins per
 um, well within the vertical layers' tracks. North slices are placed N and south slices MX, on the same
 tracks. The slice index arrives on three pins that the top ties, since the eight copies are one netlist.
 
@@ -441,7 +550,16 @@ tracks. The slice index arrives on three pins that the top ties, since the eight
 
 The slice's grid has M1 rails, M5 straps across the banks' M4 supply pins, and M6 straps that are the
 slice's supply pins. The top adds M7 straps over everything but the keep-out, and M8 and M9 straps that
-stand for the SoC's power layers. The top's own rows have M1 rails joined to the M7 straps.
+stand for the SoC's power layers. The top's own rows have M1 and M2 rails joined straight to the M7
+straps, so the spine's M2 to M6 are left to its signals. The strap sizes at the top are given below.
+
+=====  ==========  ==========  ============================================
+Layer  Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ============================================
+M7     0.544       8.64        straps over the die except the keep-out
+M8     1.6         6.4         straps standing for the SoC's power layer
+M9     1.6         6.4         straps standing for the SoC's power layer
+=====  ==========  ==========  ============================================
 
 The grid is fed at the SoC's bumps. Each rail has a bump every 50 um in both directions, and the two
 rails' bump grids are offset by 25 um in x and y, as given below. Only bumps whose 16 um pad lies wholly
@@ -456,13 +574,18 @@ VDD    (25 + 50i, 25 + 50j)             16 x 16 um
 VSS    (50 + 50i, 50 + 50j)             16 x 16 um
 =====  ===============================  ==============
 
+On the 968.220 x 484.110 um die this gives 190 VDD bumps (19 by 10) and 171 VSS bumps (19 by 9), fed at
+1,440 and 1,296 points. The floorplan's grid script writes the points from the straps it has built, and
+they are kept in signoff/lapis_dpu.bumps.toml, with the generator named in its first line, as the power
+sources of the top's sign-off run.
+
 The static drop is limited to 3% per rail and shared as 0.6% in the slice and 2.4% at the top, 4.2 mV and
 16.8 mV at the typical corner's 0.70 V. The slice's current flows through the top's grid to the bumps, so
 the two drops add. Every 256x128 bank counts 4 mW and every 128x64 memory 2 mW, all taken as active.
-That is 66 mW of memories per slice, 1.53 W/mm2 over its 0.043 mm2 (estimate), and 530 mW of memories in
-all. The top's IR run counts each slice instance with that slice's own power from its run (66 mW of
-memories plus logic), so the top's figure includes the slices' current. This is to be confirmed on the
-first IR run of the top.
+That is 66 mW of memories per slice, 1.44 W/mm2 over its 0.0459 mm2, and 530 mW of memories in all. The
+top's IR run counts each slice instance with that slice's own power from its run (66 mW of memories plus
+logic), so the top's figure includes the slices' current. This is to be confirmed on the first IR run of
+the top, which has not been made.
 
 11 Clock tree
 =============
@@ -470,22 +593,67 @@ first IR run of the top.
 ``clk`` enters at the middle of the north edge and runs down the channel between pairs 2 and 3 to the
 root at the spine centre. A balanced trunk along the spine feeds the eight slice clock pins, the top's
 port registers beside each slice, the hub and the two ends. Each slice has its own tree, and the top
-balances its sinks against the slice's insertion delay from the slice's timing view. The SRAM clock pins
-are on the register tree, not on a separate macro tree, at both levels.
+balances its sinks against the slice's insertion delay from the slice's timing view. Two repeaters drive
+the wire from the pin down the channel, one at the pin and one halfway.
+
+The SRAM clock pins are on the register tree, not on a separate macro tree, at both levels. They are taken
+off their nets before the tree is built, so that the tree builder does not give them a tree of their
+own, and joined afterwards. Each pin gets two buffers: a small tap beside the driver of the tree net that
+it joins, which adds one input and no wire to that net, and a large drive buffer beside the nearest leaf
+buffer, which drives the wire to the pin. The tap is on the lowest level of the tree at which the memory
+is clocked no later than 10 ps after the registers' mean arrival at SS. In the routed slice the memories
+are clocked at 248 to 280 ps against 277 to 283 ps for the registers (run S11). These arrivals are
+estimates, since the memories' clock pin loads come from their typical-only views.
 
 ``lite_clk`` enters at the east edge, and its tree is balanced to ``clk`` at the east end, since the
 register block exchanges data with the ``clk`` domain in every ``lite_clk`` cycle. The port registers of
-each interface lie within 30 ps of their clock's mean arrival.
+each interface lie within 30 ps of their clock's mean arrival. The routed top gives the arrivals below,
+after extraction (run TF12).
+
+============  ======  ==================  ==========  ==========
+Clock         Corner  Sinks               Mean (ps)   Skew (ps)
+============  ======  ==================  ==========  ==========
+``clk``       SS      17,892 registers    585.0       46.7
+``clk``       SS      8 slice clock pins  336.3       10.1
+``lite_clk``  SS      199 registers       656.0       10.6
+``clk``       FF      17,892 registers    365.0       33.5
+``clk``       FF      8 slice clock pins  219.8       9.2
+``lite_clk``  FF      199 registers       382.2       7.2
+============  ======  ==================  ==========  ==========
+
+The slices' pins come 249 ps (SS) ahead of the top's registers, against a clock path of 185 to 275 ps
+inside the slice. ``lite_clk`` was balanced on placement estimates and stands 72 ps after ``clk`` at the
+east end at SS after routing. The paths between the two clocks keep over 90 ps of setup slack and meet
+hold.
 
 12 Scan
 =======
 
 Every flip-flop is on a scan chain, and chains are formed by clock domain. The slice has four chains on
-``clk``. The top has nine: chain k (k = 0 to 7) runs through its share of the top's ``clk`` flip-flops and
-then through slice k's four chains, and chain 8 holds the ``lite_clk`` flip-flops. The top's ``clk``
-flip-flops are shared evenly over chains 0 to 7 and stitched by location. In ``shift`` mode ``test_mode``
-opens every clock gate. The RTL declares the scan ports and ties ``scan_out`` low, and scan insertion
-connects them.
+``clk``. The top has nine. Chain k (k = 0 to 7) enters at ``scan_in[k]``, runs through slice k's four
+chains first, in order 0 to 3, then leaves slice k's ``scan_out[3]`` and runs through one eighth of the
+top's ``clk`` flip-flops to ``scan_out[k]``. Chain 8 holds the ``lite_clk`` flip-flops. The RTL joins the
+slice's chains as ``{scan_out[2:0], scan_in[k]}`` on its ``scan_in`` pins, so that the slice's pins stay
+as the RTL gives them for the equivalence check, and leaves slice k's ``scan_out[3]``, which the layout
+connects. In ``shift`` mode ``test_mode`` opens every clock gate. The RTL declares the scan ports and ties
+``scan_out`` low, and the layout flow swaps in the scan flip-flops after the floorplan and stitches them
+after placement.
+
+Chains are stitched by location. The flip-flops are ordered in a serpentine over horizontal bands of ten
+rows, by position along the band within it and then by band, so a chain never runs back and forth across
+the whole block (run S9). At the top the ``clk`` flip-flops are cut into four groups by x, one for each
+pair, and each group into a north and a south half for the pair's north and south chain. The lengths are
+given below. A link may take a flip-flop's inverted output, so a chain's polarity is that of its
+netlist.
+
+=============  =================================================  ===========
+Chain          Path                                               Flip-flops
+=============  =================================================  ===========
+slice 0 to 3   inside the slice                                   1,477, 1,477, 1,477, 1,476
+top 0 to 7     slice k's four chains, then 2,236 or 2,237 top     8,143 or 8,144
+               ``clk`` flip-flops
+top 8          ``lite_clk`` flip-flops                            199
+=============  =================================================  ===========
 
 13 Verification and sign-off
 ============================
@@ -493,7 +661,21 @@ connects them.
 A bit-exact reference model written from sections 4 to 6 comes before the RTL. The top's self-checking
 testbench is written from this specification and the Lapis-DPU interface, and compares the map stream,
 the read port data and the registers with the model. The slice has its own bench for short runs, which
-also asserts the four rules of section 4.2 and that no bank gets two accesses in one cycle.
+also asserts the four rules of section 4.2 and that no bank gets two accesses in one cycle. It plays the
+top's sequencer and crossbar from the Lapis-DPU interface, in the runs below.
+
+===================  ==========================================================================
+Run                  Checks
+===================  ==========================================================================
+``+test=bank``       distinct data in every word of every bank read back, reads, plain writes and
+                     read-modify-writes, no bank accessed twice in one cycle
+``+test=engine``     column loads, MAC groups with idle cycles inside, write-backs against the
+                     arithmetic of section 6.6, map words in their slots, ``slice_idle``
+``+test=reset``      ``rst_n`` in mid-group and behind bank reads and write-back slots, access in
+                     the first cycle after the reset
+``+test=gate``       MAC steps and slots with the gate's enable low, bank traffic served meanwhile,
+                     ``test_mode`` running the engine with the enable low
+===================  ==========================================================================
 
 The top bench's workload runs a frame of 32 chirps by 32 Doppler bins and prints the four lines below.
 
@@ -507,9 +689,9 @@ Line                       Value
 ``FIGURE doppler_bins N``  N_d
 =========================  ==================================================================
 
-The throughput goal holds frame_cycles x L / (N_c x N_d x 128) at 1.01 or less. A full-size frame of 128
-by 128 takes longer than the bench's time, so it runs as a test of its own in ``make signoff`` with the
-same figure. The top bench has the runs below.
+The throughput goal holds frame_cycles x L / (N_c x N_d x 128) at 1.01 or less. The workload measures
+1.0036. A full-size frame of 128 by 128 takes longer than the bench's time, so it runs as a test of its
+own (``make full-frame``) with the same figure, and measures 1.0004. The top bench has the runs below.
 
 ===========================  ===================================================================
 Run                          Checks
@@ -522,15 +704,31 @@ Run                          Checks
 ``+test=map_stall``          ``map_tready`` low for 1,000 cycles and at random
 ``+test=back_to_back``       two frames back to back, next frame offered in COMPUTE and HELD
 ``+test=backpressure``       gaps on ``rfft_tvalid``, ``det_rsp_ready`` low and at random
-``+test=resync``             stray beats in IDLE, framing errors, a frame after ``rst_n`` mid-input
+``+test=resync``             stray beats in IDLE before the frame's first beat, then the frame
 ``+test=held_reads``         detection reads offered in every state, credits and ordering
+``+test=framing``            misplaced ``rfft_tlast`` and ``rfft_tuser`` set STATUS.framing_error only
 ===========================  ===================================================================
 
 The sign-off command runs, at each level, the testbench on RTL and netlists, coverage and mutants,
 equivalence, timing in both modes at the slow and fast corners with 5% OCV, port budgets and skew,
 electrical rules, placement, routing, the power grid, static IR drop, DRC and LVS. The project's own
-scripts cover the rest: utilization and channel widths, the keep-out, pin sides, macro orientation, the
-SLVT share, a scan shift simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, flat timing across both levels with both levels' parasitics, the slice's
-budgets in all eight placements, and the farthest-bank latency on the routed netlists. Results are
-recorded in runs/.
+checks cover the rest, as listed below. Results are recorded in runs/.
+
+=============================  ===========================================================================
+Check                          Target
+=============================  ===========================================================================
+``check-floorplan``            utilization, outline, channel widths, keep-out, pin sides, macro
+                               orientation, routing layers, chains and scan enable on the placed level
+``own-slvt``                   SLVT share of the cells, the slice counted in all eight placements
+``own-scan-slice``             scan shift simulation of 256 random bits through every chain of the
+                               routed slice
+``own-reset-x``                four-state simulation, no control output unknown after reset, at both
+                               levels
+``own-latency``                12 stages from every engine request to its data, for every engine and
+                               target slice, on the RTL and on the routed netlists
+``own-flat-timing``            flat timing across both levels with both levels' parasitics, and the
+                               slice's budgets in all eight placements
+=============================  ===========================================================================
+
+The first five have a second target (``check-floorplan-fault``, ``own-slvt-fault`` and so on) that runs
+them on a bad input, which they must fail.
