@@ -265,7 +265,8 @@ SIGNOFF_CONFIGS = $(SIGNOFF_LEVELS) $(basename $(notdir $(sort $(wildcard signof
 OWN_FINAL   = OWN_SOURCE=netlist OWN_TOP_NETLIST=$(B_TOP)/final.v OWN_SLICE_NETLIST=$(B_SLICE)/final.v \
               SCAN_NETLIST=$(B_SLICE)/final.v
 OWN_SIGNOFF = own-reset-x own-reset-x-fault own-latency own-latency-fault own-slvt own-slvt-fault \
-              own-scan-slice own-scan-slice-fault own-flat-timing
+              own-scan-slice own-scan-slice-fault own-flat-timing own-flat-timing-fault \
+              own-slice-budgets own-slice-budgets-fault full-frame
 
 signoff:
 	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(HANDOFF); fi
@@ -304,4 +305,6 @@ FORCE:
 include tools/equiv.mk
 include tests/own/rules.mk
 include tests/own/scan.mk
+include tests/own/flat.mk
+-include tests/own/full_frame.mk
 include .ci/ci.mk

@@ -42,12 +42,14 @@ test-flow:
 	@$(STEP) slice-floorplan-check $(MAKE) --no-print-directory check-floorplan LEVEL=dpu_slice
 	@$(STEP) floorplan-check-fault $(MAKE) --no-print-directory check-floorplan-fault
 	@$(STEP) slice-early           $(SIGNOFF) run signoff/dpu_slice.toml --early $(BUILD)/dpu_slice/place.def
-	@$(STEP) top-flow              $(MAKE) --no-print-directory top
+	@$(STEP) top-flow              $(MAKE) --no-print-directory top-route
 	@$(STEP) top-place-gate        $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=place
+	@$(STEP) top-cts-gate          $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=cts
+	@$(STEP) top-route-gate        $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=route
 	@$(STEP) top-floorplan-check   $(MAKE) --no-print-directory check-floorplan LEVEL=lapis_dpu
 	@$(STEP) top-early             $(SIGNOFF) run signoff/lapis_dpu.toml --early $(BUILD)/lapis_dpu/place.def
 	@$(STEP) slice-equiv           $(MAKE) --no-print-directory equiv-slice NETLIST=$(BUILD)/dpu_slice/final.v
-	@$(STEP) top-equiv             $(MAKE) --no-print-directory equiv-top
+	@$(STEP) top-equiv             $(MAKE) --no-print-directory equiv-top NETLIST=$(BUILD)/lapis_dpu/final.v
 	@$(STEP) equiv-fault           $(MAKE) --no-print-directory equiv-fault
 
 # ---- Own checks -------------------------------------------------------------
@@ -56,8 +58,12 @@ test-own:
 	@$(STEP) reset-x-fault         $(MAKE) --no-print-directory own-reset-x-fault
 	@$(STEP) latency               $(MAKE) --no-print-directory own-latency
 	@$(STEP) latency-fault         $(MAKE) --no-print-directory own-latency-fault
-	@$(STEP) slvt                  $(MAKE) --no-print-directory own-slvt OWN_TOP_NETLIST=$(BUILD)/lapis_dpu/synth.v OWN_SLICE_NETLIST=$(BUILD)/dpu_slice/synth.v
+	@$(STEP) slvt                  $(MAKE) --no-print-directory own-slvt OWN_TOP_NETLIST=$(BUILD)/lapis_dpu/final.v OWN_SLICE_NETLIST=$(BUILD)/dpu_slice/final.v
 	@$(STEP) slvt-fault            $(MAKE) --no-print-directory own-slvt-fault
+	@$(STEP) flat-timing           $(MAKE) --no-print-directory own-flat-timing
+	@$(STEP) flat-timing-fault     $(MAKE) --no-print-directory own-flat-timing-fault
+	@$(STEP) slice-budgets         $(MAKE) --no-print-directory own-slice-budgets
+	@$(STEP) slice-budgets-fault   $(MAKE) --no-print-directory own-slice-budgets-fault
 
 test:
 	@rm -rf $(CI_DIR)
