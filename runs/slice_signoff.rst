@@ -1,0 +1,81 @@
+.. ============================================================================
+.. slice_signoff.rst : first whole sign-off run of the slice
+.. ============================================================================
+
+==============================================
+Run S13: whole sign-off of dpu_slice, recorded
+==============================================
+
+The routed slice of run S12, rebuilt with the stage checks of commit e5de7c7 (setup +11.4 ps at SS
+and hold +9.5 ps at FF in the flow's own extraction), was given to the sign-off command in full, on 6
+cores, with ``--record``. It took 30 minutes and gave SIGNOFF PASS. The figures went into
+``runs/signoff.csv``, which the record check compares with later runs.
+
+An earlier whole run on the same layout, from a separate work tree, had failed only the record
+check, because ``runs/signoff.csv`` did not exist yet, and could not compare the lock from there.
+
+The verdict lines are below.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 44 s
+   PASS  coverage     3 of 3 items passed, 62 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  grid         7 of 7 items passed, 68 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  structure    6 of 6 items passed, 71 s
+   PASS  equiv        6 of 6 items passed, 263 s
+   PASS  lvs          7 of 7 items passed, 283 s
+   PASS  crossings    2 of 2 items passed, 423 s
+   PASS  parasitics   3 of 3 items passed, 508 s
+   PASS  electrical   13 of 13 items passed, 511 s
+   PASS  slack        36 of 36 items passed, 512 s
+   PASS  corners      11 of 11 items passed, 513 s
+   PASS  power        3 of 3 items passed, 541 s
+   PASS  bench        15 of 15 items passed, 604 s
+   PASS  rtl          7 of 7 items passed, 895 s
+   PASS  macros       11 of 11 items passed, 906 s
+   PASS  ir           2 of 2 items passed, 1008 s
+   PASS  routing      6 of 6 items passed, 1117 s
+   PASS  exceptions   3 of 3 items passed, 1260 s
+   PASS  constrained  19 of 19 items passed, 1260 s
+   PASS  clocks       10 of 10 items passed, 1260 s
+   PASS  sdc          20 of 20 items passed, 1261 s
+   PASS  gatesim      24 of 24 items passed, 1326 s
+   PASS  mutants      2 of 2 items passed, 1724 s
+   PASS  drc          3 of 3 items passed, 1786 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dpu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The main figures of the run are given below.
+
+=========================  ==============
+Figure                     Value
+=========================  ==============
+Synthesized cells          32,323
+Placed cells               38,073
+Die area                   45,854 um2
+Utilization                63.1%
+Setup slack (SS)           +10.0 ps
+Hold slack (FF)            +6.3 ps
+Clock latency              265 ps
+Clock skew                 25.7 ps
+Port skew                  18.3 ps
+Power (workload)           142.6 mW, of which macros 130 mW (estimate)
+Static IR drop             0.39% (limit 0.6%)
+Router violations          0
+DRC markers not judged     60,838, in the 11 rules that stock blocks break too
+=========================  ==============
+
+Not checked by this run: timing through the memories rests on their typical-only views with a 10%
+derate, so it is an estimate; the DRC deck ran on 96 of the die's 480 windows; LVS traced metal to
+the cells' pins and extracted no device, as the kit has no LVS deck; equivalence and the RTL match
+hold with scan_en at 0, and the scan outputs were not compared (the scan shift check covers them).
+One mutant (15, m0_valid in the map stage's busy term) survives; 29 of 30 were caught.
