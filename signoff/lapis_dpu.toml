@@ -1,9 +1,10 @@
 # ============================================================================
 # lapis_dpu.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/lapis_dpu.limits.toml"
+include = ["signoff/lapis_dpu.limits.toml", "signoff/lapis_dpu.bumps.toml"]
 design  = "design.json"
 related_clocks = [["clk", "lite_clk"]]
+patience = 3
 
 # ---- Implementation files ---------------------------------------------------
 [files]
