@@ -35,5 +35,11 @@ TF3     lapis_dpu  global route    -218.0    -112,229   +1.7       411,632   -- 
 TF4     lapis_dpu  clock tree      -301.2    -330,763   +1.3       696,149   --     14,898    top_2_spine_congestion.rst
 TF5     lapis_dpu  placement       -118.6    -37,214    +5.4       47,647    --     --        top_2_spine_congestion.rst
 TF6     lapis_dpu  placement       -100.4    -29,748    -5.5       7,443     --     13,037    top_2_spine_congestion.rst
+TF7     lapis_dpu  placement       -214.8    -17,396    -4.6       --        --     13,505    top_3_port_registers.rst
+TF8     lapis_dpu  clock tree      -292.3    -13,848    +0.8       --        --     13,932    top_3_port_registers.rst
+TF9     lapis_dpu  clock tree      -102.8    -14,935    +1.0       --        --     13,937    top_3_port_registers.rst
+TF10    lapis_dpu  global route    -13.2     -127       +3.4       1,308     --     14,547    top_4_routed.rst
+TF11    lapis_dpu  detailed route  -15.8     -22        +6.8       1,308     0      14,547    top_4_routed.rst
+TF12    lapis_dpu  detailed route  +1.4      0          +6.8       1,308     0      14,816    top_4_routed.rst
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

@@ -122,13 +122,42 @@ set clock_x [expr {$x0 + 2 * $column - $channel / 2}]
 place_pin -pin_name clk   -layer $pin_layer_ver -location [list $clock_x $die_height] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_ver -location [list [expr {$clock_x + 1.2}] $die_height] -force_to_die_boundary
 
-# ---- Unit regions -----------------------------------------------------------
-# The spine's flops are held to their places along it: the correction and
-# writer at the west end, the hub, twiddle generator, sequencer and chirp
-# table wrapper at the centre, the map unit, read port and register block at
-# the east end, all in the middle band of the spine, and the spine port of
-# slice k in the band next to slice k, under its pins. The logic between
-# them and the hop, trunk and map return stages are left to the placer.
+# ---- Regions ----------------------------------------------------------------
+# The spine port of slice k is held in the band next to slice k, under its
+# pins, the port registers of each edge in a strip along that edge, the
+# height of the spine, and the reset's first register beside its pin. The units themselves get no region: the hub's eight
+# requesters and the ports pull them to their places, and with only their
+# flops held in a region (gates have flat names after synthesis) their read
+# muxes and selects piled up at the regions' edges, where global routing
+# overflowed by up to six times the tracks.
+proc region_of {name box insts} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts { $group addInst $inst }
+  puts [format "floorplan: region %-14s %4d cells in %.1f %.1f %.1f %.1f" $name [llength $insts] {*}$box]
+}
+
+# Registers that take an input of the group straight from its pin, or drive
+# an output of it
+proc port_registers {patterns} {
+  set block [ord::get_db_block]
+  set inputs  {}
+  set outputs {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+  }
+  set pins [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]]
+  set insts {}
+  foreach pin [get_pins -quiet $pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} { lappend insts $inst }
+  }
+  lsort -unique $insts
+}
+
 set band    20.0
 set pin_min 1e9
 set pin_max -1e9
@@ -139,36 +168,8 @@ foreach mterm [$slice_master getMTerms] {
   set pin_max [expr {max($pin_max, [$box xMax] / double($dbu))}]
 }
 
-proc unit_region {name box patterns} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  puts [format "floorplan: region %-14s %4d cells in %.1f %.1f %.1f %.1f" $name $count {*}$box]
-}
-
 set middle_south [expr {$spine_south + $band}]
 set middle_north [expr {$spine_north - $band}]
-set centre       [expr {$die_width / 2}]
-set core_right   [expr {$die_width - $core_x}]
-unit_region west   [list $core_x $middle_south [expr {$keepout_x - 20}] $middle_north] \
-  {u_correction.* u_cube_writer.* u_frame_input.*}
-unit_region centre [list [expr {$centre - 100}] $middle_south [expr {$centre + 100}] $middle_north] \
-  {u_hub.* u_twiddle_gen.* u_sequencer.* u_chirp_table.*}
-unit_region east   [list [expr {$core_right - 160}] $middle_south $core_right $middle_north] \
-  {u_map_unit.* u_read_port.* u_regs.*}
 foreach inst $slices index {0 1 2 3 4 5 6 7} {
   set x [expr {$x0 + ($index / 2) * $column}]
   set box [list [expr {$x + $pin_min - 10}] $spine_south [expr {$x + $pin_max + 10}] $spine_north]
@@ -177,8 +178,26 @@ foreach inst $slices index {0 1 2 3 4 5 6 7} {
   } else {
     lset box 3 $middle_south
   }
-  unit_region spine_port_$index $box [list u_spine_port_$index.*]
+  set members {}
+  foreach member [$block getInsts] {
+    if {[string match u_spine_port_$index.* [$member getName]]} { lappend members $member }
+  }
+  region_of spine_port_$index $box $members
 }
+
+# The strips end where the spine ports of pairs 1 and 4 begin.
+set strip [expr {$x0 + $pin_min - 10 - $core_x}]
+region_of west_ports [list $core_x $spine_south [expr {$core_x + $strip}] $spine_north] \
+  [port_registers {rfft_*}]
+region_of east_ports [list [expr {$die_width - $core_x - $strip}] $spine_south [expr {$die_width - $core_x}] $spine_north] \
+  [port_registers {map_* det_* axil_*}]
+
+# The reset's first register stands at the top of the clock channel, beside
+# its pin: the pin's budget leaves about 200 ps after the clock's derates,
+# and the copies for each region take a whole cycle from there.
+region_of reset_port [list [expr {$clock_x - $channel / 2 + 0.5}] [expr {$die_height - $core_y - 20}] \
+                           [expr {$clock_x + $channel / 2 - 0.5}] [expr {$die_height - $core_y}]] \
+  [port_registers rst_n]
 
 # ---- Rows and taps ----------------------------------------------------------
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -67,11 +67,9 @@ set_input_delay  {*}$lite -min 0   [get_ports axil_* -filter "direction == input
 set_output_delay {*}$lite -max 690 [get_ports axil_* -filter "direction == output"]
 set_output_delay {*}$lite -min 0   [get_ports axil_* -filter "direction == output"]
 
-# Resets: the SoC drives each from a register of its reset controller next
-# to the pin, so rst_n takes a small share of the cycle. It reaches both ends
-# of the spine before its first register (the port handshakes hold off in
-# reset), so the rest of the cycle is left to the wire.
-set_input_delay  {*}$core -max 70  [get_ports rst_n]
+# Resets: each is budgeted like any other input, at half a period of its
+# own clock.
+set_input_delay  {*}$core -max 347 [get_ports rst_n]
 set_input_delay  {*}$core -min 0   [get_ports rst_n]
 set_input_delay  {*}$lite -max 694 [get_ports lite_rst_n]
 set_input_delay  {*}$lite -min 0   [get_ports lite_rst_n]

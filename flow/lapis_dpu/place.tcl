@@ -24,7 +24,8 @@ buffer_ports
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # ---- First placement --------------------------------------------------------
-global_placement -density 0.6
+set place_density 0.6
+global_placement -density $place_density
 
 # ---- Scan chains ------------------------------------------------------------
 # Chain k (0 to 7) leaves slice k's last chain and runs through one eighth
@@ -80,7 +81,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
 scan_stitch [scan_order [scan_flops_of_clock $scan_clock_lite] 1] {scan_in[8]} {scan_out[8]}
 
 # ---- Timing-driven placement ------------------------------------------------
-global_placement -timing_driven -virtual_cts -density 0.6 -incremental
+# Cells swell where global routes crowd, as they did round the flop FIFOs
+# and read muxes at the east end.
+global_placement -timing_driven -routability_driven -virtual_cts -density $place_density -incremental
 estimate_parasitics -placement
 
 # The unit regions guide global placement only. Repair buffers join no

@@ -1,40 +1,62 @@
 # ============================================================================
-# route.tcl : lapis_dpu global and detailed routing
+# route.tcl : lapis_dpu detailed route and final files
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $level_dir clock_report.tcl]
 
-read_db [file join $build_dir cts.odb]
+read_db [file join $build_dir grt.odb]
 set ::clock_tree_built 1
 read_sdc [file join $level_dir func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-
-# ---- Global route -----------------------------------------------------------
-# Signals on M2 to M7; M7 is the only layer over the slices. The spine's
-# horizontal layers keep a share back for pin access at its dense ends.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment M2    0.5
-set_global_routing_layer_adjustment M3-M7 0.2
-global_route -congestion_report_file [file join $build_dir congestion.rpt]
-
-estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
 
 # ---- Detailed route ---------------------------------------------------------
-detailed_route -output_drc [file join $build_dir route_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7
-filler_placement $fill_cells
+# Signals and clocks stay on M2 to M7, with M1 left to the cells' own pins;
+# M8 and M9 are the SoC's supply layers. A route that has not closed in an
+# hour stops with its violations reported.
+set route_layers [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
+detailed_route -output_drc [file join $build_dir route_drc.rpt] {*}$route_layers -droute_time_limit 3600 -verbose 1
+
+# ---- Repair on extracted parasitics -----------------------------------------
+# Setup and hold at both corners, on extracted wires. Each round routes its
+# edits again and is taken back if it loses, and the router's check then
+# writes the violations of the final wires.
+set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+  -route_args [list {*}$route_layers -droute_time_limit 900]
+detailed_route -check_only -output_drc [file join $build_dir route_drc.rpt] {*}$route_layers
 global_connect
-check_placement
+check_placement -verbose
+
+# ---- Final database ---------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches.
+write_db  [file join $build_dir final.odb]
+write_def [file join $build_dir final.def]
+write_verilog -remove_cells $fill_cells [file join $build_dir final.v]
+
+# ---- Router violations ------------------------------------------------------
+# A layout with violations left stops here, with its files written for a look.
+set report [open [file join $build_dir route_drc.rpt]]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations > 0} { error "route: $violations violations left by the router" }
+
+# ---- Parasitics -------------------------------------------------------------
+# The kit has one set of extraction rules, so every corner gets the same RC.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+foreach corner {SS TT FF} {
+  write_spef [file join $build_dir final_$corner.spef]
+}
+foreach corner $corners {
+  read_spef -corner $corner [file join $build_dir final_$corner.spef]
+}
 
 # ---- Reports ----------------------------------------------------------------
-write_db  [file join $build_dir route.odb]
-write_def [file join $build_dir final.def]
-extract_parasitics -for_timing -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 report_place_figures $build_dir route $corners
-report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [file join $build_dir route_setup_SS.txt]
-report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 > [file join $build_dir route_hold_FF.txt]
+report_clock_figures [file join $build_dir route_clocks.txt] {clk lite_clk} $corners
+report_clock_skew -digits 1 > [file join $build_dir route_skew.txt]
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir route_setup_SS.txt]
+report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir route_hold_FF.txt]

@@ -10,8 +10,10 @@ TOP_STAGES   = $(addprefix flow/$(TOP)/,setup.tcl floorplan.tcl pdn.tcl)
 $(eval $(call stamp,$(TOP),synth,$(TOP_SYNTH_IN),$(LIB_FILES_SS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE)))
 $(eval $(call stamp,$(TOP),floorplan,$(B_TOP)/synth.hash $(FLOW_COMMON) $(TOP_STAGES),))
 $(eval $(call stamp,$(TOP),place,$(B_TOP)/floorplan.hash $(addprefix flow/$(TOP)/,place.tcl func.sdc shift.sdc),))
-$(eval $(call stamp,$(TOP),cts,$(B_TOP)/place.hash flow/$(TOP)/cts.tcl,))
-$(eval $(call stamp,$(TOP),route,$(B_TOP)/cts.hash flow/$(TOP)/route.tcl,))
+$(eval $(call stamp,$(TOP),cts,$(B_TOP)/place.hash flow/$(TOP)/cts.tcl tools/pnr_options.tcl,))
+$(eval $(call stamp,$(TOP),grt,$(B_TOP)/cts.hash flow/$(TOP)/grt.tcl,))
+$(eval $(call stamp,$(TOP),route,$(B_TOP)/grt.hash flow/$(TOP)/route.tcl,))
+$(eval $(call stamp,$(TOP),gds,$(B_TOP)/route.hash flow/common/gds_merge.py flow/$(TOP)/rules.mk $(wildcard $(B_SLICE)/final.gds),$(GDS_FILES)))
 
 # ---- Synthesis --------------------------------------------------------------
 # The slice is a black box, read by its abstract and its slow view.
@@ -25,6 +27,7 @@ $(B_TOP)/synth.v: $(B_TOP)/synth.hash | $(B_SLICE)/views.stamp
 	$(SYNTH_RUN) > $(B_TOP)/logs/synth.log 2>&1 || { tail -20 $(B_TOP)/logs/synth.log; exit 1; }
 
 # ---- Floorplan and placement ------------------------------------------------
+# The floorplan also writes the bump map, $(TOP).bumps.toml.
 $(B_TOP)/floorplan.odb: $(B_TOP)/floorplan.hash | $(B_TOP)/synth.v
 	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_TOP)/logs/floorplan.log flow/$(TOP)/floorplan.tcl > /dev/null
 
@@ -38,5 +41,53 @@ $(B_TOP)/place.def: $(B_TOP)/place.odb
 $(B_TOP)/cts.odb: $(B_TOP)/cts.hash | $(B_TOP)/place.odb
 	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_TOP)/logs/cts.log flow/$(TOP)/cts.tcl > /dev/null
 
-$(B_TOP)/final.def: $(B_TOP)/route.hash | $(B_TOP)/cts.odb
+$(B_TOP)/grt.odb: $(B_TOP)/grt.hash | $(B_TOP)/cts.odb
+	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_TOP)/logs/grt.log flow/$(TOP)/grt.tcl > /dev/null
+
+# The routed database, its DEF, netlist and parasitics
+TOP_FINAL = $(addprefix $(B_TOP)/final.,odb def v) $(foreach c,SS TT FF,$(B_TOP)/final_$(c).spef)
+$(B_TOP)/final.odb: $(B_TOP)/route.hash | $(B_TOP)/grt.odb
 	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_TOP)/logs/route.log flow/$(TOP)/route.tcl > /dev/null
+$(filter-out %.odb,$(TOP_FINAL)): $(B_TOP)/final.odb
+
+# ---- GDS --------------------------------------------------------------------
+# The slice's cell comes from its own GDS. Until the slice is routed it stays
+# an empty cell, as the memories do, and the merge says so. The reader takes
+# a relative LEF path from the DEF's folder and skips a file it cannot find,
+# which left the slices without a size and put the south ones 196.56 um too
+# low, so every path is given in full.
+TOP_SLICE_GDS = $(wildcard $(abspath $(B_SLICE)/final.gds))
+TOP_EMPTY     = fake.*$(if $(TOP_SLICE_GDS),,|$(SLICE))
+$(B_TOP)/final.gds: $(B_TOP)/gds.hash | $(B_TOP)/final.odb
+	$(GDS_RUN) flow/common/gds_merge.py -rd def_file=$(B_TOP)/final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(TOP_EMPTY)' \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(abspath $(B_SLICE)/$(SLICE).lef)" \
+	  -rd gds_files="$(GDS_FILES) $(TOP_SLICE_GDS)" \
+	  > $(B_TOP)/logs/gds.log 2>&1 || { tail -20 $(B_TOP)/logs/gds.log; exit 1; }
+
+# ---- Bump map ---------------------------------------------------------------
+# The sign-off configuration's power sources, from the floorplan of the
+# default build
+signoff/$(TOP).bumps.toml: $(B_TOP)/floorplan.odb
+	cp $(B_TOP)/$(TOP).bumps.toml $@
+
+# ---- Pictures ---------------------------------------------------------------
+PICTURE_WIDTH ?= 800
+define top_picture
+$(STAGE_ENV) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+  $(VIEWER_RUN) flow/$(TOP)/picture.tcl > $(B_TOP)/logs/$(basename $(@F))_picture.log 2>&1 \
+  || { tail -20 $(B_TOP)/logs/$(basename $(@F))_picture.log; exit 1; }
+endef
+
+$(B_TOP)/place.png: $(B_TOP)/place.def flow/$(TOP)/picture.tcl
+	$(top_picture)
+
+$(B_TOP)/route.png: $(B_TOP)/final.def flow/$(TOP)/picture.tcl
+	$(top_picture)
+
+# ---- Top targets ------------------------------------------------------------
+top-route:    $(TOP_FINAL) $(B_TOP)/final.gds
+top-pictures: $(B_TOP)/place.png $(if $(wildcard $(B_TOP)/final.def),$(B_TOP)/route.png)
+top-bumps:    signoff/$(TOP).bumps.toml
+
+.PHONY: top-route top-pictures top-bumps

@@ -39,6 +39,9 @@ set clock_layers   {M4 M7}
 set pin_layer_hor  M4
 set pin_layer_ver  M5
 
+# Global route capacity held back on each layer for pin access and vias
+set route_adjustments {M2 0.5 M3-M7 0.2}
+
 # ---- RC ---------------------------------------------------------------------
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 # The clock trunk runs on M5 to M7, not at the platform's mean of all layers.
@@ -47,8 +50,21 @@ set_wire_rc -clock -layer M5
 # ---- Cells ------------------------------------------------------------------
 set site          asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_R
-set fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill and decap cells of every threshold flavour, since a gap takes fill of
+# its neighbours' flavour
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
+
+# LVT clock cells, as in the slice, so that the top's tree and the slice's
+# own scale alike between corners
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_cell  BUFx2_ASAP7_75t_L
 
 # ---- Targets ----------------------------------------------------------------
 # Chains 0 to 7 run on clk, each through its slice's four chains and then a
