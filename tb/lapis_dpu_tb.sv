@@ -209,19 +209,142 @@ module lapis_dpu_tb;
   endtask
 
   // ==========================================================================
-  // core_reset: rst_n alone in mid-compute, then a whole frame
+  // core_reset: rst_n alone in mid-compute, with accesses in flight, at its
+  // shortest, then a whole frame
   // ==========================================================================
 
-  // Hold rst_n low for a number of lite_clk cycles and release it so that the
-  // first edge that samples it high is a lite_clk edge.
-  task automatic hold_core_reset(input int lite_cycles, input string what);
-    repeat (lite_cycles) begin
-      lite_cycle();
-      check_core_ports_in_reset(what);
-      check_lite_ready_low(what);
+  // Falling clk edge just after the given edge
+  task automatic wait_edge(input longint number);
+    while (edges < number) begin
+      @(negedge clk);
     end
-    before_lite_edge();
+  endtask
+
+  // rst_n low from the next clk edge (R0) for a number of clk cycles
+  task automatic pulse_core_reset(input int clk_cycles);
+    rst_n = 1'b0;
+    cycles(clk_cycles);
     rst_n = 1'b1;
+  endtask
+
+  // rst_n low from a lite_clk edge for a number of lite_clk cycles, so that
+  // E, S and F at every port are lite_clk edges
+  task automatic hold_core_reset(input int lite_cycles);
+    before_lite_edge();
+    pulse_core_reset(2 * lite_cycles);
+  endtask
+
+  // Falling clk edge just after S of a new rst_n at the AXI4-Lite port
+  task automatic wait_core_reset_lite();
+    longint previous;
+    previous = core_low_edge;
+    while (core_low_edge == previous || !core_lite_in_reset()) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // The first cycle after F: a read and a write on offer are taken at the
+  // next edge
+  task automatic check_first_cycle(input bit read_offered, input bit write_offered, input string what);
+    while (core_end() == NEVER) begin
+      @(negedge clk);
+    end
+    wait_edge(core_end());
+    if (read_offered && (det_req_valid !== 1'b1 || det_req_ready !== 1'b1)) begin
+      fail($sformatf("%s: read on offer not taken at F + 1 = edge %0d (det_req_ready %b)", what, core_end() + 1,
+                     det_req_ready));
+    end
+    wait_edge(core_lite_end());
+    if (write_offered && (axil_awready !== 1'b1 || axil_wready !== 1'b1)) begin
+      fail($sformatf("%s: write on offer not taken in the first lite_clk cycle after F (awready %b, wready %b)",
+                     what, axil_awready, axil_wready));
+    end
+  endtask
+
+  task automatic check_lite_taken_after_reset(input longint ended, input string what);
+    if (lite_result_accept_edge != ended + 2) begin
+      fail($sformatf("%s: access on offer taken at edge %0d, expected F + 2 = %0d", what, lite_result_accept_edge,
+                     ended + 2));
+    end
+  endtask
+
+  // A table access or release offered in the cycle after R0, so that it is
+  // taken at S, with rst_n low for 16 lite_clk cycles
+  task automatic access_at_reset_start(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                       input string what);
+    logic [31:0] result;
+    logic [1:0]  response;
+    bit          done;
+    fork
+      hold_core_reset(16);
+      begin
+        before_lite_edge();
+        lite_start(write, address, data, 4'hF);
+        lite_wait(result, response, done);
+      end
+    join
+    if (!done) begin
+      fail($sformatf("%s: no response", what));
+    end
+    else if (lite_result_accept_edge != core_lite_start()) begin
+      fail($sformatf("%s: taken at edge %0d, expected S = %0d", what, lite_result_accept_edge, core_lite_start()));
+    end
+  endtask
+
+  // rst_n for two clk cycles in HELD, with reads flowing and an AXI4-Lite
+  // access as the phase asks: R0 on a lite_clk edge with a table read taken
+  // at S, or between two with a read offered during the reset
+  task automatic shortest_core_reset(input bit lite_phase, input string what);
+    longint r0;
+    logic [31:0] result;
+    logic [1:0]  response;
+    bit          done;
+    det_list_cube(0, 8, 1);
+    det_start(0);
+    cycles(80);
+    if (lite_phase) begin
+      before_lite_edge();
+    end
+    else begin
+      lite_cycle();
+    end
+    r0 = edges + 1;
+    fork
+      pulse_core_reset(2);
+      begin
+        if (!lite_phase) begin
+          wait_edge(r0 + 2);
+        end
+        lite_start(1'b0, lite_phase ? table_address(11, 1) : REG_ID, 32'h0, 4'h0);
+        lite_wait(result, response, done);
+      end
+      begin
+        wait_edge(r0);
+        if (det_req_ready !== 1'b1) fail($sformatf("%s: det_req_ready is %b at R0", what, det_req_ready));
+        wait_edge(r0 + 1);
+        if (det_req_ready !== 1'b1) fail($sformatf("%s: det_req_ready is %b at R0 + 1", what, det_req_ready));
+        wait_edge(r0 + 2);
+        det_check_data = 1'b0;
+        check_first_cycle(1'b1, 1'b0, what);
+      end
+    join
+    if (lite_phase) begin
+      if (!done || lite_result_accept_edge != core_lite_start()) begin
+        fail($sformatf("%s: table read offered after R0 taken at edge %0d, expected S = %0d", what,
+                       lite_result_accept_edge, core_lite_start()));
+      end
+    end
+    else begin
+      check_lite_taken_after_reset(core_lite_end(), what);
+      if (!done || response !== RESP_OKAY || result !== {24'h4450_01, 8'(lanes)}) begin
+        fail($sformatf("%s: ID read after the reset gave 0x%08h, %s", what, result, response_name(response)));
+      end
+    end
+    det_wait(det_list.size() * 4 + 2000, {what, ": reads through the reset"});
+    det_check_data = 1'b1;
+    if (det_dropped == 0 || det_received <= det_dropped) begin
+      fail($sformatf("%s: %0d reads answered and %0d dropped around the reset", what, det_received, det_dropped));
+    end
   endtask
 
   task automatic run_core_reset();
@@ -240,33 +363,28 @@ module lapis_dpu_tb;
       fail("first frame: no map word before the reset in mid-compute");
     end
 
-    // rst_n in mid-compute, with a write on offer through the reset
-    @(negedge clk);
-    rst_n = 1'b0;
-    cycles(2);
-    map_stop();
+    // rst_n in mid-compute, with reads and a write on offer through it
     det_list.delete();
     for (int i = 0; i < 16; i++) begin
       det_list.push_back(cube_address(i, i, i % 2));
     end
     det_check_data = 1'b0;
     det_start(0);
-    lite_start(1'b1, REG_RESULT_SHIFT, 32'd3, 4'hF);
-    hold_core_reset(12, "rst_n in mid-compute");
-    lite_cycle();
-    if (axil_awready !== 1'b1 || axil_wready !== 1'b1 || det_req_ready !== 1'b1) begin
-      fail($sformatf("accesses on offer not taken in the first cycle after rst_n (awready %b, wready %b, det_req_ready %b)",
-                     axil_awready, axil_wready, det_req_ready));
-      for (int i = 1; i <= 16 && det_req_ready !== 1'b1; i++) begin
-        @(negedge clk);
-        if (det_req_ready === 1'b1) begin
-          $display("NOTE det_req_ready rose %0d clk cycles late", i);
-        end
+    fork
+      hold_core_reset(12);
+      begin
+        wait_core_reset_lite();
+        lite_start(1'b1, REG_RESULT_SHIFT, 32'd3, 4'hF);
+        check_first_cycle(1'b1, 1'b1, "rst_n in mid-compute");
+        lite_wait(data, response, done);
       end
+    join
+    check_lite_taken_after_reset(core_lite_end(), "write on offer through rst_n");
+    if (!done || response !== RESP_OKAY) begin
+      fail($sformatf("write on offer through rst_n gave %s", response_name(response)));
     end
-    lite_wait(data, response, done);
-    if (done && response !== RESP_OKAY) begin
-      fail($sformatf("write in the first cycle after rst_n gave %s", response_name(response)));
+    if (map_index == case_words[0]) begin
+      fail("first frame: every map word was sent before the reset");
     end
     det_wait(2000, "reads offered through rst_n");
     det_check_data = 1'b1;
@@ -274,71 +392,50 @@ module lapis_dpu_tb;
     read_expect(REG_FRAME_COUNT, 32'd0, 32'hFFFF_FFFF, RESP_OKAY, "FRAME_COUNT after rst_n");
     check_config(case_chirps[0], case_bins[0], case_step[0], 32'd3, "configuration kept through rst_n");
 
-    // a table write pending at the reset
+    // accesses taken at S, and one taken before R0
     entry0 = case_table[0];
-    fork
-      begin
-        reset_on_accept = 1'b1;
-        write_expect(table_address(0, 0), entry0[31:0], 4'hF, RESP_SLVERR, "table write pending at rst_n");
-        if (!lite_result_in_reset) begin
-          fail("table write pending at rst_n answered only after the reset ended");
-        end
-      end
-      begin
-        while (rst_n === 1'b1) begin
-          @(negedge clk);
-        end
-        hold_core_reset(16, "rst_n with a table write pending");
-      end
-    join
-
-    // a table read pending at the reset
-    fork
-      begin
-        reset_on_accept = 1'b1;
-        read_expect(table_address(0, 1), 32'h0, 32'h0, RESP_SLVERR, "table read pending at rst_n");
-      end
-      begin
-        while (rst_n === 1'b1) begin
-          @(negedge clk);
-        end
-        hold_core_reset(16, "rst_n with a table read pending");
-      end
-    join
-
-    // a release pending at the reset has no effect
-    fork
-      begin
-        reset_on_accept = 1'b1;
-        write_expect(REG_CONTROL, 32'h1, 4'hF, RESP_SLVERR, "release pending at rst_n");
-      end
-      begin
-        while (rst_n === 1'b1) begin
-          @(negedge clk);
-        end
-        hold_core_reset(16, "rst_n with a release pending");
-      end
-    join
+    access_at_reset_start(1'b1, table_address(0, 0), entry0[31:0], "table write taken at S");
+    access_at_reset_start(1'b0, table_address(0, 1), 32'h0, "table read taken at S");
+    access_at_reset_start(1'b1, REG_CONTROL, 32'h1, "release taken at S");
     read_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after a release cut by rst_n");
+    fork
+      begin
+        reset_on_accept = 1'b1;
+        read_expect(table_address(1, 1), 32'h0, 32'h0, RESP_OKAY, "table read taken before R0");
+      end
+      begin
+        while (rst_n === 1'b1) begin
+          @(negedge clk);
+        end
+        cycles(31);
+        rst_n = 1'b1;
+      end
+    join
+    cycles(8);
 
     // a read on offer through the reset is taken in the first cycle after it
-    @(negedge clk);
-    rst_n = 1'b0;
-    lite_start(1'b0, REG_ID, 32'h0, 4'h0);
-    hold_core_reset(8, "rst_n with a read on offer");
-    lite_cycle();
-    if (axil_arready !== 1'b1) begin
-      fail($sformatf("read on offer not taken in the first cycle after rst_n (arready %b)", axil_arready));
-    end
-    lite_wait(data, response, done);
-    if (done && (response !== RESP_OKAY || data[31:8] !== 24'h4450_01)) begin
-      fail($sformatf("ID read in the first cycle after rst_n gave 0x%08h, %s", data, response_name(response)));
+    fork
+      hold_core_reset(8);
+      begin
+        wait_core_reset_lite();
+        lite_start(1'b0, REG_ID, 32'h0, 4'h0);
+        lite_wait(data, response, done);
+      end
+    join
+    check_lite_taken_after_reset(core_lite_end(), "ID read on offer through rst_n");
+    if (!done || response !== RESP_OKAY || data !== {24'h4450_01, 8'(lanes)}) begin
+      fail($sformatf("ID read on offer through rst_n gave 0x%08h, %s", data, response_name(response)));
     end
 
-    // a whole frame after the reset
+    // a whole frame after the reset, then the shortest resets
     program_case(0);
     run_frame(0, 1, 0, "frame after rst_n");
     read_cube(0, 4, 2, "cube after rst_n");
+    shortest_core_reset(1'b1, "rst_n for two cycles from a lite_clk edge");
+    shortest_core_reset(1'b0, "rst_n for two cycles between lite_clk edges");
+    read_expect(REG_FRAME_COUNT, 32'd0, 32'hFFFF_FFFF, RESP_OKAY, "FRAME_COUNT after the shortest rst_n");
+    read_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after the shortest rst_n");
+    check_config(case_chirps[0], case_bins[0], case_step[0], case_shift[0], "configuration after the shortest rst_n");
   endtask
 
   // ==========================================================================
@@ -366,24 +463,19 @@ module lapis_dpu_tb;
     end
     lite_cycle();
     lite_cycle();
-    check_lite_ready_low(what);
-    check_lite_responses_low(what);
     lite_abort = 1'b0;
     lite_start(1'b0, REG_CHIRPS, 32'h0, 4'h0);
     repeat (4) begin
       lite_cycle();
-      check_lite_ready_low(what);
-      check_lite_responses_low(what);
     end
     before_lite_edge();
     lite_rst_n = 1'b1;
-    lite_cycle();
-    if (axil_arready !== 1'b1) begin
-      fail($sformatf("%s: read on offer not taken in the first cycle after lite_rst_n (arready %b)", what,
-                     axil_arready));
-    end
     lite_wait(data, response, done);
-    if (done && (response !== RESP_OKAY || data[7:0] !== RESET_CHIRPS[7:0])) begin
+    if (lite_result_accept_edge != lite_end_edge() + 2) begin
+      fail($sformatf("%s: read on offer taken at edge %0d, expected E + 2 = %0d", what, lite_result_accept_edge,
+                     lite_end_edge() + 2));
+    end
+    if (!done || response !== RESP_OKAY || data !== RESET_CHIRPS) begin
       fail($sformatf("%s: CHIRPS read in the first cycle after lite_rst_n gave 0x%08h, %s", what, data,
                      response_name(response)));
     end
@@ -391,6 +483,46 @@ module lapis_dpu_tb;
     check_config(RESET_CHIRPS, RESET_DOPPLER_BINS, RESET_DOPPLER_STEP, RESET_RESULT_SHIFT,
                  {what, ": configuration after lite_rst_n"});
     write_expect(REG_RESULT_SHIFT, 32'd2, 4'hF, offer_response, {what, ": RESULT_SHIFT write after lite_rst_n"});
+  endtask
+
+  // lite_rst_n for one lite_clk cycle from the edge that takes a table write,
+  // which is dropped without a response; a read offered in the first cycle
+  // after the reset is taken at the next edge
+  task automatic shortest_lite_reset(input int chirp, input string what);
+    logic [63:0] entry;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    entry = case_table[chirp];
+    lite_abort = 1'b1;
+    before_lite_edge();
+    lite_start(1'b1, table_address(chirp, 1), ~entry[63:32], 4'hF);
+    if (lite_clk === 1'b1) begin
+      before_lite_edge();
+    end
+    lite_rst_n = 1'b0;
+    wait_edge(lite_edge_from(edges) + 1);
+    lite_rst_n = 1'b1;
+    lite_wait(data, response, done);
+    if (done) begin
+      fail($sformatf("%s: table write taken at R0 answered with %s", what, response_name(response)));
+    end
+    else if (lite_result_accept_edge != 0 && lite_result_accept_edge != lite_start_edge()) begin
+      fail($sformatf("%s: table write taken at edge %0d, expected R0 = %0d", what, lite_result_accept_edge,
+                     lite_start_edge()));
+    end
+    lite_abort = 1'b0;
+    lite_start(1'b0, table_address(chirp, 0), 32'h0, 4'h0);
+    lite_wait(data, response, done);
+    if (lite_result_accept_edge != lite_end_edge() + 2) begin
+      fail($sformatf("%s: read offered after the reset taken at edge %0d, expected E + 2 = %0d", what,
+                     lite_result_accept_edge, lite_end_edge() + 2));
+    end
+    if (!done || response !== RESP_OKAY || data !== entry[31:0]) begin
+      fail($sformatf("%s: chirp offset read after the reset gave 0x%08h, %s", what, data, response_name(response)));
+    end
+    write_okay(table_address(chirp, 1), entry[63:32], {what, ": table write after the reset"});
+    check_table(0, chirp, 1, {what, ": chirp table after the reset"});
   endtask
 
   task automatic run_lite_reset();
@@ -431,8 +563,6 @@ module lapis_dpu_tb;
     repeat (4) begin
       lite_cycle();
     end
-    check_lite_ready_low("HELD: lite_rst_n");
-    check_lite_responses_low("HELD: lite_rst_n");
     before_lite_edge();
     lite_rst_n = 1'b1;
     lite_abort = 1'b0;
@@ -442,6 +572,8 @@ module lapis_dpu_tb;
     read_expect(REG_CHIRPS, 32'd40, 32'h0000_00FF, RESP_OKAY, "HELD: CHIRPS read back after lite_rst_n");
     expect_state(STATE_HELD, "HELD: state after lite_rst_n");
     read_expect(REG_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, RESP_OKAY, "HELD: FRAME_COUNT after lite_rst_n");
+    shortest_lite_reset(9, "HELD: lite_rst_n for one cycle");
+    read_expect(REG_CHIRPS, RESET_CHIRPS, 32'hFFFF_FFFF, RESP_OKAY, "HELD: CHIRPS after the shortest lite_rst_n");
   endtask
 
   // ==========================================================================
@@ -455,6 +587,8 @@ module lapis_dpu_tb;
     map_stall_length  = 1000;
     map_stall_armed   = 1'b1;
     map_ready_percent = 50;
+    map_end_words     = 64;
+    map_end_period    = 3;
     run_frame(0, 1, 0, "map stall");
     read_cube(0, 8, 5, "cube after map stall");
   endtask

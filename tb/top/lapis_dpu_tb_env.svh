@@ -142,12 +142,6 @@ int          error_count = 0;
 longint      edges = 0;
 int unsigned random_state [4];
 bit          monitors_on = 1'b0;
-longint      reset_edge  = 0;
-
-// first edge that samples rst_n low
-always @(negedge rst_n) begin
-  reset_edge = edges + 1;
-end
 
 function automatic void fail(input string message);
   error_count++;
@@ -202,6 +196,94 @@ localparam int RANDOM_INPUT = 2;
 localparam int RANDOM_LITE   = 3;
 
 // ============================================================================
+// Reset edges
+// ============================================================================
+
+// Edges are numbered from 1 at the first clk rise, and lite_clk rises with
+// the odd ones. For each reset, the low edge is R0 (first edge that samples
+// it low) and the high edge E (first edge that samples it high again, 0 while
+// it is low). rst_n has a pipeline of two clk edges: the streams and the read
+// port are in reset from R0 + 2 to E + 2, and the AXI4-Lite port from the
+// first lite_clk edge at or after each of these. lite_rst_n acts at R0 and E.
+localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+longint core_low_edge  = 0;
+longint core_high_edge = 0;
+bit     core_sampled   = 1'b1;
+longint lite_low_edge  = 0;
+longint lite_high_edge = 0;
+bit     lite_sampled   = 1'b1;
+
+function automatic void sample_resets(input bit lite_edge);
+  if (rst_n !== 1'b1 && core_sampled) begin
+    core_low_edge  = edges;
+    core_high_edge = 0;
+  end
+  if (rst_n === 1'b1 && !core_sampled) begin
+    core_high_edge = edges;
+  end
+  core_sampled = rst_n === 1'b1;
+  if (lite_edge) begin
+    if (lite_rst_n !== 1'b1 && lite_sampled) begin
+      lite_low_edge  = edges;
+      lite_high_edge = 0;
+    end
+    if (lite_rst_n === 1'b1 && !lite_sampled) begin
+      lite_high_edge = edges;
+    end
+    lite_sampled = lite_rst_n === 1'b1;
+  end
+endfunction
+
+function automatic longint lite_edge_from(input longint number);
+  return number % 2 == 1 ? number : number + 1;
+endfunction
+
+function automatic longint last_lite_edge();
+  return lite_edge_from(edges) == edges ? edges : edges - 1;
+endfunction
+
+// Edges S and F of the latest rst_n at the streams and the read port
+function automatic longint core_start();
+  return core_low_edge == 0 ? NEVER : core_low_edge + 2;
+endfunction
+
+function automatic longint core_end();
+  return core_high_edge == 0 ? NEVER : core_high_edge + 2;
+endfunction
+
+// The same at the AXI4-Lite port
+function automatic longint core_lite_start();
+  return core_low_edge == 0 ? NEVER : lite_edge_from(core_low_edge + 2);
+endfunction
+
+function automatic longint core_lite_end();
+  return core_high_edge == 0 ? NEVER : lite_edge_from(core_high_edge + 2);
+endfunction
+
+// Edges S and F of the latest lite_rst_n
+function automatic longint lite_start_edge();
+  return lite_low_edge == 0 ? NEVER : lite_low_edge;
+endfunction
+
+function automatic longint lite_end_edge();
+  return lite_high_edge == 0 ? NEVER : lite_high_edge;
+endfunction
+
+// True in a cycle between edges S and F, judged half a cycle after the edge
+function automatic bit core_in_reset();
+  return edges >= core_start() && edges < core_end();
+endfunction
+
+function automatic bit core_lite_in_reset();
+  return last_lite_edge() >= core_lite_start() && last_lite_edge() < core_lite_end();
+endfunction
+
+function automatic bit lite_in_reset();
+  return last_lite_edge() >= lite_start_edge() && last_lite_edge() < lite_end_edge();
+endfunction
+
+// ============================================================================
 // Clocks
 // ============================================================================
 
@@ -220,12 +302,14 @@ initial begin
     clk      = 1'b1;
     lite_clk = 1'b1;
     edges++;
+    sample_resets(1'b1);
     #(period_ns / 2.0);
     clk = 1'b0;
     #(period_ns / 2.0);
     clk      = 1'b1;
     lite_clk = 1'b0;
     edges++;
+    sample_resets(1'b0);
     #(period_ns / 2.0);
     clk = 1'b0;
   end
@@ -495,7 +579,9 @@ logic [31:0] lite_result_data;
 logic [1:0]  lite_result_response;
 bit          lite_result_done;
 logic        lite_result_det_ready;
-bit          lite_result_in_reset;
+bit          lite_result_cut;
+longint      lite_result_accept_edge;
+longint      lite_result_response_edge;
 int          lite_ready_percent   = 100;
 
 function automatic string response_name(input logic [1:0] response);
@@ -518,10 +604,13 @@ initial begin : lite_master
   bit          response_waiting;
   logic [33:0] response_held;
   int          waited;
+  longint      address_edge;
+  longint      data_edge;
+  longint      response_edge;
   forever begin
     lite_cycle();
     if (!lite_request) begin
-      if (monitors_on && lite_rst_n === 1'b1 && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0)) begin
+      if (monitors_on && !lite_in_reset() && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0)) begin
         fail($sformatf("AXI4-Lite response with no access pending (bvalid %b, rvalid %b)", axil_bvalid,
                        axil_rvalid));
       end
@@ -530,6 +619,10 @@ initial begin : lite_master
       lite_result_done     = 1'b0;
       lite_result_data     = 'x;
       lite_result_response = 2'bxx;
+      lite_result_cut      = 1'b0;
+      address_edge         = 0;
+      data_edge            = 0;
+      response_edge        = 0;
       address_taken        = 1'b0;
       data_taken           = !lite_request_write;
       response_waiting     = 1'b0;
@@ -554,7 +647,7 @@ initial begin : lite_master
           address_now  = axil_awvalid && axil_awready === 1'b1;
           data_now     = axil_wvalid && axil_wready === 1'b1;
           response_now = axil_bvalid === 1'b1;
-          if (axil_rvalid !== 1'b0 && lite_rst_n === 1'b1) begin
+          if (axil_rvalid !== 1'b0 && !lite_in_reset()) begin
             fail("AXI4-Lite rvalid during a write");
           end
         end
@@ -562,13 +655,17 @@ initial begin : lite_master
           address_now  = axil_arvalid && axil_arready === 1'b1;
           data_now     = 1'b0;
           response_now = axil_rvalid === 1'b1;
-          if (axil_bvalid !== 1'b0 && lite_rst_n === 1'b1) begin
+          if (axil_bvalid !== 1'b0 && !lite_in_reset()) begin
             fail("AXI4-Lite bvalid during a read");
           end
         end
 
+        if (response_now && response_edge == 0) begin
+          response_edge = edges;
+        end
+
         // a response on offer stays, unchanged, until taken
-        if (response_waiting && lite_rst_n === 1'b1 && rst_n === 1'b1) begin
+        if (response_waiting && !lite_in_reset() && !core_lite_in_reset()) begin
           if (!response_now) begin
             fail($sformatf("AXI4-Lite access to 0x%03h: response valid fell before it was taken",
                            lite_request_address));
@@ -589,16 +686,17 @@ initial begin : lite_master
           lite_result_response    = lite_request_write ? axil_bresp : axil_rresp;
           lite_result_data        = axil_rdata;
           lite_result_det_ready   = det_req_ready;
-          lite_result_in_reset    = rst_n !== 1'b1;
         end
         lite_cycle();
         if (address_now) begin
           address_taken = 1'b1;
+          address_edge  = edges;
           axil_awvalid  = 1'b0;
           axil_arvalid  = 1'b0;
         end
         if (data_now) begin
           data_taken  = 1'b1;
+          data_edge   = edges;
           axil_wvalid = 1'b0;
         end
         if (response_now && response_ready) begin
@@ -615,7 +713,7 @@ initial begin : lite_master
             lite_reset_on_accept = 1'b0;
           end
         end
-        if (lite_abort && lite_rst_n !== 1'b1) begin
+        if (lite_abort && lite_in_reset()) begin
           break;
         end
         waited++;
@@ -630,6 +728,30 @@ initial begin : lite_master
       axil_bready  = 1'b0;
       axil_arvalid = 1'b0;
       axil_rready  = 1'b0;
+
+      // An access taken at S of rst_n or before, and not answered before S,
+      // is answered with SLVERR and read data 0, before a long reset ends. A
+      // response that rises at S itself may be either.
+      lite_result_accept_edge   = address_edge > data_edge ? address_edge : data_edge;
+      lite_result_response_edge = response_edge;
+      if (lite_result_done && lite_result_accept_edge <= core_lite_start() && response_edge >= core_lite_start()
+          && !(response_edge == core_lite_start() && lite_result_response !== RESP_SLVERR)) begin
+        lite_result_cut = 1'b1;
+        lite_expected_response = RESP_SLVERR;
+        lite_expected_data     = 32'h0;
+        lite_expected_mask     = 32'hFFFF_FFFF;
+        if (lite_result_response !== RESP_SLVERR || (!lite_request_write && lite_result_data !== 32'h0)) begin
+          fail($sformatf("%s 0x%03h taken at edge %0d and cut by rst_n at edge %0d gave %s, data 0x%08h",
+                         lite_request_write ? "write to" : "read of", lite_request_address,
+                         lite_result_accept_edge, core_lite_start(), response_name(lite_result_response),
+                         lite_result_data));
+        end
+        if (core_lite_end() - core_lite_start() >= 32 && response_edge >= core_lite_end()) begin
+          fail($sformatf("%s 0x%03h cut by rst_n answered at edge %0d, after the reset ended at edge %0d",
+                         lite_request_write ? "write to" : "read of", lite_request_address, response_edge,
+                         core_lite_end()));
+        end
+      end
       if (lite_request_check && lite_result_done) begin
         if (lite_result_response !== lite_expected_response) begin
           fail($sformatf("%s: %s 0x%03h gave %s, expected %s", lite_request_what,
@@ -800,27 +922,34 @@ endtask
 // Resets
 // ============================================================================
 
-// Ports behind a reset must not take or offer a transfer once the reset has
-// been sampled.
-task automatic check_core_ports_in_reset(input string what);
-  if (rfft_tready !== 1'b0) fail($sformatf("%s: rfft_tready is %b in reset", what, rfft_tready));
-  if (map_tvalid !== 1'b0) fail($sformatf("%s: map_tvalid is %b in reset", what, map_tvalid));
-  if (det_req_ready !== 1'b0) fail($sformatf("%s: det_req_ready is %b in reset (rst_n low for %0d cycles)", what,
-                                             det_req_ready, edges - reset_edge));
-  if (det_rsp_valid !== 1'b0) fail($sformatf("%s: det_rsp_valid is %b in reset", what, det_rsp_valid));
-endtask
-
-task automatic check_lite_ready_low(input string what);
-  if (axil_awready !== 1'b0) fail($sformatf("%s: axil_awready is %b in reset", what, axil_awready));
-  if (axil_wready !== 1'b0) fail($sformatf("%s: axil_wready is %b in reset", what, axil_wready));
-  if (axil_arready !== 1'b0) fail($sformatf("%s: axil_arready is %b in reset", what, axil_arready));
-endtask
-
-task automatic check_lite_responses_low(input string what);
-  if (axil_bvalid !== 1'b0) fail($sformatf("%s: axil_bvalid is %b in reset", what, axil_bvalid));
-  if (axil_rvalid !== 1'b0) fail($sformatf("%s: axil_rvalid is %b in reset", what, axil_rvalid));
-endtask
-
+// From S until F a port takes and offers no transfer: every ready and valid
+// output behind the reset is low. The AXI4-Lite responses are left out under
+// rst_n, since an access cut by it is answered during the reset.
+always @(negedge clk) begin
+  if (edges > 0) begin
+    if (core_in_reset()) begin
+      if (rfft_tready !== 1'b0) fail($sformatf("rfft_tready is %b at R0 + %0d of rst_n", rfft_tready,
+                                               edges - core_low_edge));
+      if (map_tvalid !== 1'b0) fail($sformatf("map_tvalid is %b at R0 + %0d of rst_n", map_tvalid,
+                                              edges - core_low_edge));
+      if (det_req_ready !== 1'b0) fail($sformatf("det_req_ready is %b at R0 + %0d of rst_n", det_req_ready,
+                                                 edges - core_low_edge));
+      if (det_rsp_valid !== 1'b0) fail($sformatf("det_rsp_valid is %b at R0 + %0d of rst_n", det_rsp_valid,
+                                                 edges - core_low_edge));
+    end
+    if (core_lite_in_reset() || lite_in_reset()) begin
+      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0) begin
+        fail($sformatf("AXI4-Lite ready in reset (awready %b, wready %b, arready %b; R0 + %0d of %s)", axil_awready,
+                       axil_wready, axil_arready, lite_in_reset() ? edges - lite_low_edge : edges - core_low_edge,
+                       lite_in_reset() ? "lite_rst_n" : "rst_n"));
+      end
+    end
+    if (lite_in_reset() && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0)) begin
+      fail($sformatf("AXI4-Lite response valid in reset (bvalid %b, rvalid %b; R0 + %0d of lite_rst_n)", axil_bvalid,
+                     axil_rvalid, edges - lite_low_edge));
+    end
+  end
+end
 
 // Both resets from power-up; released so that the first edge that samples
 // them high is a lite_clk edge.
@@ -828,9 +957,6 @@ task automatic reset_all();
   rst_n      = 1'b0;
   lite_rst_n = 1'b0;
   cycles(12);
-  check_core_ports_in_reset("power-up reset");
-  check_lite_ready_low("power-up reset");
-  check_lite_responses_low("power-up reset");
   before_lite_edge();
   rst_n      = 1'b1;
   lite_rst_n = 1'b1;
@@ -909,6 +1035,8 @@ int          map_ready_percent = 100;
 int          map_stall_length  = 0;
 bit          map_stall_armed   = 1'b0;
 int          map_stall_left    = 0;
+int          map_end_words     = 0;
+int          map_end_period    = 2;
 bit          map_waiting       = 1'b0;
 logic [32:0] map_held_word;
 bit          det_open_at_map_end = 1'b0;
@@ -931,6 +1059,9 @@ always @(negedge clk) begin
       ready = 1'b0;
       map_stall_left--;
     end
+    else if (map_end_words > 0 && map_active && map_index >= case_words[map_slot] - map_end_words) begin
+      ready = edges % map_end_period == 0;
+    end
     else if (map_ready_percent < 100) begin
       ready = random_percent(RANDOM_MAP, map_ready_percent);
     end
@@ -939,9 +1070,11 @@ always @(negedge clk) begin
     end
     map_tready = ready;
 
-    // AXI4-Stream: a word on offer stays, unchanged, until taken
-    if (rst_n !== 1'b1) begin
+    // AXI4-Stream: a word on offer stays, unchanged, until taken, and a
+    // reset ends the frame's stream at S
+    if (core_in_reset()) begin
       map_waiting = 1'b0;
+      map_active  = 1'b0;
     end
     if (map_waiting) begin
       if (map_tvalid !== 1'b1) begin
@@ -983,7 +1116,7 @@ always @(negedge clk) begin
         map_index++;
       end
     end
-    else if (map_tvalid !== 1'b0 && map_tvalid !== 1'b1 && rst_n === 1'b1) begin
+    else if (map_tvalid !== 1'b0 && map_tvalid !== 1'b1) begin
       fail("map_tvalid is unknown");
     end
   end
@@ -1027,6 +1160,7 @@ int          det_slot          = 0;
 bit          det_job           = 1'b0;
 int          det_sent          = 0;
 int          det_received      = 0;
+int          det_dropped       = 0;
 int          det_req_percent   = 100;
 int          det_rsp_percent   = 100;
 int          det_rsp_block     = 0;
@@ -1056,8 +1190,12 @@ always @(negedge clk) begin
       rsp_ready = 1'b1;
     end
     det_rsp_ready = rsp_ready;
-    if (rst_n !== 1'b1) begin
+
+    // reads taken at S or before and not answered are dropped by rst_n
+    if (core_in_reset()) begin
       det_rsp_waiting = 1'b0;
+      det_dropped += det_inflight.size();
+      det_inflight.delete();
     end
     if (det_rsp_waiting) begin
       if (det_rsp_valid !== 1'b1) begin
@@ -1084,7 +1222,7 @@ always @(negedge clk) begin
         det_last_edge = edges + 1;
       end
     end
-    else if (det_rsp_valid !== 1'b0 && det_rsp_valid !== 1'b1 && rst_n === 1'b1) begin
+    else if (det_rsp_valid !== 1'b0 && det_rsp_valid !== 1'b1) begin
       fail("det_rsp_valid is unknown");
     end
 
@@ -1107,10 +1245,10 @@ always @(negedge clk) begin
       det_req_valid = 1'b0;
     end
     det_hold = 1'b0;
-    if (det_closed && rst_n === 1'b1 && det_req_ready !== 1'b0) begin
+    if (det_closed && det_req_ready !== 1'b0) begin
       fail($sformatf("det_req_ready is %b outside HELD", det_req_ready));
     end
-    if (det_req_valid && det_req_ready === 1'b1 && rst_n === 1'b1) begin
+    if (det_req_valid && det_req_ready === 1'b1) begin
       if (det_job && det_sent < det_list.size() && det_req_addr === det_list[det_sent]) begin
         det_inflight.push_back(det_req_addr);
         det_sent++;
@@ -1148,6 +1286,7 @@ task automatic det_start(input int slot);
   det_slot     = slot;
   det_sent     = 0;
   det_received = 0;
+  det_dropped  = 0;
   det_refused  = 0;
   det_started  = 1'b0;
   det_job      = 1'b1;
@@ -1156,7 +1295,7 @@ endtask
 task automatic det_wait(input int timeout, input string what);
   int waited;
   waited = 0;
-  while (det_received < det_list.size()) begin
+  while (det_received + det_dropped < det_list.size()) begin
     @(negedge clk);
     waited++;
     if (waited > timeout) begin
