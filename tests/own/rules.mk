@@ -22,8 +22,8 @@ endif
 # with the kit's cell models, for example
 #   make own-latency OWN_SOURCE=netlist OWN_TOP_NETLIST=... OWN_SLICE_NETLIST=...
 OWN_SOURCE        ?= rtl
-OWN_TOP_NETLIST   ?= $(BUILD)/lapis_dpu/final/final.v
-OWN_SLICE_NETLIST ?= $(BUILD)/dpu_slice/final/final.v
+OWN_TOP_NETLIST   ?= $(BUILD)/lapis_dpu/final.v
+OWN_SLICE_NETLIST ?= $(BUILD)/dpu_slice/final.v
 OWN_CASE          ?= tests/cases/frame_32x32
 
 MACRO_MODELS  = tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv
