@@ -65,3 +65,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# ---- Structure --------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits below the word are ignored, as the interface specification states"
