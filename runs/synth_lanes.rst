@@ -2,9 +2,9 @@
 .. synth_lanes.rst : first synthesis at two and four lanes
 .. ============================================================================
 
-=====================================
+=======================================
 Run S1, S2, T1, T2: lanes by cell count
-=====================================
+=======================================
 
 The specification plans L = 4 MAC lanes per engine and accepts 2 to 5. L must divide 32 and 128, so
 only 2 and 4 were synthesized, at full size, with the same constraints and the SS libraries of all

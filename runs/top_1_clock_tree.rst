@@ -2,9 +2,9 @@
 .. top_1_clock_tree.rst : first clock trees of the top
 .. ============================================================================
 
-=====================================
+======================================
 Run TF1, TF2: clock entry and lite_clk
-=====================================
+======================================
 
 The top's tree was built from a root buffer at the spine centre, with the eight slice clock pins as
 sinks that carry the slice's insertion delay. Until the routed slice existed, its timing views were

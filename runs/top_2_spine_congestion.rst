@@ -2,9 +2,9 @@
 .. top_2_spine_congestion.rst : global route overflow at the unit regions
 .. ============================================================================
 
-=============================================
+==================================================
 Run TF3 to TF6: global route overflow in the spine
-=============================================
+==================================================
 
 The first global route of the top (TF3, on the clocked layout of TF2) did not converge. It began
 with 484,565 tracks of overflow on 96,233 gcell edges and still had 411,632 after six rounds of

@@ -2,9 +2,9 @@
 .. top_3_port_registers.rst : port and reset registers held beside their pins
 .. ============================================================================
 
-==============================================
+================================================
 Run TF7 to TF9: port registers beside their pins
-==============================================
+================================================
 
 These runs use the routed slice's own views (insertion delay 185 to 275 ps at SS and 128 to 167 ps
 at FF) and the default build folder. With the unit regions gone (record top_2), the units at the
@@ -21,7 +21,7 @@ edge, and the worst placed path ran from det_rsp_ready through twelve repeaters 
                                                       -214.8   slack (VIOLATED)
 
 TF8 holds only the port registers in a region: the first register behind each input and the last
-ahead of each output of the rfft_ group on the west edge and of the map_, det_ and axil_ groups on
+ahead of each output of the ``rfft_`` group on the west edge and of the ``map_``, ``det_`` and ``axil_`` groups on
 the east edge, found by tracing the ports' fan-out and fan-in. Each strip spans the spine's height
 and ends where the spine port of the outer pair begins (68 and 234 registers). The read port's
 registers then stayed at the east edge, and the worst paths were those of the raw rst_n, which in

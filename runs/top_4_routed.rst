@@ -66,7 +66,7 @@ clk          FF      8 slice pins      215.8      219.8      225.0      9.2
 lite_clk     FF      199 registers     379.1      382.2      386.4      7.2
 ===========  ======  ================  =========  =========  =========  =========
 
-The 200 port registers of the rfft_, map_ and det_ groups lie between 566 and 585 ps at SS, within
+The 200 port registers of the ``rfft_``, ``map_`` and ``det_`` groups lie between 566 and 585 ps at SS, within
 19 ps of the clk mean. lite_clk was balanced to clk at the east end on placement estimates (705 and
 707 ps at SS). The clk tree's extracted wires came out faster than estimated, and the lite_clk
 delay chain, which is mostly cells, did not, so after routing lite_clk stands 72 ps later than the

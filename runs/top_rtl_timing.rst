@@ -2,9 +2,9 @@
 .. top_rtl_timing.rst : top RTL changes for placement timing
 .. ============================================================================
 
-==========================================
+===========================================
 Run P1 to P3: top RTL against placed timing
-==========================================
+===========================================
 
 The top's first placement at SS with estimated parasitics and no clock tree missed the period by
 233 ps. The worst paths were the map unit's FIFO read mux, the sequencer's frame state, the twiddle
