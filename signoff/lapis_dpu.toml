@@ -66,6 +66,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
+# ---- Crossings --------------------------------------------------------------
+# The functional constraints keep only the hold check on the scan inputs,
+# which makes them asynchronous there.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+reason = "scan data in; with scan_en held at 0 in functional mode every scan flop takes its functional input, so scan_in reaches no functional register; shift mode times it at 10 ns"
+
 # ---- Structure --------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
