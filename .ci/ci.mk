@@ -15,8 +15,8 @@ STEP      = .ci/step.sh $(RESULTS)
 test-function:
 	@$(STEP) lock                  $(SIGNOFF) lock
 	@$(STEP) model                 $(PYTHON) model/test_model.py
-	@$(STEP) slice-function        $(SIGNOFF) run signoff/dpu_slice.toml --only lock,design,bench,mutants
-	@$(STEP) top-function          $(SIGNOFF) run signoff/lapis_dpu.toml --only lock,design,bench,mutants
+	@$(STEP) slice-function        $(SIGNOFF) run signoff/dpu_slice.toml --only lock,design,bench,coverage,mutants
+	@$(STEP) top-function          $(SIGNOFF) run signoff/lapis_dpu.toml --only lock,design,bench,coverage,mutants
 
 # ---- Flow gate --------------------------------------------------------------
 # flow-gate LEVEL=... GATE_STAGE=...   the stage's checks against signoff/pending

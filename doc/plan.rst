@@ -17,8 +17,9 @@ levels. The top, ``lapis_dpu``, holds the spine with the shared units. The slice
 one engine, its map stage and sixteen cube banks. It is hardened once and placed eight times, four
 slices north of the spine and four mirrored south of it.
 
-RTL freeze has not been declared. Figures marked (estimate) rest on first estimates or on the SRAMs'
-typical-only timing views, and are replaced by measured figures as the runs come in.
+The RTL is frozen at commit d2b416a, after both levels were routed and the slice was signed off. A later
+RTL change needs a reason from a report, a review or a failing test, and is recorded in the commit that
+makes it. Figures marked (estimate) rest on first estimates or on the SRAMs' typical-only timing views.
 
 2 Targets
 =========

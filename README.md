@@ -18,7 +18,7 @@ first and second pairs, and the chirp table at the centre.
 
 The design is not signed off. The slice gives SIGNOFF PASS (run S13). The top is routed with positive
 setup and hold slack in the flow's own extraction, and its first whole sign-off run is recorded in
-[runs/top_signoff.rst](runs/top_signoff.rst). RTL freeze is not declared. Every open item stands in
+[runs/top_signoff.rst](runs/top_signoff.rst). The RTL is frozen at commit d2b416a; a later RTL change needs a reason from a report, a review or a failing test. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 The figures below come from commit `STATUS_COMMIT`; the run column names the record in
