@@ -263,9 +263,10 @@ SIGNOFF_ECO     = $(if $(wildcard eco/*),eco)
 SIGNOFF_CONFIGS = $(SIGNOFF_LEVELS) $(basename $(notdir $(sort $(wildcard signoff/*_eco*.toml))))
 
 OWN_FINAL   = OWN_SOURCE=netlist OWN_TOP_NETLIST=$(B_TOP)/final.v OWN_SLICE_NETLIST=$(B_SLICE)/final.v \
-              SCAN_NETLIST=$(B_SLICE)/final.v
+              SCAN_NETLIST=$(B_SLICE)/final.v SCAN_TOP_NETLIST=$(B_TOP)/final.v
 OWN_SIGNOFF = own-reset-x own-reset-x-fault own-latency own-latency-fault own-slvt own-slvt-fault \
-              own-scan-slice own-scan-slice-fault own-flat-timing own-flat-timing-fault \
+              own-scan-slice own-scan-slice-fault own-scan-top own-scan-top-fault \
+              own-flat-timing own-flat-timing-fault \
               own-slice-budgets own-slice-budgets-fault full-frame
 
 signoff:

@@ -46,6 +46,8 @@ test-flow:
 	@$(STEP) top-place-gate        $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=place
 	@$(STEP) top-cts-gate          $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=cts
 	@$(STEP) top-route-gate        $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=route
+	@$(STEP) top-scan              $(MAKE) --no-print-directory own-scan-top
+	@$(STEP) top-scan-fault        $(MAKE) --no-print-directory own-scan-top-fault
 	@$(STEP) top-floorplan-check   $(MAKE) --no-print-directory check-floorplan LEVEL=lapis_dpu
 	@$(STEP) top-early             $(SIGNOFF) run signoff/lapis_dpu.toml --early $(BUILD)/lapis_dpu/place.def
 	@$(STEP) slice-equiv           $(MAKE) --no-print-directory equiv-slice NETLIST=$(BUILD)/dpu_slice/final.v
@@ -58,6 +60,8 @@ test-own:
 	@$(STEP) reset-x-fault         $(MAKE) --no-print-directory own-reset-x-fault
 	@$(STEP) latency               $(MAKE) --no-print-directory own-latency
 	@$(STEP) latency-fault         $(MAKE) --no-print-directory own-latency-fault
+	@$(STEP) reset-x-netlist       $(MAKE) --no-print-directory own-reset-x OWN_SOURCE=netlist
+	@$(STEP) latency-netlist       $(MAKE) --no-print-directory own-latency OWN_SOURCE=netlist
 	@$(STEP) slvt                  $(MAKE) --no-print-directory own-slvt OWN_TOP_NETLIST=$(BUILD)/lapis_dpu/final.v OWN_SLICE_NETLIST=$(BUILD)/dpu_slice/final.v
 	@$(STEP) slvt-fault            $(MAKE) --no-print-directory own-slvt-fault
 	@$(STEP) flat-timing           $(MAKE) --no-print-directory own-flat-timing

@@ -210,7 +210,10 @@ proc count_unconnected_supplies {build_dir stage} {
     incr nets
     set name [$net getName]
     set errors [file join $build_dir ${stage}_grid_$name.rpt]
-    if {[catch {check_power_grid -net $name -error_file $errors} result] || !$result} {
+    # The top's rails have no block pins: the SoC feeds them at the bumps.
+    set options {}
+    if {[llength [$net getBTerms]] == 0} { lappend options -dont_require_terminals }
+    if {[catch {check_power_grid -net $name -error_file $errors {*}$options} result] || !$result} {
       puts "checks: supply net $name fails check_power_grid"
       incr count
     }

@@ -141,10 +141,12 @@ repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
+global_connect
 
 # ---- Reports ----------------------------------------------------------------
 estimate_parasitics -placement
 report_place_figures $build_dir cts $corners
+report_stage_checks $build_dir cts $sdc_files
 report_clock_figures [file join $build_dir cts_clocks.txt] {clk lite_clk} $corners
 report_clock_skew -digits 1 > [file join $build_dir cts_skew.txt]
 report_clock_latency -include_internal_latency -digits 1 > [file join $build_dir cts_latency.txt]

@@ -106,10 +106,12 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 # ---- Reports ----------------------------------------------------------------
 estimate_parasitics -placement
 report_place_figures $build_dir place $corners
+report_stage_checks $build_dir place $sdc_files
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [file join $build_dir place_setup_SS.txt]
 report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 > [file join $build_dir place_hold_FF.txt]
 

@@ -41,7 +41,10 @@ write_verilog -remove_cells $fill_cells [file join $build_dir final.v]
 set report [open [file join $build_dir route_drc.rpt]]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
-if {$violations > 0} { error "route: $violations violations left by the router" }
+if {$violations > 0} {
+  report_stage_checks $build_dir route $sdc_files [file join $build_dir route_drc.rpt]
+  error "route: $violations violations left by the router"
+}
 
 # ---- Parasitics -------------------------------------------------------------
 # The kit has one set of extraction rules, so every corner gets the same RC.
@@ -56,6 +59,7 @@ foreach corner $corners {
 
 # ---- Reports ----------------------------------------------------------------
 report_place_figures $build_dir route $corners
+report_stage_checks $build_dir route $sdc_files [file join $build_dir route_drc.rpt]
 report_clock_figures [file join $build_dir route_clocks.txt] {clk lite_clk} $corners
 report_clock_skew -digits 1 > [file join $build_dir route_skew.txt]
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir route_setup_SS.txt]

@@ -72,3 +72,7 @@ set clock_delay_cell  BUFx2_ASAP7_75t_L
 set scan_chains_core 8
 set scan_clock_core  clk
 set scan_clock_lite  lite_clk
+
+# Constraints that the stage checks evaluate
+set sdc_files [list [file join $level_dir func.sdc] [file join $level_dir shift.sdc]]
+
