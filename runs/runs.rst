@@ -41,5 +41,6 @@ TF9     lapis_dpu  clock tree      -102.8    -14,935    +1.0       --        -- 
 TF10    lapis_dpu  global route    -13.2     -127       +3.4       1,308     --     14,547    top_4_routed.rst
 TF11    lapis_dpu  detailed route  -15.8     -22        +6.8       1,308     0      14,547    top_4_routed.rst
 TF12    lapis_dpu  detailed route  +1.4      0          +6.8       1,308     0      14,816    top_4_routed.rst
+TF13    lapis_dpu  ECO             +1.4      0          +6.8       --        0      14,818    top_5_eco.rst
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

@@ -81,7 +81,10 @@ its Liberty views, passed all 36 items in both modes at SS, TT and FF:
    PASS  slack        36 of 36 items passed, 936 s
    figures: period_ns=0.694 setup_slack_ns=0.005218 hold_slack_ns=0.005548
 
-The other checks were not run on this layout, and flat timing across both levels was not run.
+A second run of the checks clocks, electrical, sdc, constrained and exceptions passed all 72 items,
+with a clock latency of 657 ps (lite_clk at SS), a clock skew of 42.6 ps, a port register skew of
+17.5 ps and a largest clock slew of 57.0 ps. The other checks were not run on this layout, and flat
+timing across both levels was not run.
 
 The GDS merge (KLayout) reads the slice's own GDS. The south slices first landed 196.56 um below
 the die: the reader took the slice's LEF path from the DEF's folder, found nothing and placed the

@@ -21,6 +21,7 @@ REQUIRED = {
     "route": ["unconstrained_endpoints", "unmatched_constraints", "illegal_macros", "unconnected_supplies",
               "unrouted_nets", "router_drc"],
 }
+REQUIRED["eco"] = REQUIRED["route"]
 SLACK = re.compile(r"(setup|hold)_wns_\w+")
 
 

@@ -330,30 +330,54 @@ if {$level eq "dpu_slice"} {
     if {[overlaps [box_of $inst] $keepout]} { incr cells_in }
   }
   verdict [expr {$cells_in == 0}] "keep-out cells" [format "%d instances in %.2f %.2f %.2f %.2f" $cells_in {*}$keepout]
+
+  # Supply wires are tested box by box. A signal net is walked shape by
+  # shape where its wire's bounding box reaches the keep-out, since routed
+  # nets often pass round it.
   set shapes_in 0
   set max_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+  proc on_low_layers {layers max_level} {
+    foreach layer $layers {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] <= $max_level} { return 1 }
+    }
+    return 0
+  }
+  proc via_layers {via} {
+    if {$via eq "NULL"} { return {} }
+    list [$via getBottomLayer] [$via getTopLayer]
+  }
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        set layers {}
         if {[$sbox isVia]} {
           set via [$sbox getTechVia]
           if {$via eq "NULL"} { set via [$sbox getBlockVia] }
-          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+          set layers [via_layers $via]
         } else {
           set layers [list [$sbox getTechLayer]]
         }
-        set low_layer 0
-        foreach layer $layers {
-          if {[$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] <= $max_level} { set low_layer 1 }
-        }
-        if {$low_layer && [overlaps [box_of $sbox] $keepout]} { incr shapes_in }
+        if {[on_low_layers $layers $max_level] && [overlaps [box_of $sbox] $keepout]} { incr shapes_in }
       }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set route_box [$wire getBBox]
-      if {$route_box ne "NULL" && [overlaps [box_of $route_box] $keepout]} { incr shapes_in }
+    if {$wire eq "NULL"} continue
+    set route_box [$wire getBBox]
+    if {$route_box eq "NULL" || ![overlaps [box_of $route_box] $keepout]} continue
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layers [via_layers $via]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      if {[on_low_layers $layers $max_level] && [overlaps [box_of $shape] $keepout]} {
+        if {$shapes_in < 5} { puts "check: [$net getName] has a shape in the keep-out" }
+        incr shapes_in
+      }
     }
   }
   verdict [expr {$shapes_in == 0}] "keep-out shapes" "$shapes_in supply or signal shapes on M1 to M7"

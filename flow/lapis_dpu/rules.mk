@@ -65,6 +65,22 @@ $(B_TOP)/final.gds: $(B_TOP)/gds.hash | $(B_TOP)/final.odb
 	  -rd gds_files="$(GDS_FILES) $(TOP_SLICE_GDS)" \
 	  > $(B_TOP)/logs/gds.log 2>&1 || { tail -20 $(B_TOP)/logs/gds.log; exit 1; }
 
+# ---- ECO --------------------------------------------------------------------
+# Timing edits on the routed database, routed again where they touched, with
+# their own parasitics, figures, checks and GDS.
+$(eval $(call stamp,$(TOP),eco,$(B_TOP)/route.hash flow/$(TOP)/eco.tcl,))
+TOP_ECO = $(addprefix $(B_TOP)/eco.,odb def v) $(foreach c,SS TT FF,$(B_TOP)/eco_$(c).spef)
+$(B_TOP)/eco.odb: $(B_TOP)/eco.hash | $(B_TOP)/final.odb
+	$(call run_stage,$(TOP),eco) || { rm -f $@; exit 1; }
+$(filter-out %.odb,$(TOP_ECO)): $(B_TOP)/eco.odb
+
+$(B_TOP)/eco.gds: $(B_TOP)/eco.odb flow/common/gds_merge.py
+	$(GDS_RUN) flow/common/gds_merge.py -rd def_file=$(B_TOP)/eco.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(TOP_EMPTY)' \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(abspath $(B_SLICE)/$(SLICE).lef)" \
+	  -rd gds_files="$(GDS_FILES) $(TOP_SLICE_GDS)" \
+	  > $(B_TOP)/logs/eco_gds.log 2>&1 || { tail -20 $(B_TOP)/logs/eco_gds.log; exit 1; }
+
 # ---- Bump map ---------------------------------------------------------------
 # The sign-off configuration's power sources, from the floorplan of the
 # default build
@@ -89,5 +105,6 @@ $(B_TOP)/route.png: $(B_TOP)/final.def flow/$(TOP)/picture.tcl
 top-route:    $(TOP_FINAL) $(B_TOP)/final.gds
 top-pictures: $(B_TOP)/place.png $(if $(wildcard $(B_TOP)/final.def),$(B_TOP)/route.png)
 top-bumps:    signoff/$(TOP).bumps.toml
+top-eco:      $(TOP_ECO) $(B_TOP)/eco.gds
 
-.PHONY: top-route top-pictures top-bumps
+.PHONY: top-route top-pictures top-bumps top-eco
