@@ -66,23 +66,23 @@ The table compares TF12 with TF13. Top figures are the layout tool's on extracte
 figures are those of ``make own-flat-timing`` and ``make own-slice-budgets``, run on the ECO's
 netlist and SPEF with an empty pending list.
 
-==================================  ===========  ===========
-Figure                              TF12         TF13
-==================================  ===========  ===========
-Top setup WNS, SS                   +1.41 ps     +1.41 ps
-Top hold WNS, SS                    +13.33 ps    +13.33 ps
-Top hold WNS, FF                    +6.81 ps     +6.81 ps
-Cells (without taps)                99,645       99,668
-Standard-cell area                  14,815.9 um2 14,817.6 um2
-Router violations                   0            0
-Flat port setup WNS, SS             -2.2 ps      +6.9 ps
-Flat port hold WNS, SS              +6.6 ps      +9.6 ps
-Flat port hold WNS, FF              +2.3 ps      +2.3 ps
-Flat register setup WNS, SS         +1.4 ps      +1.4 ps
-Flat register hold WNS, FF          +9.6 ps      +9.6 ps
-Slice budget hold, SS (worst)       -4.2 ps      +4.0 ps
-Slice budget hold, FF (worst)       +3.6 ps      +3.6 ps
-==================================  ===========  ===========
+==================================  =============  =============
+Figure                              TF12           TF13
+==================================  =============  =============
+Top setup WNS, SS                   +1.41 ps       +1.41 ps
+Top hold WNS, SS                    +13.33 ps      +13.33 ps
+Top hold WNS, FF                    +6.81 ps       +6.81 ps
+Cells (without taps)                99,645         99,668
+Standard-cell area                  14,815.9 um2   14,817.6 um2
+Router violations                   0              0
+Flat port setup WNS, SS             -2.2 ps        +6.9 ps
+Flat port hold WNS, SS              +6.6 ps        +9.6 ps
+Flat port hold WNS, FF              +2.3 ps        +2.3 ps
+Flat register setup WNS, SS         +1.4 ps        +1.4 ps
+Flat register hold WNS, FF          +9.6 ps        +9.6 ps
+Slice budget hold, SS (worst)       -4.2 ps        +4.0 ps
+Slice budget hold, FF (worst)       +3.6 ps        +3.6 ps
+==================================  =============  =============
 
 The worst flat port path after the ECO is an input (``det_req_addr[13]``, +6.9 ps), and every
 ``det_rsp_data`` output lies above it. Part of that gain may come from a change of the flat reference
