@@ -42,5 +42,7 @@ TF10    lapis_dpu  global route    -13.2     -127       +3.4       1,308     -- 
 TF11    lapis_dpu  detailed route  -15.8     -22        +6.8       1,308     0      14,547    top_4_routed.rst
 TF12    lapis_dpu  detailed route  +1.4      0          +6.8       1,308     0      14,816    top_4_routed.rst
 TF13    lapis_dpu  ECO             +1.4      0          +6.8       --        0      14,818    top_5_eco.rst
+S13     dpu_slice  sign-off        +10.0     0          +6.3       --        0      5,485     slice_signoff.rst
+TF14    lapis_dpu  detailed route  -21.2     -1,014     +6.1       --        0      --        top_6_rebuild.rst
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

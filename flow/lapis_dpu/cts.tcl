@@ -146,6 +146,9 @@ global_connect
 # ---- Reports ----------------------------------------------------------------
 estimate_parasitics -placement
 report_place_figures $build_dir cts $corners
+# The checks judge functional mode, so scan_en is held at 0 again as
+# the constraints hold it; repair above ran with it free.
+set_case_analysis 0 [get_ports scan_en]
 report_stage_checks $build_dir cts $sdc_files
 report_clock_figures [file join $build_dir cts_clocks.txt] {clk lite_clk} $corners
 report_clock_skew -digits 1 > [file join $build_dir cts_skew.txt]

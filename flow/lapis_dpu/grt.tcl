@@ -45,6 +45,9 @@ check_placement -verbose
 # ---- Reports ----------------------------------------------------------------
 estimate_parasitics -global_routing
 report_place_figures $build_dir grt $corners
+# The checks judge functional mode, so scan_en is held at 0 again as
+# the constraints hold it; repair above ran with it free.
+set_case_analysis 0 [get_ports scan_en]
 report_stage_checks $build_dir grt $sdc_files
 report_clock_figures [file join $build_dir grt_clocks.txt] {clk lite_clk} $corners
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir grt_setup_SS.txt]

@@ -58,19 +58,26 @@ proc bump_sources {net_name first pitch pad} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
+  # A feed point must lie on its strap, which ends short of the die edge.
   set points {}
   for {set x $first} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
     for {set y $first} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
-      foreach strap [lsort -real -unique $straps] {
-        if {abs($strap - $x) > $pad / 2} continue
-        foreach offset {-6 0 6} { lappend points [list $strap [expr {$y + $offset}]] }
+      foreach strap [lsort -unique $straps] {
+        lassign $strap centre bottom top
+        if {abs($centre - $x) > $pad / 2} continue
+        foreach offset {-6 0 6} {
+          set point_y [expr {$y + $offset}]
+          if {$point_y < $bottom || $point_y > $top} continue
+          lappend points [list $centre $point_y]
+        }
       }
     }
   }
-  return $points
+  return [lsort -unique $points]
 }
 
 set die [$block getDieArea]

@@ -111,6 +111,9 @@ global_connect
 # ---- Reports ----------------------------------------------------------------
 estimate_parasitics -placement
 report_place_figures $build_dir place $corners
+# The checks judge functional mode, so scan_en is held at 0 again as
+# the constraints hold it; repair above ran with it free.
+set_case_analysis 0 [get_ports scan_en]
 report_stage_checks $build_dir place $sdc_files
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [file join $build_dir place_setup_SS.txt]
 report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 > [file join $build_dir place_hold_FF.txt]

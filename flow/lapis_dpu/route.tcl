@@ -42,6 +42,7 @@ set report [open [file join $build_dir route_drc.rpt]]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
 if {$violations > 0} {
+  set_case_analysis 0 [get_ports scan_en]
   report_stage_checks $build_dir route $sdc_files [file join $build_dir route_drc.rpt]
   error "route: $violations violations left by the router"
 }
@@ -59,6 +60,9 @@ foreach corner $corners {
 
 # ---- Reports ----------------------------------------------------------------
 report_place_figures $build_dir route $corners
+# The checks judge functional mode, so scan_en is held at 0 again as
+# the constraints hold it; repair above ran with it free.
+set_case_analysis 0 [get_ports scan_en]
 report_stage_checks $build_dir route $sdc_files [file join $build_dir route_drc.rpt]
 report_clock_figures [file join $build_dir route_clocks.txt] {clk lite_clk} $corners
 report_clock_skew -digits 1 > [file join $build_dir route_skew.txt]
