@@ -92,8 +92,9 @@ command names them.
 |     | M9 grid. Left out, it hides most of the    |          | check adds a hardened block's own run  |                              |
 |     | top's drop.                                |          | power to each instance by default, so  |                              |
 |     |                                            |          | the top's figure includes the slices'  |                              |
-|     |                                            |          | power. To be confirmed on the first    |                              |
-|     |                                            |          | top IR run.                            |                              |
+|     |                                            |          | power. The first top IR run (TS1) read |                              |
+|     |                                            |          | 3.68% on VSS against the 2.4% share,   |                              |
+|     |                                            |          | so the case holds and is listed open.  |                              |
 +-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
 | C2  | The check for room in the map FIFO counts  | high     | 8L words are reserved when a           | ``+test=map_stall``,         |
 |     | only the words in it. Words of groups      |          | receiver-3 group starts, and one is    | ``+test=odd_counts``         |
