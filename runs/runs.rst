@@ -44,5 +44,7 @@ TF12    lapis_dpu  detailed route  +1.4      0          +6.8       1,308     0  
 TF13    lapis_dpu  ECO             +1.4      0          +6.8       --        0      14,818    top_5_eco.rst
 S13     dpu_slice  sign-off        +10.0     0          +6.3       --        0      5,485     slice_signoff.rst
 TF14    lapis_dpu  detailed route  -21.2     -1,014     +6.1       --        0      --        top_6_rebuild.rst
+TS1     lapis_dpu  sign-off        +5.2      0          +5.5       --        0      14,816    top_signoff.rst (TF12)
+TS2     lapis_dpu  sign-off        --        --         --         --        --     --        top_signoff.rst (TF14, three checks)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

@@ -1,0 +1,68 @@
+.. ============================================================================
+.. top_signoff.rst : first whole sign-off run of the top
+.. ============================================================================
+
+=====================================================
+Run TS1: whole sign-off of lapis_dpu on layout TF12
+=====================================================
+
+The routed top of run TF12 (+1.4 ps setup at SS and +6.8 ps hold at FF in the flow's own extraction),
+with the routed slice of run S12 as its hardened block and the slice's passing run S13 beside it, was
+given to the sign-off command in full, on 4 cores, from a separate work tree at commit e3c9d5a. It
+took about two hours. Its verdict lines are below.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  size         2 of 2 items passed, 103 s
+   PASS  coverage     3 of 3 items passed, 108 s
+   N/A   antenna      the kit has no antenna rules
+   FAIL  structure    5 of 6 items passed, 132 s
+   PASS  placement    4 of 4 items passed, 286 s
+   FAIL  crossings    1 of 2 items passed, 354 s
+   PASS  equiv        6 of 6 items passed, 1070 s
+   FAIL  lvs          1 of 3 items passed, 1207 s
+   PASS  bench        15 of 15 items passed, 1346 s
+   PASS  grid         7 of 7 items passed, 1464 s
+   PASS  electrical   13 of 13 items passed, 2251 s
+   PASS  parasitics   3 of 3 items passed, 2264 s
+   PASS  slack        36 of 36 items passed, 2287 s
+   PASS  corners      11 of 11 items passed, 2294 s
+   PASS  macros       11 of 11 items passed, 2500 s
+   PASS  power        4 of 4 items passed, 2608 s
+   FAIL  ir           0 of 2 items passed, 3524 s
+   PASS  exceptions   3 of 3 items passed, 3812 s
+   PASS  constrained  19 of 19 items passed, 3813 s
+   PASS  clocks       16 of 16 items passed, 3814 s
+   PASS  sdc          21 of 21 items passed, 3814 s
+   FAIL  rtl          5 of 6 items passed, 5975 s
+   PASS  routing      6 of 6 items passed, 6384 s
+
+The failures and what followed them are given below. Run TS2 repeated the failed structure, crossings
+and LVS checks with ``--only`` on the layout of run TF14, built by the committed flow from the frozen
+RTL, after the fixes.
+
+=============  ==================================================  ==========================================
+Check          TS1 finding                                         Fix and TS2 result
+=============  ==================================================  ==========================================
+structure      AXI4-Lite byte address bits 1 and 0 unread          listed under [[allow]] with the reason; PASS
+crossings      scan_in asynchronous in func mode (setup false      listed as a static crossing; PASS
+               path) into the slices' scan pins
+lvs            slice cell in the top's GDS unlike its own GDS      GDS merge stores each kit cell once; PASS
+ir             VSS 3.68% (25.7 mV) at u_slice_1, limit 2.4%;       bump points kept on their straps; the drop
+               a VDD feed point beyond its strap                   stays open in signoff/pending
+rtl            u_map_unit.pop_last and u_frame_input.rfft_tready   TF12 predates the freeze; TF14's routed
+               differ from the RTL                                 netlist is proved equal to the frozen RTL
+=============  ==================================================  ==========================================
+
+The static drop was computed with every slice instance at its own sign-off power, 142.6 mW, which is
+the sign-off command's default for a hardened block, and with the bump feed points of
+``signoff/lapis_dpu.bumps.toml``. It confirms the second review's case C1: the slices' current through
+the top's grid takes the top past its share. Timing through the memories rests on their typical-only
+views and is an estimate.
+
+This record was written while the run's last checks were still going; the lines above are those that
+had finished.
