@@ -302,6 +302,17 @@ signoff-level:
 .PHONY: handoff handoff-slice handoff-top handoff-top-files signoff signoff-level
 FORCE:
 
+# ---- Pictures for the documents ---------------------------------------------
+# The routed layouts as the README and the run records show them; the top's
+# picture script serves both levels.
+doc-pictures: $(B_SLICE)/final.def $(B_TOP)/final.def
+	PICTURE_DEF=$(B_SLICE)/final.def PICTURE_WIDTH=600 PICTURE_OUT=doc/images/dpu_slice.png \
+	  $(STAGE_ENV) $(VIEWER_RUN) flow/$(TOP)/picture.tcl > $(BUILD)/doc_pictures.log 2>&1
+	PICTURE_DEF=$(B_TOP)/final.def PICTURE_WIDTH=800 PICTURE_OUT=doc/images/lapis_dpu.png \
+	  $(STAGE_ENV) $(VIEWER_RUN) flow/$(TOP)/picture.tcl >> $(BUILD)/doc_pictures.log 2>&1
+
+.PHONY: doc-pictures
+
 # ---- Equivalence, own checks and the test command ---------------------------
 include tools/equiv.mk
 include tests/own/rules.mk

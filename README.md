@@ -10,7 +10,7 @@ the cube for the angle DSP's read port, and a log-magnitude map summed over the 
 
 ![Routed lapis_dpu](doc/images/lapis_dpu.png)
 
-The routed top (run TF12, the layout of sign-off run TS1): four slices north of the spine and four mirrored south, the spine's logic
+The routed top (run TF14, from the committed flow, by `make doc-pictures`): four slices north of the spine and four mirrored south, the spine's logic
 and routing between them, the keep-out of the process and temperature monitor (dark square) between the
 first and second pairs, and the chirp table at the centre.
 
