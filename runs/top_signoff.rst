@@ -8,8 +8,7 @@ Run TS1: whole sign-off of lapis_dpu on layout TF12
 
 The routed top of run TF12 (+1.4 ps setup at SS and +6.8 ps hold at FF in the flow's own extraction),
 with the routed slice of run S12 as its hardened block and the slice's passing run S13 beside it, was
-given to the sign-off command in full, on 4 cores, from a separate work tree at commit e3c9d5a. It
-took about two hours. Its verdict lines are below.
+given to the sign-off command in full, on 4 cores, from a separate work tree at commit e3c9d5a. Its verdict lines, as far as the run had come when this record was last written, are below.
 
 .. code-block:: text
 
@@ -40,6 +39,7 @@ took about two hours. Its verdict lines are below.
    PASS  sdc          21 of 21 items passed, 3814 s
    FAIL  rtl          5 of 6 items passed, 5975 s
    PASS  routing      6 of 6 items passed, 6384 s
+   PASS  gatesim      22 of 22 items passed, 6556 s
 
 The failures and what followed them are given below. Run TS2 repeated the failed structure, crossings
 and LVS checks with ``--only`` on the layout of run TF14, built by the committed flow from the frozen
@@ -64,5 +64,5 @@ the sign-off command's default for a hardened block, and with the bump feed poin
 the top's grid takes the top past its share. Timing through the memories rests on their typical-only
 views and is an estimate.
 
-This record was written while the run's last checks were still going; the lines above are those that
-had finished.
+The mutants and DRC checks and the levels, goals and record checks had not finished when this record
+was last written, after about 2 hours and 15 minutes of the run; the lines above are those that had.
