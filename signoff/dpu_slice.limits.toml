@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 # Memory power for IR, every instance taken as active
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeregfile_128x64 = 2.0 }
+
+# Outline at RTL freeze: 233.28 x 196.56 um, from 63% utilization of the core
+[[goal]]
+figure = "die_area_um2"
+max = 45860

@@ -77,3 +77,8 @@ macro_mw = { fakeram7_128x64 = 2.0 }
 figure = "frame_time_ratio"
 value = "bench_frame_cycles * bench_lanes / (bench_chirps * bench_doppler_bins * 128.0)"
 max = 1.01
+
+# Outline at RTL freeze: 968.22 x 484.11 um, four slices and three channels across, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 468800
