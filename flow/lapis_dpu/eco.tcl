@@ -3,15 +3,16 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $level_dir clock_report.tcl]
 
-read_db [file join $build_dir final.odb]
+read_db [file join $build_dir route.odb]
 set ::clock_tree_built 1
 read_sdc [file join $level_dir func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach corner $corners {
-  read_spef -corner $corner [file join $build_dir final_$corner.spef]
+  read_spef -corner $corner [file join $build_dir route_$corner.spef]
 }
 report_place_figures $build_dir eco_before $corners
 
@@ -27,56 +28,54 @@ foreach inst [$block getInsts] {
 # The router follows the edits and the legalizer's moves from here on.
 global_route -start_incremental
 
-# ---- Detector response outputs ----------------------------------------------
-# Flat timing measures the port budgets from the mean clock arrival over the
-# slices' registers as well, which puts the reference about 4 ps later than
-# in the top alone, so det_rsp_data missed setup by 2.2 ps there while the
-# top read +1.4 ps. These outputs are repaired against a budget 6 ps
-# tighter, by cell size and threshold only, so that the hold buffers stay.
-set det_outputs [get_ports {det_req_ready det_rsp_valid det_rsp_data*}]
-set_output_delay {*}$core -max [expr {380 + 6}] $det_outputs
-repair_timing -setup -sequence "size,vt_swap" -skip_last_gasp -verbose
-set_output_delay {*}$core -max 380 $det_outputs
-
-# ---- Hold at the slice outputs ----------------------------------------------
-# Registers that capture a slice output within 4 ps of the slice's hold
-# budget in the flat run at SS, three of them under it. The top's own view
-# reads some 60 ps of hold slack on these paths, because the slice's timing
-# view counts its whole clock latency, so repair cannot find them. Each gets
-# a delay buffer ahead of its data or scan input.
-set capture_pins {
-  {u_spine_port_3.u_stage_9.data_out[30]$_DFF_P_/D}
-  {u_spine_port_5.u_map_stage.control_out$_SDFF_PP0_/SI}
-  {u_spine_port_7.u_map_stage.control_out$_SDFF_PP0_/SI}
-  {u_spine_port_2.u_stage_9.data_out[59]$_DFF_P_/D}
-  {u_spine_port_2.u_stage_9.data_out[0]$_DFF_P_/D}
-  {u_spine_port_2.u_map_stage.data_out[19]$_DFF_P_/D}
-  {u_spine_port_2.u_stage_9.data_out[5]$_DFF_P_/D}
-  {u_spine_port_2.u_map_stage.data_out[3]$_DFF_P_/D}
-  {u_spine_port_2.u_stage_9.data_out[30]$_DFF_P_/D}
-  {u_spine_port_4.u_stage_9.data_out[27]$_DFF_P_/D}
-  {u_spine_port_4.u_stage_9.data_out[39]$_DFF_P_/D}
-  {u_spine_port_4.u_stage_9.data_out[30]$_DFF_P_/D}
-  {u_spine_port_4.u_stage_9.data_out[35]$_DFF_P_/D}
-  {u_spine_port_5.u_stage_9.data_out[59]$_DFF_P_/D}
-  {u_spine_port_5.u_stage_9.data_out[44]$_DFF_P_/D}
-  {u_spine_port_5.u_stage_9.data_out[54]$_DFF_P_/D}
-  {u_spine_port_4.u_stage_9.data_out[28]$_DFF_P_/D}
-  {u_spine_port_5.u_stage_9.data_out[10]$_DFF_P_/D}
-  {u_spine_port_5.u_stage_9.data_out[32]$_DFF_P_/D}
-  {u_spine_port_5.u_stage_9.data_out[35]$_DFF_P_/D}
-  {u_spine_port_4.u_stage_9.data_out[11]$_DFF_P_/D}
-  {u_spine_port_5.u_stage_9.data_out[19]$_DFF_P_/D}
-  {u_spine_port_6.u_map_stage.data_out[9]$_DFF_P_/D}
+# ---- Hold buffers on late paths ---------------------------------------------
+# Hold repair ahead of routing works on estimated wires and clock arrivals,
+# and leaves buffers on paths that miss setup once routed while their hold
+# slack at FF lies far above the buffers' delay. Such a buffer is removed
+# while the hold slack through its output, less its own delay at SS and that
+# of the buffers already removed on the same path, stays above the margin.
+# The delay at SS bounds the one at FF from above.
+set hold_margin 10.0
+set removed [dict create]
+set rerouted {}
+foreach path [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  set spent 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set inst_name [get_full_name [$pin instance]]
+    set direction [get_property $pin direction]
+    if {$direction eq "output" && [regexp {^hold[0-9]+$} $inst_name] && $previous ne ""} {
+      set delay [expr {$arrival - $previous}]
+      if {[dict exists $removed $inst_name]} {
+        set spent [expr {$spent + $delay}]
+      } else {
+        set hold_paths [find_timing_paths -path_delay min -corner FF -through $pin -group_path_count 1]
+        if {[llength $hold_paths] == 1} {
+          set hold_slack [get_property [lindex $hold_paths 0] slack]
+          if {$hold_slack - $spent - $delay >= $hold_margin} {
+            dict set removed $inst_name [format "%.1f %.1f" $delay $hold_slack]
+            set spent [expr {$spent + $delay}]
+          }
+        }
+      }
+    }
+    set previous $arrival
+  }
 }
-set hold_cell BUFx2_ASAP7_75t_R
-foreach name $capture_pins {
-  set pin [get_pins $name]
-  set register [$block findInst [get_full_name [$pin instance]]]
-  lassign [$register getLocation] x y
-  insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_hold -net_name eco_hold_net
+dict for {name figures} $removed {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend rerouted [$net getName] }
+  }
+  puts "eco: removing $name, [lindex $figures 0] ps on a late path, [lindex $figures 1] ps of hold slack at FF"
 }
+if {[dict size $removed] > 0} {
+  remove_buffers {*}[dict keys $removed]
+}
+puts "eco: [dict size $removed] hold buffers removed"
 
 # ---- Legalization -----------------------------------------------------------
 # Only new and resized cells may move: every other cell is locked while the
@@ -133,6 +132,10 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -146,56 +149,34 @@ detailed_route -output_drc $drc_report {*}$route_layers -droute_time_limit 3600 
 global_connect
 check_placement -verbose
 
-# ---- ECO database -----------------------------------------------------------
+# ---- Final database ---------------------------------------------------------
 # Written ahead of extraction, which drops the router's patches.
-write_db  [file join $build_dir eco.odb]
-write_def [file join $build_dir eco.def]
-write_verilog -remove_cells $fill_cells [file join $build_dir eco.v]
+write_db  [file join $build_dir final.odb]
+write_def [file join $build_dir final.def]
+write_verilog -remove_cells $fill_cells [file join $build_dir final.v]
 
 # ---- Parasitics -------------------------------------------------------------
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 foreach corner {SS TT FF} {
-  write_spef [file join $build_dir eco_$corner.spef]
+  write_spef [file join $build_dir final_$corner.spef]
 }
 foreach corner $corners {
-  read_spef -corner $corner [file join $build_dir eco_$corner.spef]
+  read_spef -corner $corner [file join $build_dir final_$corner.spef]
 }
 
 # ---- Reports ----------------------------------------------------------------
 report_place_figures $build_dir eco $corners
 
-# The checks read the functional mode as written, with scan enable held at
-# 0 again. The top has no supply ports, since the SoC feeds VDD
-# and VSS at its bumps on M9, so the grid check takes each supply net
-# without terminals.
+# The checks judge functional mode, so scan_en is held at 0 again as the
+# constraints hold it.
 set_case_analysis 0 [get_ports scan_en]
-proc count_unconnected_supplies {build_dir stage} {
-  set count 0
-  set nets 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    incr nets
-    set name [$net getName]
-    set options [expr {[llength [$net getBTerms]] ? {} : {-dont_require_terminals}}]
-    if {[catch {check_power_grid -net $name -error_file [file join $build_dir ${stage}_grid_$name.rpt] {*}$options} result] || !$result} {
-      puts "checks: supply net $name fails check_power_grid"
-      incr count
-    }
-  }
-  if {$nets == 0} { return -1 }
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr count }
-    }
-  }
-  return $count
-}
-report_stage_checks $build_dir eco [list [file join $level_dir func.sdc] [file join $level_dir shift.sdc]] $drc_report
+report_stage_checks $build_dir eco $sdc_files $drc_report
+report_clock_figures [file join $build_dir eco_clocks.txt] {clk lite_clk} $corners
+report_clock_skew -digits 1 > [file join $build_dir eco_skew.txt]
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir eco_setup_SS.txt]
 report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir eco_hold_FF.txt]
-report_checks -to $det_outputs -path_delay max -corner SS -digits 1 -group_path_count 5 -format end > [file join $build_dir eco_det_outputs.txt]
 
 set violations [count_router_violations $drc_report]
 if {$violations != 0} { error "eco: $violations violations left by the router" }

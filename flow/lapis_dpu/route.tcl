@@ -20,21 +20,24 @@ set route_layers [list -bottom_routing_layer [lindex $signal_layers 0] -top_rout
 detailed_route -output_drc [file join $build_dir route_drc.rpt] {*}$route_layers -droute_time_limit 3600 -verbose 1
 
 # ---- Repair on extracted parasitics -----------------------------------------
-# Setup and hold at both corners, on extracted wires. Each round routes its
-# edits again and is taken back if it loses, and the router's check then
-# writes the violations of the final wires.
+# Setup and hold at both corners, on extracted wires, by the layout tool's
+# own step where it has one. The router's check then writes the violations
+# of the final wires.
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
-  -route_args [list {*}$route_layers -droute_time_limit 900]
+if {[info commands routed_repair] ne ""} {
+  routed_repair 5 $rules $route_layers 1500
+} else {
+  puts "route: no repair on extracted parasitics in this tool"
+}
 detailed_route -check_only -output_drc [file join $build_dir route_drc.rpt] {*}$route_layers
 global_connect
 check_placement -verbose
 
-# ---- Final database ---------------------------------------------------------
-# Written ahead of extraction, which drops the router's patches.
-write_db  [file join $build_dir final.odb]
-write_def [file join $build_dir final.def]
-write_verilog -remove_cells $fill_cells [file join $build_dir final.v]
+# ---- Routed database --------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches. The ECO
+# stage takes it on to the final database.
+write_db  [file join $build_dir route.odb]
+write_def [file join $build_dir route.def]
 
 # ---- Router violations ------------------------------------------------------
 # A layout with violations left stops here, with its files written for a look.
@@ -51,11 +54,11 @@ if {$violations > 0} {
 # The kit has one set of extraction rules, so every corner gets the same RC.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-foreach corner {SS TT FF} {
-  write_spef [file join $build_dir final_$corner.spef]
+foreach corner $corners {
+  write_spef [file join $build_dir route_$corner.spef]
 }
 foreach corner $corners {
-  read_spef -corner $corner [file join $build_dir final_$corner.spef]
+  read_spef -corner $corner [file join $build_dir route_$corner.spef]
 }
 
 # ---- Reports ----------------------------------------------------------------

@@ -5,7 +5,11 @@
 # the tool commands.
 
 TOP_SYNTH_IN = $(RTL_ALL) $(TOP_RTL) flow/$(TOP)/func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(B_SLICE)/views.stamp
-TOP_STAGES   = $(addprefix flow/$(TOP)/,setup.tcl floorplan.tcl pdn.tcl)
+TOP_STAGES   = $(addprefix flow/$(TOP)/,setup.tcl floorplan.tcl pdn.tcl) $(TOP_HOOKS)
+
+# The layout tool's own settings and steps for the top, read by its setup
+TOP_HOOKS    = tools/pnr_top.tcl
+export PNR_TOP_HOOKS = $(CURDIR)/$(TOP_HOOKS)
 
 $(eval $(call stamp,$(TOP),synth,$(TOP_SYNTH_IN),$(LIB_FILES_SS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE)))
 $(eval $(call stamp,$(TOP),floorplan,$(B_TOP)/synth.hash $(FLOW_COMMON) $(TOP_STAGES),))
@@ -13,7 +17,7 @@ $(eval $(call stamp,$(TOP),place,$(B_TOP)/floorplan.hash $(addprefix flow/$(TOP)
 $(eval $(call stamp,$(TOP),cts,$(B_TOP)/place.hash flow/$(TOP)/cts.tcl tools/pnr_options.tcl,))
 $(eval $(call stamp,$(TOP),grt,$(B_TOP)/cts.hash flow/$(TOP)/grt.tcl,))
 $(eval $(call stamp,$(TOP),route,$(B_TOP)/grt.hash flow/$(TOP)/route.tcl,))
-$(eval $(call stamp,$(TOP),gds,$(B_TOP)/route.hash flow/common/gds_merge.py flow/$(TOP)/rules.mk $(wildcard $(B_SLICE)/final.gds),$(GDS_FILES)))
+$(eval $(call stamp,$(TOP),gds,$(B_TOP)/eco.hash flow/common/gds_merge.py flow/$(TOP)/rules.mk $(wildcard $(B_SLICE)/final.gds),$(GDS_FILES)))
 
 # ---- Synthesis --------------------------------------------------------------
 # The slice is a black box, read by its abstract and its slow view.
@@ -44,10 +48,19 @@ $(B_TOP)/cts.odb: $(B_TOP)/cts.hash | $(B_TOP)/place.odb
 $(B_TOP)/grt.odb: $(B_TOP)/grt.hash | $(B_TOP)/cts.odb
 	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_TOP)/logs/grt.log flow/$(TOP)/grt.tcl > /dev/null
 
-# The routed database, its DEF, netlist and parasitics
+# The routed database and its parasitics. A route that ends with router
+# violations has written its files for a look, but its database is removed,
+# so that make takes it up again.
+$(B_TOP)/route.odb: $(B_TOP)/route.hash | $(B_TOP)/grt.odb
+	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_TOP)/logs/route.log flow/$(TOP)/route.tcl > /dev/null || { rm -f $@; exit 1; }
+
+# ---- Timing ECO -------------------------------------------------------------
+# Edits on the routed database, routed again where they touched, give the
+# final database, netlist and parasitics.
+$(eval $(call stamp,$(TOP),eco,$(B_TOP)/route.hash flow/$(TOP)/eco.tcl,))
 TOP_FINAL = $(addprefix $(B_TOP)/final.,odb def v) $(foreach c,SS TT FF,$(B_TOP)/final_$(c).spef)
-$(B_TOP)/final.odb: $(B_TOP)/route.hash | $(B_TOP)/grt.odb
-	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_TOP)/logs/route.log flow/$(TOP)/route.tcl > /dev/null
+$(B_TOP)/final.odb: $(B_TOP)/eco.hash | $(B_TOP)/route.odb
+	$(call run_stage,$(TOP),eco) || { rm -f $@; exit 1; }
 $(filter-out %.odb,$(TOP_FINAL)): $(B_TOP)/final.odb
 
 # ---- GDS --------------------------------------------------------------------
@@ -64,22 +77,6 @@ $(B_TOP)/final.gds: $(B_TOP)/gds.hash | $(B_TOP)/final.odb
 	  -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(abspath $(B_SLICE)/$(SLICE).lef)" \
 	  -rd gds_files="$(GDS_FILES) $(TOP_SLICE_GDS)" \
 	  > $(B_TOP)/logs/gds.log 2>&1 || { tail -20 $(B_TOP)/logs/gds.log; exit 1; }
-
-# ---- ECO --------------------------------------------------------------------
-# Timing edits on the routed database, routed again where they touched, with
-# their own parasitics, figures, checks and GDS.
-$(eval $(call stamp,$(TOP),eco,$(B_TOP)/route.hash flow/$(TOP)/eco.tcl,))
-TOP_ECO = $(addprefix $(B_TOP)/eco.,odb def v) $(foreach c,SS TT FF,$(B_TOP)/eco_$(c).spef)
-$(B_TOP)/eco.odb: $(B_TOP)/eco.hash | $(B_TOP)/final.odb
-	$(call run_stage,$(TOP),eco) || { rm -f $@; exit 1; }
-$(filter-out %.odb,$(TOP_ECO)): $(B_TOP)/eco.odb
-
-$(B_TOP)/eco.gds: $(B_TOP)/eco.odb flow/common/gds_merge.py
-	$(GDS_RUN) flow/common/gds_merge.py -rd def_file=$(B_TOP)/eco.def -rd gds_out=$@ \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(TOP_EMPTY)' \
-	  -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(abspath $(B_SLICE)/$(SLICE).lef)" \
-	  -rd gds_files="$(GDS_FILES) $(TOP_SLICE_GDS)" \
-	  > $(B_TOP)/logs/eco_gds.log 2>&1 || { tail -20 $(B_TOP)/logs/eco_gds.log; exit 1; }
 
 # ---- Bump map ---------------------------------------------------------------
 # The sign-off configuration's power sources, from the floorplan of the
@@ -105,6 +102,5 @@ $(B_TOP)/route.png: $(B_TOP)/final.def flow/$(TOP)/picture.tcl
 top-route:    $(TOP_FINAL) $(B_TOP)/final.gds
 top-pictures: $(B_TOP)/place.png $(if $(wildcard $(B_TOP)/final.def),$(B_TOP)/route.png)
 top-bumps:    signoff/$(TOP).bumps.toml
-top-eco:      $(TOP_ECO) $(B_TOP)/eco.gds
 
-.PHONY: top-route top-pictures top-bumps top-eco
+.PHONY: top-route top-pictures top-bumps

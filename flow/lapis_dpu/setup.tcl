@@ -13,6 +13,11 @@ foreach file [glob -directory [file join $flow_dir common] *.tcl] {
   if {[file tail $file] ne "check_floorplan.tcl"} { source $file }
 }
 
+# Settings and steps of the layout tool's own for this level
+if {[info exists ::env(PNR_TOP_HOOKS)] && $::env(PNR_TOP_HOOKS) ne ""} {
+  source $::env(PNR_TOP_HOOKS)
+}
+
 # ---- Libraries --------------------------------------------------------------
 # The slice enters as its abstract and its timing views, one per corner.
 read_lef $::env(TECH_LEF)
