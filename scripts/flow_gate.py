@@ -9,6 +9,10 @@ count above zero or negative slack that the pending list does not name under
 the key flow.LEVEL.STAGE.ITEM (items: the check's key, or setup_wns_CORNER and
 hold_wns_CORNER for slack). A missing file, a missing key, an unreadable line
 or a value of -1 fails.
+
+Hold is judged from the clock tree on. Before it, clocks are ideal and the
+hold figure only foretells what the clock tree stage repairs, so the gate of
+a stage in UNTIMED_HOLD leaves it out and says so.
 """
 
 import re
@@ -22,6 +26,7 @@ REQUIRED = {
               "unrouted_nets", "router_drc"],
 }
 REQUIRED["eco"] = REQUIRED["route"]
+UNTIMED_HOLD = {"floorplan", "place"}
 SLACK = re.compile(r"(setup|hold)_wns_\w+")
 
 
@@ -87,6 +92,9 @@ def main(argv):
     if not slacks:
         misses.append(f"flow.{level}.{stage}: no slack figures")
     for item, value in sorted(slacks.items()):
+        if item.startswith("hold_") and stage in UNTIMED_HOLD:
+            print(f"not judged flow.{level}.{stage}.{item}: {value} ps on ideal clocks")
+            continue
         try:
             slack = float(value)
         except ValueError:

@@ -1,0 +1,61 @@
+.. ============================================================================
+.. top_7_clock_trunk.rst : clock insertion of the top and a spine trunk
+.. ============================================================================
+
+==============================================================
+Run TC1: clock insertion of the top and a trunk along the spine
+==============================================================
+
+1. Where the insertion delay goes
+=================================
+
+In run TF14 the clk registers of the top had a mean arrival of 628 ps at SS (17,893 registers, 51 ps
+apart) and the eight slice clock pins 364 ps. The trace below follows the clock from the port to a
+far slice pin and to a register of the read port at the east end, from the routed layout with its
+extracted parasitics (arrival at each cell's output, SS and FF, in ps).
+
+::
+
+   clk_entry_pin       BUFx12f  483.9 481.1   SS  30.6  FF  16.0
+   clk_entry_middle    BUFx12f  483.9 363.1   SS  68.7  FF  42.4
+   clk_spine_root      BUFx24   484.1 242.7   SS 115.2  FF  76.0
+   ...six levels along the spine...
+   sink u_slice_7/clk                         SS 367.6  FF 235.7
+   ...thirteen levels in all...
+   sink u_read_port.valid_copy[0]/CLK         SS 617.5  FF 389.9
+
+The entry down the channel takes 115 ps for its 240 um, and the tree 250 ps more for the 365 um to
+the far pairs. The rest is set by the slice: its timing view carries about 265 ps of clock tree
+inside it, and the tree builder balances the top's registers against the slices' own flops, so
+the top's registers come 265 ps after the slice pins. The registers of a far pair and of the east
+end share the tree only down to the first or second level, so nearly all of the 628 ps is not
+common to a path between them, and none of it is common to a port path, whose reference is the mean
+arrival.
+
+2. Trunk along the spine
+========================
+
+Run TC1 built the tree again on TF14's placement with a trunk of its own: the root on the spine axis
+at the centre, a BUFx24 at each near pair, a repeater north of the keep-out's channel and a BUFx24
+at each far pair, and one tap buffer on the axis for each pair. Every clk sink went to the tap of
+the nearest pair, and the tree builder built one tree under each tap. Delay buffers ahead of the
+near taps then brought each pair's mean to that of the latest.
+
+The table compares the figures of the clock-tree stage (placement estimates, SS) with those of the
+tree built under the single root in TF14.
+
+=================================  ================  ==================
+Figure                             TF14 (one root)   TC1 (trunk)
+=================================  ================  ==================
+Sinks under pairs 1 to 4           17,900           987, 5,717, 7,150, 4,046
+Tree below the tap or root         259 to 553 ps     73 to 374 ps
+Mean register arrival, pair 1/4    --                750 / 754 ps
+Mean register arrival, pair 2/3    --                637 / 651 ps before balancing
+Mean register arrival, all         728 ps            754 ps after balancing
+=================================  ================  ==================
+
+The far taps came 110 ps after the near ones, through two BUFx24 stages and 245 um of wire, and the
+slices then added their 265 ps under each tap as before. The trunk was 26 ps later than the tree
+builder's own tree, so it was not taken into the flow. Lower insertion would need a faster wire to
+the far pairs or a shorter latency inside the slice, and the slice keeps the tree with which it was
+signed off. The clock figures of each later run are given in its own record.
