@@ -267,7 +267,7 @@ OWN_FINAL   = OWN_SOURCE=netlist OWN_TOP_NETLIST=$(B_TOP)/final.v OWN_SLICE_NETL
 OWN_SIGNOFF = own-reset-x own-reset-x-fault own-latency own-latency-fault own-slvt own-slvt-fault \
               own-scan-slice own-scan-slice-fault own-scan-top own-scan-top-fault \
               own-flat-timing own-flat-timing-fault \
-              own-slice-budgets own-slice-budgets-fault full-frame
+              own-slice-budgets own-slice-budgets-fault own-random-start own-random-start-fault full-frame
 
 signoff:
 	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(HANDOFF); fi

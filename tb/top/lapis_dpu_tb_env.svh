@@ -361,6 +361,25 @@ initial begin
 end
 
 // ============================================================================
+// RTL assertions
+// ============================================================================
+
+// The RTL's assertions are guarded by the region copies of rst_n, which keep
+// their start state until rst_n has passed the two-stage pipeline, so a
+// random start can fire them at the first edges. They are held off from time
+// 0 until rst_n has been low at three clk edges (R0 + 2, and one more for the
+// slice's engine register). +assert_from_start leaves them on.
+initial begin : assertion_hold
+  if (!$test$plusargs("assert_from_start")) begin
+    $assertoff;
+    while (core_low_edge == 0 || edges < core_low_edge + 3) begin
+      @(negedge clk);
+    end
+    $asserton;
+  end
+end
+
+// ============================================================================
 // Case data
 // ============================================================================
 

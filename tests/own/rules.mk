@@ -141,5 +141,85 @@ own-slvt-fault:
 	fi
 	$(PYTHON) scripts/slvt_share.py tests/cases/slvt_share_10.v
 
-.PHONY: own-reset-x own-reset-x-fault own-latency own-latency-fault own-slvt own-slvt-fault FORCE
+# ============================================================================
+# Random start state
+# ============================================================================
+
+# Every run of the top bench, as design.json lists them, with the registers
+# and memories of lapis_dpu starting from random states: in the simulator
+# once for each seed, and in Verilator, which sign-off uses, from all ones and
+# from each seed. The bench holds the RTL's assertions off until rst_n has
+# acted.
+OWN_RANDOM_SEEDS ?= 1 2 3
+RANDOM_DIR        = $(CHECKS)/random_start
+RANDOM_BENCH      = $(RANDOM_DIR)/verilator/bench
+RANDOM_SOURCES    = $(filter-out +%,$(shell cat tb/files.f)) $(wildcard tb/top/*.svh)
+RANDOM_VERILATOR  = verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                    -Wno-fatal -Wno-lint -Wno-style -j 4
+
+$(RANDOM_DIR)/runs.txt: design.json
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< > $@
+
+$(RANDOM_BENCH): $(RANDOM_SOURCES)
+	@mkdir -p $(@D)
+	@$(RANDOM_VERILATOR) --Mdir $(@D) --top-module lapis_dpu_tb -o bench -f tb/files.f > $(RANDOM_DIR)/verilator.log 2>&1 \
+	  || { tail -20 $(RANDOM_DIR)/verilator.log; echo "Verilator build failed"; exit 1; }
+
+# $(call random_judge,LOG,LABEL) appends PASS or FAIL to the results: a run
+# passes on exit 0 with BENCH PASS and no BENCH FAIL.
+random_judge = if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1); then \
+	         echo "PASS $(2)"; else echo "FAIL $(2) (see $(1))"; fi | tee -a $(RANDOM_DIR)/results.txt
+
+own-random-start: $(RANDOM_DIR)/runs.txt $(RANDOM_BENCH)
+	@rm -f $(RANDOM_DIR)/results.txt
+	@while read -r run; do \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  for seed in $(OWN_RANDOM_SEEDS); do \
+	    log=$(RANDOM_DIR)/sim_$${name}_$$seed.log; \
+	    $(SIM_RUN) -f tb/files.f $(SIM_TOP) lapis_dpu_tb $(call SIM_RANDOM_START,$$seed,lapis_dpu) $$run \
+	      > $$log 2>&1 < /dev/null; status=$$?; \
+	    $(call random_judge,$$log,simulator random $$seed $$name); \
+	  done; \
+	  log=$(RANDOM_DIR)/verilator_$${name}_ones.log; \
+	  $(RANDOM_BENCH) +verilator+rand+reset+1 $$run > $$log 2>&1 < /dev/null; status=$$?; \
+	  $(call random_judge,$$log,Verilator ones $$name); \
+	  for seed in $(OWN_RANDOM_SEEDS); do \
+	    log=$(RANDOM_DIR)/verilator_$${name}_$$seed.log; \
+	    $(RANDOM_BENCH) +verilator+rand+reset+2 +verilator+seed+$$seed $$run > $$log 2>&1 < /dev/null; status=$$?; \
+	    $(call random_judge,$$log,Verilator random $$seed $$name); \
+	  done; \
+	done < $(RANDOM_DIR)/runs.txt
+	@passed=$$(grep -c '^PASS' $(RANDOM_DIR)/results.txt || true); \
+	 failed=$$(grep -c '^FAIL' $(RANDOM_DIR)/results.txt || true); \
+	 echo "random start: $$passed runs passed, $$failed failed"; \
+	 test "$$passed" -gt 0 && test "$$failed" -eq 0
+
+# The workload with +assert_from_start, which leaves the RTL's assertions on
+# from time 0: every seed in the simulator and the all-ones start in
+# Verilator must fire one of them.
+RANDOM_MESSAGES = xbar hub:|map unit:|read port:
+
+own-random-start-fault: $(RANDOM_BENCH)
+	@mkdir -p $(RANDOM_DIR)
+	@fired=0; missed=0; \
+	for seed in $(OWN_RANDOM_SEEDS); do \
+	  log=$(RANDOM_DIR)/fault_sim_$$seed.log; \
+	  $(SIM_RUN) -f tb/files.f $(SIM_TOP) lapis_dpu_tb $(call SIM_RANDOM_START,$$seed,lapis_dpu) \
+	    +test=workload +assert_from_start > $$log 2>&1 < /dev/null; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -Eq '$(RANDOM_MESSAGES)' $$log; then \
+	    echo "simulator random $$seed: $$(grep -Eo '($(RANDOM_MESSAGES)).*' $$log | head -1)"; fired=$$((fired + 1)); \
+	  else echo "simulator random $$seed: no RTL assertion fired (see $$log)"; missed=$$((missed + 1)); fi; \
+	done; \
+	log=$(RANDOM_DIR)/fault_verilator_ones.log; \
+	$(RANDOM_BENCH) +verilator+rand+reset+1 +test=workload +assert_from_start > $$log 2>&1 < /dev/null; status=$$?; \
+	if [ $$status -ne 0 ] && grep -Eq '$(RANDOM_MESSAGES)' $$log; then \
+	  echo "Verilator ones: $$(grep -Eo '($(RANDOM_MESSAGES)).*' $$log | head -1)"; fired=$$((fired + 1)); \
+	else echo "Verilator ones: no RTL assertion fired (see $$log)"; missed=$$((missed + 1)); fi; \
+	if [ $$missed -eq 0 ] && [ $$fired -gt 0 ]; then \
+	  echo "random starts fired the RTL's assertions with the hold-off left out, as they must"; \
+	else echo "$$missed random starts fired no RTL assertion with the hold-off left out"; exit 1; fi
+
+.PHONY: own-reset-x own-reset-x-fault own-latency own-latency-fault own-slvt own-slvt-fault
+.PHONY: own-random-start own-random-start-fault FORCE
 FORCE:

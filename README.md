@@ -67,7 +67,7 @@ cache folder.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file |
-| tb/ | the top and slice testbenches and the macro models |
+| tb/ | the top and slice testbenches, their notes and the macro models |
 | model/ | the bit-exact reference model and the vector generator |
 | tests/ | vectors (`cases/`) and the project's own checks (`own/`) |
 | flow/ | constraints by mode and the layout scripts of each level |
