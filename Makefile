@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/sim.mk
 
 LEVEL        ?= dpu_slice
 BUILD        ?= build
