@@ -57,12 +57,14 @@ RTL_ALL       = $(sort $(wildcard rtl/*.sv rtl/*.svh))
 # $(B)/LEVEL/STAGE.hash holds the hash of the stage's inputs and of the stage
 # before it. It is rewritten only when that hash changes, so the date of a
 # stage's output is compared with the last change of its inputs.
+# Several makes can read one level at once (the CI lanes), so each writes its
+# own copy of the hash, and an unchanged hash is left untouched.
 # $(call stamp,LEVEL,STAGE,FILES,WORDS)
 define stamp
 $(BUILD)/$(1)/$(2).hash: $(filter %.hash %.stamp,$(3)) FORCE
 	@mkdir -p $$(@D)/logs
-	@{ cat $(3) /dev/null; echo '$(4)'; } | sha256sum | cut -c1-64 > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { cat $(3) /dev/null; echo '$(4)'; } | sha256sum | cut -c1-64 > $$$$new; \
+	 if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "$(1) $(2): inputs changed"; fi
 endef
 
 FLOW_COMMON   = $(filter-out flow/common/check_floorplan.tcl,$(sort $(wildcard flow/common/*.tcl)))

@@ -48,7 +48,8 @@ own_sim = $(SIM_RUN) $(if $(filter netlist,$(OWN_SOURCE)),$(SIM_NETLIST)) -f $(1
 $(CHECKS)/cells/cells_%.v: $(CELL_MODELS)
 	@mkdir -p $(@D)
 	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
-	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS) > $@
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS) > $@.$$$$ \
+	  && mv -f $@.$$$$ $@ || { rm -f $@.$$$$; exit 1; }
 
 $(CHECKS)/rtl/top.f $(CHECKS)/rtl/slice.f: FORCE
 	@mkdir -p $(@D)
