@@ -2,8 +2,9 @@
 # ci.mk : the test command of the README, as CI runs it
 # ============================================================================
 # make test      every step below, then 'N passed, N failed'
-# Steps run in order and each records PASS or FAIL; a failed step does not
-# stop the later ones, but the run exits non-zero.
+# The steps run in lanes, one after another, and the lanes run side by side.
+# Each step records PASS or FAIL; a failed step does not stop the later ones,
+# but the run exits non-zero.
 
 SIGNOFF  ?= signoff
 PYTHON   ?= /usr/bin/python3
@@ -11,12 +12,36 @@ CI_DIR    = $(BUILD)/ci
 RESULTS   = $(CI_DIR)/results.txt
 STEP      = .ci/step.sh $(RESULTS)
 
-# ---- Function ---------------------------------------------------------------
-test-function:
-	@$(STEP) lock                  $(SIGNOFF) lock
-	@$(STEP) model                 $(PYTHON) model/test_model.py
-	@$(STEP) slice-function        $(SIGNOFF) run signoff/dpu_slice.toml --only lock,design,bench,coverage,mutants
-	@$(STEP) top-function          $(SIGNOFF) run signoff/lapis_dpu.toml --only lock,design,bench,coverage,mutants
+# ---- Threads ----------------------------------------------------------------
+# Each lane has a fixed thread count, and the lanes that run at once add up
+# to about the machine's 15 cores.
+#
+#   lane                 threads  steps
+#   function             4        sign-off runs on the sources
+#   slice, top           8        the layout flow, at its own NUM_CORES
+#   netlists + flat      4 + 4    after the top's route, in the flow's share
+#   slice checks         3        scan, floorplan, early sign-off
+#   top early            3        floorplan, early sign-off
+#   sources              4        a few seconds at the start
+#
+# The flow keeps NUM_CORES at 8 because a layout repeats exactly only at the
+# thread count it was made with. Flat timing gives the same figures at any
+# count, so it runs at 4. An early sign-off run times each mode and corner in
+# a session of its own, then audits the slow corner of each mode in one
+# session at a time. The two early lanes therefore overlap mostly while one of
+# them is on a single thread.
+CI_FUNCTION_JOBS ?= 4
+CI_EARLY_JOBS    ?= 3
+CI_FLAT_THREADS  ?= 4
+CI_LANES          = 8
+
+# A step's make runs one job at a time, so that only the lanes add up.
+CI_MAKE = $(MAKE) --no-print-directory -j1
+
+# Each sign-off run of CI writes below the CI folder, so that it neither
+# empties nor shares the folder of another run.
+# $(call ci_signoff,CONFIG,CORES,STEP)
+ci_signoff = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(CI_DIR)/signoff/$(3)
 
 # ---- Flow gate --------------------------------------------------------------
 # flow-gate LEVEL=... GATE_STAGE=...   the stage's checks against signoff/pending
@@ -30,54 +55,111 @@ flow-gate-fault:
 	  echo "flow gate passed a faulty stage report"; exit 1; \
 	else echo "flow gate failed on the faulty stage report, as it must"; fi
 
-# ---- Flow at full size ------------------------------------------------------
-test-flow:
-	@$(STEP) flow-gate-fault       $(MAKE) --no-print-directory flow-gate-fault
-	@$(STEP) slice-flow            $(MAKE) --no-print-directory slice
-	@$(STEP) slice-place-gate      $(MAKE) --no-print-directory flow-gate LEVEL=dpu_slice GATE_STAGE=place
-	@$(STEP) slice-cts-gate        $(MAKE) --no-print-directory flow-gate LEVEL=dpu_slice GATE_STAGE=cts
-	@$(STEP) slice-route-gate      $(MAKE) --no-print-directory flow-gate LEVEL=dpu_slice GATE_STAGE=route
-	@$(STEP) slice-scan            $(MAKE) --no-print-directory own-scan-slice
-	@$(STEP) slice-scan-fault      $(MAKE) --no-print-directory own-scan-slice-fault
-	@$(STEP) slice-floorplan-check $(MAKE) --no-print-directory check-floorplan LEVEL=dpu_slice
-	@$(STEP) floorplan-check-fault $(MAKE) --no-print-directory check-floorplan-fault
-	@$(STEP) slice-early           $(SIGNOFF) run signoff/dpu_slice.toml --early $(BUILD)/dpu_slice/place.def
-	@$(STEP) top-flow              $(MAKE) --no-print-directory top-route
-	@$(STEP) top-place-gate        $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=place
-	@$(STEP) top-cts-gate          $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=cts
-	@$(STEP) top-route-gate        $(MAKE) --no-print-directory flow-gate LEVEL=lapis_dpu GATE_STAGE=route
-	@$(STEP) top-scan              $(MAKE) --no-print-directory own-scan-top
-	@$(STEP) top-scan-fault        $(MAKE) --no-print-directory own-scan-top-fault
-	@$(STEP) top-floorplan-check   $(MAKE) --no-print-directory check-floorplan LEVEL=lapis_dpu
-	@$(STEP) top-early             $(SIGNOFF) run signoff/lapis_dpu.toml --early $(BUILD)/lapis_dpu/place.def
-	@$(STEP) slice-equiv           $(MAKE) --no-print-directory equiv-slice NETLIST=$(BUILD)/dpu_slice/final.v
-	@$(STEP) top-equiv             $(MAKE) --no-print-directory equiv-top NETLIST=$(BUILD)/lapis_dpu/final.v
-	@$(STEP) equiv-fault           $(MAKE) --no-print-directory equiv-fault
+# ---- Function ---------------------------------------------------------------
+test-function:
+	@$(STEP) lock                  $(SIGNOFF) lock
+	@$(STEP) model                 $(PYTHON) model/test_model.py
+	@$(STEP) slice-function        $(call ci_signoff,dpu_slice,$(CI_FUNCTION_JOBS),slice-function) --only lock,design,bench,coverage,mutants
+	@$(STEP) top-function          $(call ci_signoff,lapis_dpu,$(CI_FUNCTION_JOBS),top-function) --only lock,design,bench,coverage,mutants
 
-# ---- Own checks -------------------------------------------------------------
-test-own:
-	@$(STEP) reset-x               $(MAKE) --no-print-directory own-reset-x
-	@$(STEP) reset-x-fault         $(MAKE) --no-print-directory own-reset-x-fault
-	@$(STEP) latency               $(MAKE) --no-print-directory own-latency
-	@$(STEP) latency-fault         $(MAKE) --no-print-directory own-latency-fault
-	@$(STEP) reset-x-netlist       $(MAKE) --no-print-directory own-reset-x OWN_SOURCE=netlist
-	@$(STEP) latency-netlist       $(MAKE) --no-print-directory own-latency OWN_SOURCE=netlist
-	@$(STEP) slvt                  $(MAKE) --no-print-directory own-slvt OWN_TOP_NETLIST=$(BUILD)/lapis_dpu/final.v OWN_SLICE_NETLIST=$(BUILD)/dpu_slice/final.v
-	@$(STEP) slvt-fault            $(MAKE) --no-print-directory own-slvt-fault
-	@$(STEP) flat-timing           $(MAKE) --no-print-directory own-flat-timing
-	@$(STEP) flat-timing-fault     $(MAKE) --no-print-directory own-flat-timing-fault
-	@$(STEP) slice-budgets         $(MAKE) --no-print-directory own-slice-budgets
-	@$(STEP) slice-budgets-fault   $(MAKE) --no-print-directory own-slice-budgets-fault
+# ---- Sources and test cases -------------------------------------------------
+# The RTL benches share build/checks/rtl/top.f, so they stay in one lane.
+test-sources:
+	@$(STEP) flow-gate-fault       $(CI_MAKE) flow-gate-fault
+	@$(STEP) reset-x               $(CI_MAKE) own-reset-x
+	@$(STEP) reset-x-fault         $(CI_MAKE) own-reset-x-fault
+	@$(STEP) latency               $(CI_MAKE) own-latency
+	@$(STEP) latency-fault         $(CI_MAKE) own-latency-fault
+	@$(STEP) slvt-fault            $(CI_MAKE) own-slvt-fault
+
+# ---- Slice flow -------------------------------------------------------------
+test-slice:
+	@$(STEP) slice-flow            $(CI_MAKE) slice
+	@$(STEP) slice-place-gate      $(CI_MAKE) flow-gate LEVEL=dpu_slice GATE_STAGE=place
+	@$(STEP) slice-cts-gate        $(CI_MAKE) flow-gate LEVEL=dpu_slice GATE_STAGE=cts
+	@$(STEP) slice-route-gate      $(CI_MAKE) flow-gate LEVEL=dpu_slice GATE_STAGE=route
+
+# ---- Top placement ----------------------------------------------------------
+# Not a step: top-flow takes the placement up again if it failed here. The
+# top's early lane needs no more than the placed top.
+ci-top-place: test-slice
+	@start=$$(date +%s); $(CI_MAKE) top > $(CI_DIR)/logs/top-place.log 2>&1; \
+	 echo "top placement: exit $$?, $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/logs/top-place.log
+
+# ---- Top flow ---------------------------------------------------------------
+# Clock tree to GDS
+test-top: ci-top-place
+	@$(STEP) top-flow              $(CI_MAKE) top-route
+	@$(STEP) top-place-gate        $(CI_MAKE) flow-gate LEVEL=lapis_dpu GATE_STAGE=place
+	@$(STEP) top-cts-gate          $(CI_MAKE) flow-gate LEVEL=lapis_dpu GATE_STAGE=cts
+	@$(STEP) top-route-gate        $(CI_MAKE) flow-gate LEVEL=lapis_dpu GATE_STAGE=route
+
+# ---- Slice checks -----------------------------------------------------------
+# The two floorplan checks of the slice write the same log, so they run one
+# after the other.
+test-slice-checks: test-slice
+	@$(STEP) slice-scan            $(CI_MAKE) own-scan-slice
+	@$(STEP) slice-scan-fault      $(CI_MAKE) own-scan-slice-fault
+	@$(STEP) slice-floorplan-check $(CI_MAKE) check-floorplan LEVEL=dpu_slice
+	@$(STEP) floorplan-check-fault $(CI_MAKE) check-floorplan-fault
+	@$(STEP) slice-early           $(call ci_signoff,dpu_slice,$(CI_EARLY_JOBS),slice-early) --early $(BUILD)/dpu_slice/place.def
+
+# ---- Top early sign-off -----------------------------------------------------
+# Beside the top's clock tree and routing, which leave place.def as it is
+test-top-early: ci-top-place
+	@$(STEP) top-floorplan-check   $(CI_MAKE) check-floorplan LEVEL=lapis_dpu
+	@$(STEP) top-early             $(call ci_signoff,lapis_dpu,$(CI_EARLY_JOBS),top-early) --early $(BUILD)/lapis_dpu/place.def
+
+# ---- Routed netlists --------------------------------------------------------
+# The two netlist benches share build/checks/netlist/top.f, so they run one
+# after the other.
+test-netlists: test-top
+	@$(STEP) top-scan              $(CI_MAKE) own-scan-top
+	@$(STEP) top-scan-fault        $(CI_MAKE) own-scan-top-fault
+	@$(STEP) slice-equiv           $(CI_MAKE) equiv-slice NETLIST=$(BUILD)/dpu_slice/final.v
+	@$(STEP) top-equiv             $(CI_MAKE) equiv-top NETLIST=$(BUILD)/lapis_dpu/final.v
+	@$(STEP) equiv-fault           $(CI_MAKE) equiv-fault
+	@$(STEP) reset-x-netlist       $(CI_MAKE) own-reset-x OWN_SOURCE=netlist
+	@$(STEP) latency-netlist       $(CI_MAKE) own-latency OWN_SOURCE=netlist
+	@$(STEP) slvt                  $(CI_MAKE) own-slvt OWN_TOP_NETLIST=$(BUILD)/lapis_dpu/final.v OWN_SLICE_NETLIST=$(BUILD)/dpu_slice/final.v
+
+# ---- Flat timing ------------------------------------------------------------
+# The four share one copy of the routed files, so they run one after the other.
+test-flat: test-top
+	@$(STEP) flat-timing           $(CI_MAKE) own-flat-timing NUM_CORES=$(CI_FLAT_THREADS)
+	@$(STEP) flat-timing-fault     $(CI_MAKE) own-flat-timing-fault NUM_CORES=$(CI_FLAT_THREADS)
+	@$(STEP) slice-budgets         $(CI_MAKE) own-slice-budgets NUM_CORES=$(CI_FLAT_THREADS)
+	@$(STEP) slice-budgets-fault   $(CI_MAKE) own-slice-budgets-fault NUM_CORES=$(CI_FLAT_THREADS)
+
+# ---- Test -------------------------------------------------------------------
+# The results are listed in the order below, whichever lane ran them. A step
+# that left no line fails.
+CI_STEPS = lock model slice-function top-function \
+           flow-gate-fault slice-flow slice-place-gate slice-cts-gate slice-route-gate \
+           slice-scan slice-scan-fault slice-floorplan-check floorplan-check-fault slice-early \
+           top-flow top-place-gate top-cts-gate top-route-gate top-scan top-scan-fault \
+           top-floorplan-check top-early slice-equiv top-equiv equiv-fault \
+           reset-x reset-x-fault latency latency-fault reset-x-netlist latency-netlist \
+           slvt slvt-fault flat-timing flat-timing-fault slice-budgets slice-budgets-fault
+
+test-lanes: test-function test-sources test-slice test-top test-slice-checks test-top-early test-netlists test-flat
 
 test:
 	@rm -rf $(CI_DIR)
-	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory test-function
-	@$(MAKE) --no-print-directory test-flow
-	@$(MAKE) --no-print-directory test-own
+	@mkdir -p $(CI_DIR)/logs
+	@touch $(RESULTS)
+	@$(MAKE) --no-print-directory -j $(CI_LANES) test-lanes || echo "a lane stopped before its last step"
+	@printf '%s\n' $(CI_STEPS) > $(CI_DIR)/steps.txt
+	@for step in $(CI_STEPS); do \
+	   grep "^$$step " $(RESULTS) || printf '%-28s FAIL (no result)\n' $$step; \
+	 done > $(RESULTS).sorted
+	@awk 'NR == FNR { listed[$$1]; next } !($$1 in listed)' $(CI_DIR)/steps.txt $(RESULTS) >> $(RESULTS).sorted
+	@mv $(RESULTS).sorted $(RESULTS)
+	@echo; echo "Results"; cat $(RESULTS)
 	@passed=$$(grep -c ' PASS ' $(RESULTS) || true); \
 	 failed=$$(grep -c ' FAIL ' $(RESULTS) || true); \
 	 echo "$$passed passed, $$failed failed"; \
 	 test "$$failed" -eq 0
 
-.PHONY: test test-function test-own test-flow flow-gate flow-gate-fault
+.PHONY: test test-lanes test-function test-sources test-slice test-top test-slice-checks test-top-early
+.PHONY: test-netlists test-flat ci-top-place flow-gate flow-gate-fault

@@ -56,7 +56,7 @@ cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks; closes with `N passed, N failed` |
+| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N failed` |
 | `make slice`, `make top-route` | the slice through routing and its views; the top through routing and GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make signoff` | both levels rebuilt from clean, the sign-off command on each, and the own checks |
