@@ -22,7 +22,7 @@ STEP      = .ci/step.sh $(RESULTS)
 #   netlists + flat      4 + 4    after the top's route, in the flow's share
 #   slice checks         3        scan, floorplan, early sign-off
 #   top early            3        floorplan, early sign-off
-#   sources              4        a few seconds at the start
+#   sources              4        RTL benches and random starts, about five minutes
 #
 # The flow keeps NUM_CORES at 8 because a layout repeats exactly only at the
 # thread count it was made with. Flat timing gives the same figures at any
@@ -71,6 +71,8 @@ test-sources:
 	@$(STEP) latency               $(CI_MAKE) own-latency
 	@$(STEP) latency-fault         $(CI_MAKE) own-latency-fault
 	@$(STEP) slvt-fault            $(CI_MAKE) own-slvt-fault
+	@$(STEP) random-start          $(CI_MAKE) own-random-start
+	@$(STEP) random-start-fault    $(CI_MAKE) own-random-start-fault
 
 # ---- Slice flow -------------------------------------------------------------
 test-slice:
@@ -93,6 +95,7 @@ test-top: ci-top-place
 	@$(STEP) top-place-gate        $(CI_MAKE) flow-gate LEVEL=lapis_dpu GATE_STAGE=place
 	@$(STEP) top-cts-gate          $(CI_MAKE) flow-gate LEVEL=lapis_dpu GATE_STAGE=cts
 	@$(STEP) top-route-gate        $(CI_MAKE) flow-gate LEVEL=lapis_dpu GATE_STAGE=route
+	@$(STEP) top-eco-gate          $(CI_MAKE) flow-gate LEVEL=lapis_dpu GATE_STAGE=eco
 
 # ---- Slice checks -----------------------------------------------------------
 # The two floorplan checks of the slice write the same log, so they run one
@@ -137,10 +140,11 @@ test-flat: test-top
 CI_STEPS = lock model slice-function top-function \
            flow-gate-fault slice-flow slice-place-gate slice-cts-gate slice-route-gate \
            slice-scan slice-scan-fault slice-floorplan-check floorplan-check-fault slice-early \
-           top-flow top-place-gate top-cts-gate top-route-gate top-scan top-scan-fault \
+           top-flow top-place-gate top-cts-gate top-route-gate top-eco-gate top-scan top-scan-fault \
            top-floorplan-check top-early slice-equiv top-equiv equiv-fault \
            reset-x reset-x-fault latency latency-fault reset-x-netlist latency-netlist \
-           slvt slvt-fault flat-timing flat-timing-fault slice-budgets slice-budgets-fault
+           slvt slvt-fault random-start random-start-fault flat-timing flat-timing-fault \
+           slice-budgets slice-budgets-fault
 
 test-lanes: test-function test-sources test-slice test-top test-slice-checks test-top-early test-netlists test-flat
 
