@@ -30,38 +30,54 @@ global_route -start_incremental
 
 # ---- Hold buffers on late paths ---------------------------------------------
 # Hold repair ahead of routing works on estimated wires and clock arrivals,
-# and leaves buffers on paths that miss setup once routed while their hold
-# slack at FF lies far above the buffers' delay. Such a buffer is removed
-# while the hold slack through its output, less its own delay at SS and that
-# of the buffers already removed on the same path, stays above the margin.
-# The delay at SS bounds the one at FF from above.
-set hold_margin 10.0
+# and leaves buffers on paths that are late once routed while their hold
+# slack at FF lies well above the buffers' delay. Such a buffer is removed
+# while the hold slack through its output, less its own delay at FF and that
+# of the buffers already removed on the same late path, stays above the
+# flow's hold margin. A path counts as late within 20 ps of missing: flat
+# timing counts the slices' registers into the mean clock arrival that port
+# budgets count from, which put the reference of the top's ports 15.6 ps
+# later than in the top alone in run TF16.
+set setup_margin 20.0
+set hold_margin 5.0
+
+# Delay at FF of a cell on the earliest path through its output
+proc early_delay {hold_path inst_name} {
+  set input ""
+  foreach point [get_property $hold_path points] {
+    set pin [get_property $point pin]
+    if {[get_full_name [$pin instance]] ne $inst_name} continue
+    if {[get_property $pin direction] eq "input"} {
+      set input [get_property $point arrival]
+    } elseif {$input ne ""} {
+      return [expr {[get_property $point arrival] - $input}]
+    }
+  }
+  return ""
+}
+
 set removed [dict create]
 set rerouted {}
-foreach path [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -corner SS -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1] {
   set spent 0.0
-  set previous ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
     set inst_name [get_full_name [$pin instance]]
-    set direction [get_property $pin direction]
-    if {$direction eq "output" && [regexp {^hold[0-9]+$} $inst_name] && $previous ne ""} {
-      set delay [expr {$arrival - $previous}]
-      if {[dict exists $removed $inst_name]} {
-        set spent [expr {$spent + $delay}]
-      } else {
-        set hold_paths [find_timing_paths -path_delay min -corner FF -through $pin -group_path_count 1]
-        if {[llength $hold_paths] == 1} {
-          set hold_slack [get_property [lindex $hold_paths 0] slack]
-          if {$hold_slack - $spent - $delay >= $hold_margin} {
-            dict set removed $inst_name [format "%.1f %.1f" $delay $hold_slack]
-            set spent [expr {$spent + $delay}]
-          }
-        }
-      }
+    if {[get_property $pin direction] ne "output" || ![regexp {^hold[0-9]+$} $inst_name]} continue
+    if {[dict exists $removed $inst_name]} {
+      set spent [expr {$spent + [lindex [dict get $removed $inst_name] 0]}]
+      continue
     }
-    set previous $arrival
+    set hold_paths [find_timing_paths -path_delay min -corner FF -through $pin -group_path_count 1]
+    if {[llength $hold_paths] != 1} continue
+    set hold_path [lindex $hold_paths 0]
+    set delay [early_delay $hold_path $inst_name]
+    if {$delay eq ""} continue
+    set hold_slack [get_property $hold_path slack]
+    if {$hold_slack - $spent - $delay >= $hold_margin} {
+      dict set removed $inst_name [list $delay $hold_slack [get_property $path slack]]
+      set spent [expr {$spent + $delay}]
+    }
   }
 }
 dict for {name figures} $removed {
@@ -70,7 +86,8 @@ dict for {name figures} $removed {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { lappend rerouted [$net getName] }
   }
-  puts "eco: removing $name, [lindex $figures 0] ps on a late path, [lindex $figures 1] ps of hold slack at FF"
+  puts [format "eco: removing %s, %.1f ps at FF on a path of %.1f ps setup slack, %.1f ps of hold slack at FF" \
+    $name [lindex $figures 0] [lindex $figures 2] [lindex $figures 1]]
 }
 if {[dict size $removed] > 0} {
   remove_buffers {*}[dict keys $removed]
@@ -146,6 +163,18 @@ set drc_report [file join $build_dir eco_drc.rpt]
 file delete $drc_report
 set route_layers [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
 detailed_route -output_drc $drc_report {*}$route_layers -droute_time_limit 3600 -verbose 1
+
+# ---- Repair on extracted parasitics -----------------------------------------
+# A removed buffer leaves its driver with the loads of both nets, so the
+# paths beside the edited ones are repaired on the new wires, as in the
+# route stage, and the router's check then writes the final violations.
+set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+if {[info commands routed_repair] ne ""} {
+  routed_repair $hold_margin $rules $route_layers 1500
+} else {
+  puts "eco: no repair on extracted parasitics in this tool"
+}
+detailed_route -check_only -output_drc $drc_report {*}$route_layers
 global_connect
 check_placement -verbose
 
@@ -156,7 +185,6 @@ write_def [file join $build_dir final.def]
 write_verilog -remove_cells $fill_cells [file join $build_dir final.v]
 
 # ---- Parasitics -------------------------------------------------------------
-set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 foreach corner {SS TT FF} {
