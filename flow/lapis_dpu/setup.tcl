@@ -21,8 +21,10 @@ read_lef [file join $slice_dir $slice.lef]
 
 # ---- Corners ----------------------------------------------------------------
 # SS for setup, FF for hold. The chirp table has a typical view only, read at
-# both corners under the SDC's 10% derate.
+# both corners under the SDC's 10% derate. A session that writes timing views
+# loads one corner only.
 set corners {SS FF}
+if {[info exists ::env(VIEW_CORNER)]} { set corners [list $::env(VIEW_CORNER)] }
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [concat $::env(LIB_FILES_$corner) $::env(SRAM_LIBS)] {
