@@ -244,10 +244,11 @@ handoff-top-files: $(call handoff_files,$(TOP))
 
 # ---- Sign-off ---------------------------------------------------------------
 # Every level from a clean build to GDS, the slice first, then each level's
-# sign-off run and the project's own checks on the routed netlists. Every step
-# runs even after a failure, and the summary fails if any step failed or a
-# level did not reach SIGNOFF PASS. SIGNOFF_CLEAN=0 keeps the level builds
-# and lets make bring them up to date.
+# sign-off run, the project's own checks on the routed netlists, and the
+# hand-off views with their own check. Every step runs even after a failure,
+# and the summary fails if any step failed or a level did not reach SIGNOFF
+# PASS. SIGNOFF_CLEAN=0 keeps the level builds and lets make bring them up to
+# date.
 SIGNOFF        ?= signoff
 SIGNOFF_DIR     = $(BUILD)/signoff
 SIGNOFF_RESULTS = $(SIGNOFF_DIR)/results.txt
@@ -268,6 +269,8 @@ OWN_SIGNOFF = own-reset-x own-reset-x-fault own-latency own-latency-fault own-sl
               own-scan-slice own-scan-slice-fault own-scan-top own-scan-top-fault \
               own-flat-timing own-flat-timing-fault \
               own-slice-budgets own-slice-budgets-fault full-frame
+# The hand-off views, read back once make handoff has written them
+OWN_HANDOFF = own-handoff own-handoff-fault
 
 signoff:
 	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(HANDOFF); fi
@@ -283,6 +286,9 @@ signoff:
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check $(OWN_FINAL); \
 	done
 	@$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff
+	@for check in $(OWN_HANDOFF); do \
+	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check; \
+	done
 	@echo; echo "Sign-off summary"; cat $(SIGNOFF_RESULTS)
 	@passed=$$(grep -c ' PASS ' $(SIGNOFF_RESULTS) || true); \
 	 failed=$$(grep -c ' FAIL ' $(SIGNOFF_RESULTS) || true); \
@@ -318,5 +324,6 @@ include tools/equiv.mk
 include tests/own/rules.mk
 include tests/own/scan.mk
 include tests/own/flat.mk
+include tests/own/handoff.mk
 -include tests/own/full_frame.mk
 include .ci/ci.mk
