@@ -215,7 +215,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	$$(call copy_file,$(BUILD)/$(1)/$(1).lef)
 $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
 	$$(call copy_file,$(BUILD)/$(1)/$(1)_$$*.lib)
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/$(1)/%.sdc
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/$(1)/%.sdc flow/common/handoff/sdc.tcl
 	@mkdir -p $$(@D)
 	$(STAGE_ENV) LEVEL=$(1) SDC_MODE=$$* SDC_OUT=$(abspath $$@) $(PNR_RUN) $(PNR_LOG) $(BUILD)/$(1)/logs/handoff_$$*.log \
 	  flow/common/handoff/sdc.tcl > /dev/null
