@@ -37,11 +37,11 @@ for corner in SS FF; do \
     > $(2)/netlist_$(SLICE)_$$corner.log 2>&1; \
 done; \
 for corner in $(CORNERS); do \
-  HANDOFF_STEP=link HANDOFF_LEVEL=$(TOP) HANDOFF_CORNER=$$corner $(handoff_env) $(handoff_sta) \
-    > $(2)/link_$(TOP)_$$corner.log 2>&1; \
   for level in $(SLICE) $(TOP); do \
-    HANDOFF_STEP=view HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner $(handoff_env) $(handoff_sta) \
-      > $(2)/view_$${level}_$$corner.log 2>&1; \
+    for step in link view; do \
+      HANDOFF_STEP=$$step HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner $(handoff_env) $(handoff_sta) \
+        > $(2)/$${step}_$${level}_$$corner.log 2>&1; \
+    done; \
   done; \
 done; \
 timeout $(HANDOFF_TIMEOUT) $(GDS_RUN) $(OWN)/handoff_gds.py -rd gds=$(1)/$(TOP)/$(TOP).gds \
@@ -54,7 +54,7 @@ endef
 # Result files that every run must leave, each ending in its DONE line
 HANDOFF_RESULTS = $(foreach level,$(SLICE) $(TOP),abstract_$(level)) \
                   $(foreach corner,SS FF,netlist_$(SLICE)_$(corner)) \
-                  $(foreach corner,$(CORNERS),link_$(TOP)_$(corner) view_$(SLICE)_$(corner) view_$(TOP)_$(corner)) \
+                  $(foreach corner,$(CORNERS),$(foreach level,$(SLICE) $(TOP),link_$(level)_$(corner) view_$(level)_$(corner))) \
                   gds_$(TOP)
 
 # Prints every result and the verdict, and fails unless it is PASS.
@@ -84,12 +84,14 @@ own-handoff:
 # Faulty copy
 # ============================================================================
 
-# A copy of the views with four faults, each of which one part must report:
+# A copy of the views with five faults, each of which one part must report:
 # the slice's SS view cut in half, its FF view holding the SS figures (the
 # slow clock-to-output in the fast view), the top's abstract 4 um too low,
+# driving cells of a library that no corner has in the top's constraints,
 # and the slice's GDS in place of the top's. The other files are links.
 HANDOFF_FAULT = $(HANDOFF_CHECKS)/fault
-HANDOFF_FAULT_KEYS = outline.$(TOP) read.$(SLICE)_SS accuracy.FF gds.top_cell gds.outline gds.top_placements
+HANDOFF_FAULT_KEYS = outline.$(TOP) read.$(SLICE)_SS accuracy.FF sdc.$(TOP)_func_TT \
+                     gds.top_cell gds.outline gds.top_placements gds.slices
 
 own-handoff-fault:
 	@for level in $(SLICE) $(TOP); do \
@@ -102,8 +104,10 @@ own-handoff-fault:
 	  head -c $$(( $$(stat -c %s $(abspath $(HANDOFF_VIEWS))/$(SLICE)/$(SLICE)_SS.lib) / 2 )) \
 	    $(abspath $(HANDOFF_VIEWS))/$(SLICE)/$(SLICE)_SS.lib > $(SLICE)_SS.lib && \
 	  sed 's/^library ($(SLICE)_SS)/library ($(SLICE)_FF)/' $(abspath $(HANDOFF_VIEWS))/$(SLICE)/$(SLICE)_SS.lib > $(SLICE)_FF.lib
-	@cd $(HANDOFF_FAULT)/views/$(TOP) && rm $(TOP).lef $(TOP).gds && \
+	@cd $(HANDOFF_FAULT)/views/$(TOP) && rm $(TOP).lef $(TOP).gds $(TOP)_func.sdc && \
 	  ln -s $(abspath $(HANDOFF_VIEWS))/$(SLICE)/$(SLICE).gds $(TOP).gds && \
+	  sed 's/^set_driving_cell /set_driving_cell -library $(TOP)_no_such_library /' \
+	    $(abspath $(HANDOFF_VIEWS))/$(TOP)/$(TOP)_func.sdc > $(TOP)_func.sdc && \
 	  awk '/^MACRO $(TOP)/ { inside = 1 } inside && $$1 == "SIZE" && !done { $$4 = sprintf("%.3f", $$4 - 4); $$0 = "  " $$0; done = 1 } { print }' \
 	    $(abspath $(HANDOFF_VIEWS))/$(TOP)/$(TOP).lef > $(TOP).lef
 	@grep -q '^library ($(SLICE)_FF)' $(HANDOFF_FAULT)/views/$(SLICE)/$(SLICE)_FF.lib || { echo "handoff: the FF fault was not made"; exit 1; }
@@ -115,7 +119,7 @@ own-handoff-fault:
 	@for key in $(HANDOFF_FAULT_KEYS); do \
 	  grep -q "^FAIL   $$key " $(HANDOFF_FAULT)/verdict.txt || { echo "hand-off check did not report $$key"; exit 1; }; \
 	done
-	@echo "hand-off check failed on each of the four faulty views, as it must"
+	@echo "hand-off check failed on each of the five faulty views, as it must"
 
 handoff-verdict:
 	$(call handoff_verdict,$(HANDOFF_RUN))

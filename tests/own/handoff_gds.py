@@ -112,9 +112,13 @@ for key, parent, placed in (("gds.top_placements", top, top_placed),
     judge(bool(want) and want == have, key,
           f"{dict(sorted(counts.items()))} in the DEF; missing {show(want - have) or 'none'}; extra {show(have - want) or 'none'}")
 
-slices = [entry for entry in top_placed if entry[0] == "dpu_slice"]
-orients = collections.Counter(entry[3] for entry in slices)
-judge(len(slices) == 8, "gds.slices", f"{len(slices)} dpu_slice placements, orientations {dict(sorted(orients.items()))}")
+names = {code: orient for orient, (code, *shift) in ORIENTATIONS.items()}
+slices = in_layout(top, {"dpu_slice"}) if top else collections.Counter()
+orients = collections.Counter()
+for (master, code, x, y), count in slices.items():
+    orients[names.get(code, f"code {code}")] += count
+judge(sum(slices.values()) == 8, "gds.slices",
+      f"{sum(slices.values())} dpu_slice placements in the GDS, orientations {dict(sorted(orients.items()))}")
 
 # ---- Empty cells ------------------------------------------------------------
 empty = sorted(cell.name for cell in layout.each_cell() if cell.bbox().empty())

@@ -130,25 +130,38 @@ proc port_figures {constants} {
   return $figures
 }
 
-# ---- Top netlist on the slice's view ----------------------------------------
+# ---- Netlist and constraints ------------------------------------------------
+# The top's netlist links on the slice's view of the same corner. Both modes'
+# constraints are read after it, into one session.
 if {$step eq "link"} {
   read_kit_libraries $corner
-  set slice_lib [file join $views dpu_slice dpu_slice_$corner.lib]
-  set failed [catch {read_liberty $slice_lib} message]
-  judge [expr {!$failed}] link.read_dpu_slice_$corner [expr {$failed ? $message : "[file tail $slice_lib] read"}]
+  if {$level eq "lapis_dpu"} {
+    set slice_lib [file join $views dpu_slice dpu_slice_$corner.lib]
+    set failed [catch {read_liberty $slice_lib} message]
+    judge [expr {!$failed}] link.read_dpu_slice_$corner [expr {$failed ? $message : "[file tail $slice_lib] read"}]
+  }
   read_verilog $netlist
   link_checked link.${level}_$corner $level
-  set slices [get_cells -quiet -filter "ref_name == dpu_slice" *]
-  set bound [lmap cell $slices { get_full_name [get_lib_cells -quiet -of_objects $cell] }]
-  judge [expr {[llength $slices] == 8 && [llength [lsearch -all -exact $bound dpu_slice_$corner/dpu_slice]] == 8}] \
-    slices.$corner "[llength $slices] dpu_slice instances, bound to [lsort -unique $bound]"
+  if {$level eq "lapis_dpu"} {
+    set slices [get_cells -quiet -filter "ref_name == dpu_slice" *]
+    set bound [lmap cell $slices { get_full_name [get_lib_cells -quiet -of_objects $cell] }]
+    judge [expr {[llength $slices] == 8 && [llength [lsearch -all -exact $bound dpu_slice_$corner/dpu_slice]] == 8}] \
+      slices.$corner "[llength $slices] dpu_slice instances, bound to [lsort -unique $bound]"
+  }
+  foreach mode {func shift} {
+    set sdc [file join $views $level ${level}_$mode.sdc]
+    set failed [with_output_to_variable text [list catch [list read_sdc $sdc] ::message]]
+    set warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $text]
+    judge [expr {!$failed && ![llength $warnings]}] sdc.${level}_${mode}_$corner \
+      [expr {$failed ? $::message : "[file tail $sdc] read, [llength $warnings] warnings [join [lrange $warnings 0 2] {; }]"}]
+  }
 }
 
 # ---- Slice netlist with its parasitics --------------------------------------
 if {$step eq "netlist"} {
   read_kit_libraries $corner
   read_verilog $netlist
-  link_checked link.${level}_$corner $level
+  link_checked netlist.${level}_$corner $level
   read_spef [file join $views $level ${level}_$corner.spef]
 
   # The view was written without port drivers, and the port delays are set
