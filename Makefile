@@ -317,7 +317,15 @@ doc-pictures: $(B_SLICE)/final.def $(B_TOP)/final.def
 	PICTURE_DEF=$(B_TOP)/final.def PICTURE_WIDTH=800 PICTURE_OUT=doc/images/lapis_dpu.png \
 	  $(STAGE_ENV) $(VIEWER_RUN) flow/$(TOP)/picture.tcl >> $(BUILD)/doc_pictures.log 2>&1
 
-.PHONY: doc-pictures
+# The top's pin table in the integration notes, from the routed DEF
+doc-pins: $(B_TOP)/final.def
+	{ echo '.. ============================================================================'; \
+	  echo '.. lapis_dpu_pins.inc : pins of the routed top by edge, from make doc-pins'; \
+	  echo '.. ============================================================================'; \
+	  echo; $(PYTHON) scripts/pin_table.py $<; } > doc/lapis_dpu_pins.inc.new
+	mv doc/lapis_dpu_pins.inc.new doc/lapis_dpu_pins.inc
+
+.PHONY: doc-pictures doc-pins
 
 # ---- Equivalence, own checks and the test command ---------------------------
 include tools/equiv.mk

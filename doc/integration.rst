@@ -12,7 +12,8 @@ M2 to M7, the slices theirs on M2 to M6, and M8 and M9 carry only the power stra
 SoC's power layers. The function, floorplan and clocking are given in the Lapis-DPU specification, and
 every port and register in the Lapis-DPU interface.
 
-The design is not signed off at the time of writing. Section 10 lists what is open.
+The figures in these notes come from the routed top of run TF14 and the routed slice signed off in run
+S13, unless a figure names another run. The design is not signed off. Section 11 lists what is open.
 
 2 Hand-off views
 ================
@@ -37,30 +38,45 @@ File                         Content
 ``<level>_shift.sdc``        constraints of ``shift`` mode as applied to the routed design
 ===========================  ==============================================================================
 
-The kit has no layout of its memories, so the three memory cells stay empty in both GDS files and stand
-as black boxes of their LEF size. The SoC places the top from its GDS and LEF. The slice's views serve flat
-timing of the top, in which the slice's netlist and SPEF are read once for each of ``u_slice_0`` to
-``u_slice_7``, and the check of its budgets (section 5).
+Each timing view is written in a session that loads its corner alone, from the ``func`` constraints
+without their port drivers. The constraint files name their driving cell without a library, so that they
+can be read at every corner. Its clock-to-output arcs take the OCV derate from the constraints of the design
+that reads them (5%, as in the ``func`` constraints), while its setup and hold arcs have it built in. No
+view holds clock uncertainty, which the SoC's constraints must add. The kit's tap cell
+(``TAPCELL_ASAP7_75t_R``) has no timing view and links as a black box in both netlists.
 
-3 Pins
-======
+``make own-handoff`` reads the views back with OpenROAD, OpenSTA and KLayout (tests/own/README.rst,
+section 6). On the views of run TF14 it passed every part. The slice's view gave the setup, hold and
+clock-to-output figures of the routed slice netlist with its SPEF within 0.8 ps at SS and 0.5 ps at FF,
+against a limit of 5 ps. The top's netlist and SPEF timed with the slice's SS view and the hand-off
+``func`` constraints give a worst setup slack of -21.2 ps at SS, as the flow's own timing of run TF14
+does.
 
-The top's pins lie on three edges, as given below. Coordinates are in um from the die's south-west corner,
-and the spine's axis is at y = 242.055 um. Pins on the east and west edges are on M4 at a pitch of
-0.24 um, and the north pins are on M5.
+3 Outline and pins
+==================
 
-=====  ======================================================  =====  ==========================================
-Edge   Pins                                                    Count  Position
-=====  ======================================================  =====  ==========================================
-West   ``rfft_tdata``, ``rfft_tvalid``, ``rfft_tlast``,         68     one column centred on the spine's axis
-       ``rfft_tuser``, ``rfft_tready``
-East   ``map_`` (35), ``det_`` (84), ``lite_clk`` and          247    groups in this order from south to north,
-       ``lite_rst_n`` (2), ``axil_`` (106), ``scan_en``,              1.44 um apart, centred on the spine's axis
-       ``test_mode``, ``scan_in``, ``scan_out`` (20)
-North  ``clk``, ``rst_n``                                      2      ``clk`` at x = 483.95 over the channel
-                                                                      between pairs 2 and 3, ``rst_n`` 1.2 um
-                                                                      east of it
-=====  ======================================================  =====  ==========================================
+The die is 968.220 x 484.110 um with its origin at the south-west corner, and the spine's axis is at
+y = 242.055 um. The eight slices are placed as given below, in the die's coordinates.
+
+===============  ===========  ==========  ==========
+Slice            Orientation  x (um)      y (um)
+===============  ===========  ==========  ==========
+``u_slice_0``    N            2.112       285.390
+``u_slice_1``    FS           2.112       2.160
+``u_slice_2``    N            245.568     285.390
+``u_slice_3``    FS           245.568     2.160
+``u_slice_4``    N            489.024     285.390
+``u_slice_5``    FS           489.024     2.160
+``u_slice_6``    N            732.480     285.390
+``u_slice_7``    FS           732.480     2.160
+===============  ===========  ==========  ==========
+
+The table of pins below is generated from the routed top DEF by scripts/pin_table.py (``make doc-pins``),
+which groups the pins by bus and edge. A centre is that of the pin's rectangle, and the spacing is that
+between neighbouring bits of one bus, which are interleaved with other pins of their group on a 0.24 um
+track pitch. The south edge has no pins.
+
+.. include:: lapis_dpu_pins.inc
 
 Every data and handshake port is registered beside its pin, except ``map_tready`` and ``det_rsp_ready``,
 which pass one level of logic before their skid buffers' registers (Lapis-DPU interface, section 1).
@@ -71,53 +87,79 @@ which pass one level of logic before their skid buffers' registers (Lapis-DPU in
 4.1 Clocks
 ----------
 
-The two clocks below come from one source, and every path between them is timed as synchronous. ``lite_clk``
-is ``clk`` divided by two, and rises with every second rising edge of ``clk``. Both constraint files
-define the clocks on one time origin (``clk`` waveform 0 and 347 ps, ``lite_clk`` 0 and 694 ps) and time
-the paths between them, so the SoC must deliver ``lite_clk``'s rising edge with a rising edge of ``clk``
-at the pins. The insertion delays are those of the routed top after extraction (run TF12).
+The two clocks below must come from one source in the SoC's clock unit. ``lite_clk`` is ``clk`` divided
+by two, and its rising edge must reach its pin with every second rising edge of ``clk`` at the ``clk``
+pin, with no phase offset. Both constraint files define the clocks on one time origin (``clk`` waveform 0
+and 347 ps, ``lite_clk`` 0 and 694 ps) and time every path between them as synchronous, so a skew between
+the two pins adds to or takes from those paths' slack.
 
-============  =========  =========  ====================  ====================  ===============
-Clock         Period     Shift      Mean insertion, SS    Mean insertion, FF    Skew, SS / FF
-============  =========  =========  ====================  ====================  ===============
-``clk``       694 ps     10 ns      585.0 ps              365.0 ps              46.7 / 33.5 ps
-``lite_clk``  1,388 ps   10 ns      656.0 ps              382.2 ps              10.6 / 7.2 ps
-============  =========  =========  ====================  ====================  ===============
+============  =========  =========  ===========  ===============================================
+Clock         Period     Shift      Pin          Function
+============  =========  =========  ===========  ===============================================
+``clk``       694 ps     10 ns      north edge   core clock, root at the spine centre
+``lite_clk``  1,388 ps   10 ns      east edge    AXI4-Lite clock, register block at the east end
+============  =========  =========  ===========  ===============================================
 
-The slices' clock pins are reached 336 ps (SS) after the ``clk`` pin, and each slice's own tree adds
-185 to 275 ps. ``lite_clk`` stands 72 ps after ``clk`` at the east end at SS. The paths between the two
-clocks keep over 90 ps of setup slack and meet hold there, and a skew between the two pins adds to that
-difference.
+The top's trees are balanced from its pins. For the SoC's registers at the top's ports to be clocked with
+the top's own registers, the SoC's tree must reach each of the top's clock pins earlier than those
+registers by the insertion delay below. The delays are those of the routed top after extraction (run
+TF14, route_clocks.txt). The slices' clock pins are reached about 264 ps (SS) ahead of the top's registers,
+because each slice's own tree adds 265 ps (run S13), so that the slices' registers are clocked with the
+top's.
+
+============  ======  ==================  ==========  ==========  ==========  ==========
+Clock         Corner  Sinks               Min (ps)    Mean (ps)   Max (ps)    Skew (ps)
+============  ======  ==================  ==========  ==========  ==========  ==========
+``clk``       SS      17,893 registers    609.5       627.7       660.6       51.1
+``clk``       SS      8 slice clock pins  351.9       363.5       368.1       16.1
+``lite_clk``  SS      199 registers       712.5       715.9       719.8       7.3
+``clk``       FF      17,893 registers    376.9       389.6       406.0       29.1
+``clk``       FF      8 slice clock pins  223.3       232.6       235.7       12.4
+``lite_clk``  FF      199 registers       412.2       414.5       416.8       4.6
+============  ======  ==================  ==========  ==========  ==========  ==========
+
+``lite_clk`` stands 88 ps (SS) and 25 ps (FF) after ``clk`` at the registers, because its tree was
+balanced on placement estimates. The paths between the two clocks have the worst slacks below, timed on
+the hand-off views of run TF14 (the top's netlist and SPEF with the slice's views and the hand-off
+``func`` constraints, clock uncertainty included). A skew between the two pins moves each figure by its
+amount, so ``lite_clk`` may reach its pin at most 17.6 ps after ``clk`` reaches its own, and at most
+43.0 ps before.
+
+=========================  =============  ============  =============  ============
+Paths                      Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
+=========================  =============  ============  =============  ============
+``clk`` to ``lite_clk``    +43.0          +43.8         +296.8         +53.7
+``lite_clk`` to ``clk``    +17.6          +180.2        +338.3         +63.2
+=========================  =============  ============  =============  ============
+
+The largest setup skew of ``clk`` in the routed top, 331.7 ps, lies between a spine trunk register clocked
+at 685.4 ps and ``u_slice_6/clk`` at 342.2 ps, with 20 ps of uncertainty and 31.5 ps of common path credit
+(route_skew.txt), and the slice's own tree makes it up. That of ``lite_clk`` is 44.6 ps. After the clock
+tree stage, before routing, the ``clk`` latency ran from 409.4 ps at ``u_slice_2/clk`` to 800.9 ps at the
+chirp table's clock pin (cts_latency.txt). The timing views carry the insertion as clock tree paths on the
+``clk`` and ``lite_clk`` pins (at SS and no input transition, 523 to 656 ps for ``clk`` and 684 to 716 ps
+for ``lite_clk``), so a clock tree tool of the SoC can balance against them.
 
 4.2 Resets
 ----------
 
-Both resets are synchronous and active low, and must come from the SoC's reset synchronizers on their own
-clocks. The rules below are stated in full in the Lapis-DPU interface, section 5, with the outcome of
-each reset alone.
-
-==============  ============  ====================  ============  ================================
-Reset           Clock         Pipeline              Shortest low  Effect
-==============  ============  ====================  ============  ================================
-``rst_n``       ``clk``       2 registers (D = 2)   2 cycles      ``clk`` domain in reset from
-                                                                  edge R0 + 2 to edge E + 2
-``lite_rst_n``  ``lite_clk``  none (D = 0)          1 cycle       register block in reset from
-                                                                  edge R0 to edge E
-==============  ============  ====================  ============  ================================
-
-R0 is the first edge that samples the reset low and E the first that samples it high again. ``rst_n`` is
-taken by a register beside its pin and then by one register for the west end, the centre, the east end
-and each slice. Either reset may be asserted alone at any time, and when both are asserted together they
-may end in either order. After ``rst_n`` the frame state is HELD and the cube is undefined. Neither
-reset changes the chirp table, whose content is undefined until software writes it.
+``rst_n`` and ``lite_rst_n`` are synchronous and active low, and must come from the SoC's reset
+synchronizers on their own clocks. The reset pipeline, the shortest low time of each reset, the edges at
+which each port enters and leaves reset, and the outcome of each reset alone and of both together are
+given in the Lapis-DPU interface, section 5 (Resets). Neither reset changes the chirp table, and after
+``rst_n`` the frame state is HELD with the cube undefined.
 
 5 Port budgets
 ==============
 
 The budgets of the top's ports are given below. Each delay counts from the mean clock arrival at the
-port registers, the hold budget is 0 on every port, and every input is driven by a
-``BUFx2_ASAP7_75t_R``. In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and the scan ports are
-timed for hold only.
+top's registers, 627.7 ps for ``clk`` and 715.9 ps for ``lite_clk`` at SS in run TF14. The hand-off SDC
+(``lapis_dpu_func.sdc``) writes every port delay against the register whose arrival lies nearest that
+mean, ``u_cube_writer.first_beat[15]$_DFFE_PP_/CLK`` for ``clk`` and ``u_regs.cfg_step[10]$_SDFFE_PP0P_/CLK``
+for ``lite_clk``, so the SoC's registers on the other side of each port must be clocked at that arrival
+for the budgets to add up to the period. The hold budget is 0 on every port, and every input is driven by
+a ``BUFx2_ASAP7_75t_R``. In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and the scan ports
+are timed for hold only.
 
 =====================================  ============  ===========  ============  ==========
 Ports                                  Clock         Input (ps)   Output (ps)   Load (fF)
@@ -137,19 +179,24 @@ The slice is closed against budgets of its own, which the top must meet on its s
 all eight placements. Every slice port is registered on both sides of the slice edge, so each hop has
 one cycle of 694 ps. The slice takes 40% of it (278 ps), and the outside share is 416 ps for every input
 and output, with a hold budget of 0, a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output.
-The derivation is in the Lapis-DPU specification, section 7.2.
+The derivation is in the Lapis-DPU specification, section 7.2. In run TF14 three placements miss these
+budgets (section 11).
 
 6 Keep-out
 ==========
 
 The SoC's process and temperature monitor takes a keep-out of 30 x 30 um on the spine, centred on its axis
-and on the channel between pairs 1 and 2, from (225.480, 227.055) to (255.480, 257.055) um. It holds
-a placement blockage and routing obstructions on M1 to M7, and rows, rails and straps on M1 to M7 are cut
-round it. M8 and M9 carry no signal wire anywhere on the die, and only the top's M8 and M9 power straps
-(section 7) pass over the keep-out.
+and on the channel between pairs 1 and 2, from (225.480, 227.055) to (255.480, 257.055) um. The routed top
+DEF holds a placement blockage and routing blockages on M1 to M7 there, and rows, rails and straps on M1 to
+M7 are cut round it. M8 and M9 carry no signal wire anywhere on the die, and only the top's M8 and M9 power
+straps (section 7) pass over the keep-out.
 
-7 Power grid and bumps
-======================
+Note that the top's abstract does not show the keep-out. It obstructs the whole outline on M1 to M9, so
+the SoC must take the keep-out from this section and place the monitor there against the abstract's
+obstruction.
+
+7 Power grid, bumps and rails
+=============================
 
 The slice's supply pins are its M6 straps, which the top's M7 straps join. The top's grid is given below.
 
@@ -164,69 +211,130 @@ M9     1.6         6.4         straps standing for the SoC's power layer, fed at
 
 The grid is fed at the SoC's bumps, at pads of 16 um that lie wholly on the die. VDD bumps stand at
 (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, 190 and 171 of them. Each bump is taken as
-feed points on every M9 strap of its rail under its pad, at the pad's centre line and 6 um either side,
-which gives 1,440 points for VDD and 1,296 for VSS. The points are in signoff/lapis_dpu.bumps.toml, which
-the top's grid script (flow/lapis_dpu/pdn.tcl) writes from the straps it builds and ``make top-bumps``
-copies into signoff/. The SoC's bump map must feed the same straps for the IR figures to hold.
+feed points on the M9 straps of its rail under its pad, at the pad's centre line and 6 um either side,
+where the strap reaches. That gives 1,392 points for VDD and 1,296 for VSS. The points are in
+signoff/lapis_dpu.bumps.toml, which the top's grid script (flow/lapis_dpu/pdn.tcl) writes from the straps
+it builds and ``make top-bumps`` copies into signoff/. The SoC's bump map must feed the same straps for the
+IR figures to hold.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add, as 0.6% in the
 slice (4.2 mV at 0.70 V) and 2.4% at the top (16.8 mV). The IR runs count every 256x128 bank at 4 mW and
-every 128x64 memory at 2 mW, all taken as active, 530 mW of memories in all. The top's run feeds the grid
-at the bump points, so the drop in the SoC's package and bumps lies outside the 3%.
+every 128x64 memory at 2 mW, all taken as active, and feed the top's grid at the bump points, so the drop
+in the SoC's package and bumps lies outside the 3%. The figures of both levels are given below. The top's
+own share of the current was not recorded by run TS1.
+
+=========  =====  ===========================================  ==================  =====  ====
+Level      Rail   Current at 0.70 V                            Drop                Share  Run
+=========  =====  ===========================================  ==================  =====  ====
+dpu_slice  both   204 mA (142.6 mW on the workload, of which   0.39%, worst rail   0.6%   S13
+                  130 mW in the memories, an estimate)
+lapis_dpu  VDD    at least 1.63 A, the eight slices at         not computed        2.4%   TS1
+                  142.6 mW each
+lapis_dpu  VSS    at least 1.63 A, as VDD                      3.68% (25.7 mV) at  2.4%   TS1
+                                                               ``u_slice_1``
+=========  =====  ===========================================  ==================  =====  ====
+
+The top misses its share on VSS, and its VDD drop was not computed because run TS1 refused a feed point
+beyond the end of its strap (section 11). Run TS1 was made on the layout of run TF12, and the drop of the
+layout of run TF14 has not been computed.
 
 8 Scan
 ======
 
 Scan has nine chains, listed below, with the ports ``scan_en``, ``test_mode``, ``scan_in[8:0]`` and
 ``scan_out[8:0]`` on the east edge. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks
-run at 10 ns, and ``test_mode`` opens every clock gate. Chain k (k = 0 to 7) enters at ``scan_in[k]``,
-runs through slice k's four chains in order, and then through the top's ``clk`` flip-flops in slice k's
-quarter of the die on its side of the spine, to ``scan_out[k]``. A link may take a flip-flop's inverted
-output, so the test program must take each chain's polarity from the routed netlist.
+run at 10 ns (100 MHz), and ``test_mode`` opens every clock gate. Chain k (k = 0 to 7) enters at
+``scan_in[k]``, runs through slice k's four chains in order, and then through the top's ``clk``
+flip-flops in slice k's quarter of the die on its side of the spine, to ``scan_out[k]``. A link may take a
+flip-flop's inverted output, so a chain's polarity is that of the routed netlist. The lengths and
+polarities below were counted on the routed netlists of run TF14 by tests/own/scan_chains.py.
 
-==========  ============  =========================================================  ================
-Chain       Clock         Path                                                       Flip-flops
-==========  ============  =========================================================  ================
-0 to 7      ``clk``       slice k's chains (1,477, 1,477, 1,477, 1,476), then        8,143 or 8,144
-                          2,236 or 2,237 top flip-flops
-8           ``lite_clk``  register block                                             199
-==========  ============  =========================================================  ================
+==========  ============  ===============================================  ===========  ==========
+Chain       Clock         Path                                             Flip-flops   Inverting
+==========  ============  ===============================================  ===========  ==========
+0, 2, 4, 6  ``clk``       slice k's chains (1,477, 1,477, 1,477, 1,476),   8,143        yes
+                          then 2,236 top flip-flops
+1, 3, 5, 7  ``clk``       slice k's chains, then 2,237 top flip-flops      8,144        no
+8           ``lite_clk``  register block                                   199          yes
+==========  ============  ===============================================  ===========  ==========
 
-The longest chain takes 8,144 shift cycles, 81.4 us at 10 ns.
+The longest chain takes 8,144 shift cycles, 81.44 us at 100 MHz.
 
 9 Crossbar latency
 ==================
 
 An engine's read takes 12 cycles from its request register (stage 1) to its response register
 (stage 12) for every bank, the farthest included (Lapis-DPU specification, section 7.1). The project's
-latency check (``own-latency``) runs a 32 x 32 frame through the top's ports, pairs every load request
-of every engine with its response, and checks the data and the stage count. On the RTL it measured 12
-stages for each of the eight engines and each of the eight target slices, over 32,768 reads. The same
-check on the routed netlists of both levels is a step of ``make signoff``.
+latency check (``make own-latency OWN_SOURCE=netlist``) runs a 32 x 32 frame through the top's ports on the
+routed netlists of both levels, pairs every load request of every engine with its response, and checks
+the data and the stage count. In that frame engine e reads banks b and b + 8 in slice (b + e) mod 8, for
+b = 0 to 7, so each engine reaches all 16 banks in all eight slices, the farthest included. At commit
+6d14bfb, on the routed netlists of run TF14 and of the slice signed off in run S13, it paired 32,768 reads
+with no data error and measured the stage counts below, each the minimum and the maximum over that
+engine's reads of that slice.
 
-10 Estimates and open items
-===========================
+=======  =======  =======  =======  =======  =======  =======  =======  =======
+Engine   Slice 0  Slice 1  Slice 2  Slice 3  Slice 4  Slice 5  Slice 6  Slice 7
+=======  =======  =======  =======  =======  =======  =======  =======  =======
+0        12-12    12-12    12-12    12-12    12-12    12-12    12-12    12-12
+1        12-12    12-12    12-12    12-12    12-12    12-12    12-12    12-12
+2        12-12    12-12    12-12    12-12    12-12    12-12    12-12    12-12
+3        12-12    12-12    12-12    12-12    12-12    12-12    12-12    12-12
+4        12-12    12-12    12-12    12-12    12-12    12-12    12-12    12-12
+5        12-12    12-12    12-12    12-12    12-12    12-12    12-12    12-12
+6        12-12    12-12    12-12    12-12    12-12    12-12    12-12    12-12
+7        12-12    12-12    12-12    12-12    12-12    12-12    12-12    12-12
+=======  =======  =======  =======  =======  =======  =======  =======  =======
 
-The kit gives the three SRAMs (``fakeram_256x128``, ``fakeregfile_128x64`` and ``fakeram7_128x64``) a
-typical Liberty view only. Timing through them is taken from that view with a 10% derate at every corner,
-so every figure that rests on a path through a memory is an estimate. That includes the slice's timing,
-the timing views of both levels and the memories' clock arrivals.
+The netlists run with the kit's cell models and without timing checks, so the check counts cycles.
+Whether each stage meets the 694 ps clock is shown by the timing figures, whose misses section 11 lists.
+
+10 Memories and estimates
+=========================
+
+The kit gives the three SRAMs (``fakeram_256x128``, ``fakeregfile_128x64`` and ``fakeram7_128x64``) a LEF
+and a typical Liberty view only, and no layout. They stand as empty cells in both GDS files, as black boxes
+of their LEF size. Timing through them is taken from the typical view with a 10% derate at every corner,
+so every figure that rests on a path through a memory is an estimate. That includes the slice's timing
+(run S13), the timing views of both levels, the memories' clock arrivals, the slice's power (130 mW of its
+142.6 mW) and every IR figure of section 7.
+
+11 Open items
+=============
 
 The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels and the
-project's own checks pass. That has not happened at the time of writing. signoff/pending lists each open
-item with its figure, and the README gives the state of each target. At the time of writing the items
-below are also open.
+project's own checks pass. That has not happened. The slice gave SIGNOFF PASS in run S13. The top's only
+whole sign-off run, TS1, was made on the layout of run TF12 and had not finished its mutants and DRC
+checks, and run TS2 repeated three of its failed checks on TF14. Every open item stands in
+signoff/pending with its figure. The rows at the time of writing are quoted below.
 
-* The sign-off command has not been run in full on the routed top. DRC, LVS and static IR drop have not
-  been run at either level.
-* Flat timing across both levels and the slice's budgets in all eight placements (``own-flat-timing``)
-  have not been run.
-* The latency check and the four-state reset check have not been run on the routed netlists, and no scan
-  shift simulation has been run through the top's nine chains. The slice's four chains pass
-  ``own-scan-slice``.
-* The top's abstract and timing views have not yet been written, so ``make handoff`` does not complete
-  for the top.
-* The top's merged GDS holds each standard cell's shapes twice, because the slice's GDS brings its own
-  copies of the cells (run TF12).
-* On the routed top the floorplan check counts 137 wires in the keep-out from their bounding boxes, not
-  from their shapes, so the routed keep-out is not yet checked. The check passes on the placed top.
+.. code-block:: text
+
+   flow.dpu_slice.place.hold_wns_FF    -9.3 ps before the clock tree; hold is repaired in the clock-tree stage, whose gate passes
+   flow.dpu_slice.place.hold_wns_SS    -9.3 ps before the clock tree; hold is repaired in the clock-tree stage, whose gate passes
+   flow.lapis_dpu.place.setup_wns_SS   -58.3 ps before the clock tree (run TF14); the routed top reads -21.2 ps
+   flow.lapis_dpu.place.hold_wns_FF    -4.9 ps before the clock tree; hold is repaired in the clock-tree stage, whose hold is +7 ps or more
+   flow.lapis_dpu.cts.setup_wns_SS     -76.5 ps after the clock tree (run TF14); the routed top reads -21.2 ps
+   flow.lapis_dpu.route.setup_wns_SS   -21.2 ps, TNS -1.0 ns, on the routed top of run TF14; TF12 met +1.4 ps with scripts that the committed flow no longer reproduces
+   own-flat-timing.setup_SS                 -18.5 ps flat at SS on the routed top of run TF14 (twiddle generator partial products); the top alone reads -21.2 ps on det_rsp_ready
+   own-flat-timing.ports_setup_SS           -12.0 ps on port paths in the flat run of TF14 (det_rsp_ready and det_ outputs); the mean clock arrival there takes in the slices' registers
+   own-flat-timing.ports_hold_FF            -1.7 ps on a port path at FF in the flat run of TF14
+   own-flat-timing.shift.ports_hold_FF      -1.7 ps, the same port path in shift mode
+   own-slice-budgets.u_slice_1.setup_SS     -9.8 ps: the outside share of a u_slice_1 port exceeds its 416 ps budget at SS in TF14
+   own-slice-budgets.u_slice_7.setup_SS     -30.1 ps: the outside share of a u_slice_7 port exceeds its 416 ps budget at SS in TF14
+   own-slice-budgets.u_slice_2.hold_SS      -12.1 ps below the 0 ps minimum at SS on bank_rsp_data in TF14; flat hold slack on the path is positive
+   own-slice-budgets.u_slice_2.hold_FF      -4.0 ps below the 0 ps minimum at FF on a u_slice_2 output in TF14
+   lapis_dpu:ir:drop/VSS                    3.68% (25.7 mV) at u_slice_1 in run TS1, against the top's 2.4% share; each slice counts at its own sign-off power (142.6 mW), and the grid at the bumps needs more M8 and M9 metal or feed points
+   lapis_dpu:ir:drop/VDD                    run TS1 refused a bump feed point beyond the end of its M9 strap; the bump map now keeps points on their straps, and VDD's drop was not computed
+   lapis_dpu:rtl:registers                  run TS1's layout (TF12) was synthesized from an RTL of before the freeze, so u_map_unit.pop_last and u_frame_input.rfft_tready differ; TF14 comes from the frozen RTL, and its routed netlist is proved equal to it by the equivalence step
+
+The items below are open beside that list.
+
+* The top's whole sign-off has not been run on the layout of run TF14, so its DRC, LVS, IR drop and
+  mutants stand as in runs TS1 and TS2.
+* The hand-off views of run TF14 were written in a build whose stage stamps were refreshed by hand after
+  the top's setup script gained the one-corner switch, without a rebuild. The views that go to the SoC
+  must come from a clean build of the final layout.
+* The top's abstract obstructs the keep-out (section 6).
+* The top's own power was not recorded by run TS1, so its rail current is known only as the slices' share
+  (section 7).

@@ -476,22 +476,24 @@ height for the two bank rows and the band. The top's script then takes the slice
 rounds the column pitch w + 10 um up to the 0.192 um grid of M5 and M7, and the margins to the grid and
 the rows, so the width is 4w + 3c + 2m. Half of it, rounded up to the 0.27 um rows, is the height, twice
 the height is the width, and the spine takes what is left. The table compares the estimate with the
-derivation's result (runs S12 and TF12).
+derivation's result as built (runs S13 and TF14).
 
-==============================  =====================  ========================
-Figure                          Estimate               Measured
-==============================  =====================  ========================
-Cells in the slice              4,300 um2 with taps    4,996 um2 synthesized
-Slice core area A               43,000 um2             44,846 um2
-Slice w x h                     227.0 x 189.5 um       233.28 x 196.56 um
-w - h against S/2 - 6.5         37.5 um                36.72 um against 37.50
-Channel c                       10 um                  10.176 um
-Margin m, x and y               2 um                   2.112 um and 2.160 um
-Width 4w + 3c + 2m              942 um                 967.872 um
-Die                             942 x 471 um           968.220 x 484.110 um
-Spine S                         88 um                  86.670 um
-Slice utilization, routed       63%                    63.1%
-==============================  =====================  ========================
+===================================  =====================  ========================
+Figure                               Estimate               Measured
+===================================  =====================  ========================
+Cells in the slice                   4,300 um2 with taps    4,996 um2 synthesized
+Slice core area A                    43,000 um2             44,846 um2
+Slice w x h                          227.0 x 189.5 um       233.28 x 196.56 um
+w - h against S/2 - 6.5              37.5 um                36.72 um against 37.50
+Channel c (at most 12 um)            10 um                  10.176 um
+Margin m, x and y                    2 um                   2.112 um and 2.160 um
+Width 4w + 3c + 2m                   942 um                 967.872 um
+Height, half of that, to the rows    471 um                 484.110 um (1,793 rows)
+Die, twice the height by the height  942 x 471 um           968.220 x 484.110 um
+East margin, the rounding added      2 um                   2.112 + 0.348 = 2.460 um
+Spine S = height - 2h - 2m           88 um                  86.670 um
+Slice utilization, routed            63%                    63.1%
+===================================  =====================  ========================
 
 The routed slice holds 5,485 um2 of cells and 76 um2 of taps. The eight slices lie at x = 2.112,
 245.568, 489.024 and 732.480 um, the north ones at y = 285.390 um and the south ones at y = 2.160 um.
@@ -729,7 +731,10 @@ Check                          Target
                                target slice, on the RTL and on the routed netlists
 ``own-flat-timing``            flat timing across both levels with both levels' parasitics, and the
                                slice's budgets in all eight placements
+``own-handoff``                the hand-off views read back: abstracts against the routed DEFs, timing
+                               views against the netlists, the slice's view against its routed netlist,
+                               and the top's GDS
 =============================  ===========================================================================
 
-The first five have a second target (``check-floorplan-fault``, ``own-slvt-fault`` and so on) that runs
-them on a bad input, which they must fail.
+Each has a second target (``check-floorplan-fault``, ``own-slvt-fault`` and so on) that runs it on a bad
+input, which it must fail.

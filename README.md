@@ -59,6 +59,7 @@ cache folder.
 | `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks; closes with `N passed, N failed` |
 | `make slice`, `make top-route` | the slice through routing and its views; the top through routing and GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make own-handoff` | the hand-off views read back as the SoC team reads them ([tests/own/README.rst](tests/own/README.rst), section 6) |
 | `make signoff` | both levels rebuilt from clean, the sign-off command on each, and the own checks |
 | `make full-frame` | the 128 x 128 frame through the top bench |
 
