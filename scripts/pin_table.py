@@ -19,7 +19,7 @@ EDGE_ORDER = ["West", "North", "East", "South"]
 
 
 def read_pins(path):
-    units, die, pins = None, None, []
+    pins = []
     text = open(path).read()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [int(value) / units for value in
