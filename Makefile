@@ -218,7 +218,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	$$(call copy_file,$(BUILD)/$(1)/$(1).lef)
 $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
 	$$(call copy_file,$(BUILD)/$(1)/$(1)_$$*.lib)
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/$(1)/%.sdc
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/$(1)/%.sdc flow/common/handoff/sdc.tcl
 	@mkdir -p $$(@D)
 	$(STAGE_ENV) LEVEL=$(1) SDC_MODE=$$* SDC_OUT=$(abspath $$@) $(PNR_RUN) $(PNR_LOG) $(BUILD)/$(1)/logs/handoff_$$*.log \
 	  flow/common/handoff/sdc.tcl > /dev/null
@@ -247,10 +247,11 @@ handoff-top-files: $(call handoff_files,$(TOP))
 
 # ---- Sign-off ---------------------------------------------------------------
 # Every level from a clean build to GDS, the slice first, then each level's
-# sign-off run and the project's own checks on the routed netlists. Every step
-# runs even after a failure, and the summary fails if any step failed or a
-# level did not reach SIGNOFF PASS. SIGNOFF_CLEAN=0 keeps the level builds
-# and lets make bring them up to date.
+# sign-off run, the project's own checks on the routed netlists, and the
+# hand-off views with their own check. Every step runs even after a failure,
+# and the summary fails if any step failed or a level did not reach SIGNOFF
+# PASS. SIGNOFF_CLEAN=0 keeps the level builds and lets make bring them up to
+# date.
 SIGNOFF        ?= signoff
 SIGNOFF_DIR     = $(BUILD)/signoff
 SIGNOFF_RESULTS = $(SIGNOFF_DIR)/results.txt
@@ -271,6 +272,8 @@ OWN_SIGNOFF = own-reset-x own-reset-x-fault own-latency own-latency-fault own-sl
               own-scan-slice own-scan-slice-fault own-scan-top own-scan-top-fault \
               own-flat-timing own-flat-timing-fault \
               own-slice-budgets own-slice-budgets-fault own-random-start own-random-start-fault full-frame
+# The hand-off views, read back once make handoff has written them
+OWN_HANDOFF = own-handoff own-handoff-fault
 
 signoff:
 	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(HANDOFF); fi
@@ -286,6 +289,9 @@ signoff:
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check $(OWN_FINAL); \
 	done
 	@$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff
+	@for check in $(OWN_HANDOFF); do \
+	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check; \
+	done
 	@echo; echo "Sign-off summary"; cat $(SIGNOFF_RESULTS)
 	@passed=$$(grep -c ' PASS ' $(SIGNOFF_RESULTS) || true); \
 	 failed=$$(grep -c ' FAIL ' $(SIGNOFF_RESULTS) || true); \
@@ -314,12 +320,21 @@ doc-pictures: $(B_SLICE)/final.def $(B_TOP)/final.def
 	PICTURE_DEF=$(B_TOP)/final.def PICTURE_WIDTH=800 PICTURE_OUT=doc/images/lapis_dpu.png \
 	  $(STAGE_ENV) $(VIEWER_RUN) flow/$(TOP)/picture.tcl >> $(BUILD)/doc_pictures.log 2>&1
 
-.PHONY: doc-pictures
+# The top's pin table in the integration notes, from the routed DEF
+doc-pins: $(B_TOP)/final.def
+	{ echo '.. ============================================================================'; \
+	  echo '.. lapis_dpu_pins.inc : pins of the routed top by edge, from make doc-pins'; \
+	  echo '.. ============================================================================'; \
+	  echo; $(PYTHON) scripts/pin_table.py $<; } > doc/lapis_dpu_pins.inc.new
+	mv doc/lapis_dpu_pins.inc.new doc/lapis_dpu_pins.inc
+
+.PHONY: doc-pictures doc-pins
 
 # ---- Equivalence, own checks and the test command ---------------------------
 include tools/equiv.mk
 include tests/own/rules.mk
 include tests/own/scan.mk
 include tests/own/flat.mk
+include tests/own/handoff.mk
 -include tests/own/full_frame.mk
 include .ci/ci.mk
