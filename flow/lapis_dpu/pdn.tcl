@@ -13,13 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # left to its signals: the rails take via stacks straight up to M7. The M9
 # straps repeat every 6.4 um, so that at least two of each rail lie under
 # each 16 um bump pad. pdngen keeps M1 to M7 out of the keep-out's
-# obstructions, and M8 and M9 pass over it.
+# obstructions, and M8 and M9 pass over it. M8 and M9 are 2.0 um wide with
+# 1.2 um between them: each slice draws its 143 mW from the top's grid, and
+# with 1.6 um straps the drop at the slices' centres was 3.65% (run TF14).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 1.6
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 1.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -27,11 +29,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- Slices and chirp table -------------------------------------------------
-# Each slice's M6 straps are its supply pins; the M7 straps that cross them
-# take vias down, at a cut pitch that keeps the spacing rule of V6. The
-# chirp table's M4 rails take M5 straps, and M6 straps join those to M7.
+# Each slice's M6 straps are its supply pins. M7 carries no signal over the
+# slices, so there it has straps of its own every 1.08 um per rail, eight
+# times the density of the core grid's, which cross every M6 pin with vias
+# down at a cut pitch that keeps the spacing rule of V6. The slice's current
+# enters its M6 pins, and with the core grid's M7 alone the drop in the M6
+# and M7 between the crossings made most of the slices' 3.65% (run TF14).
+# The chirp table's M4 rails take M5 straps, and M6 straps join those to M7.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid slices -layer M7 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 define_pdn_grid -name table -voltage_domains CORE -macro -cells fakeram7_128x64 -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
