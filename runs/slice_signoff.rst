@@ -79,3 +79,23 @@ derate, so it is an estimate; the DRC deck ran on 96 of the die's 480 windows; L
 the cells' pins and extracted no device, as the kit has no LVS deck; equivalence and the RTL match
 hold with scan_en at 0, and the scan outputs were not compared (the scan shift check covers them).
 One mutant (15, m0_valid in the map stage's busy term) survives; 29 of 30 were caught.
+
+Run S14: the slice again under the outline goal
+================================================
+
+The locked limits gained a goal on the die area at the outline of the freeze (at most 45,860 um2).
+The slice's GDS was merged again with the merge script's fix of run TS2, and the whole sign-off was
+run once more, on 6 cores, at commit e90e210, from a separate work tree. It took 48 minutes and gave
+SIGNOFF PASS, with figures equal to those of S13, so ``runs/signoff.csv`` did not change. The goal
+check passed at 45,854 um2. This is the run that the top's levels check reads.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2464 s
+   PASS  drc          3 of 3 items passed, 2872 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=32323 die_area_um2=45854 core_area_um2=44846 cell_area_um2=5485 power_mw=142.56
+            period_ns=0.694 setup_slack_ns=0.010022 hold_slack_ns=0.006321
+   SIGNOFF PASS dpu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
