@@ -46,5 +46,13 @@ S13     dpu_slice  sign-off        +10.0     0          +6.3       --        0  
 TF14    lapis_dpu  detailed route  -21.2     -1,014     +6.1       --        0      --        top_6_rebuild.rst
 TS1     lapis_dpu  sign-off        +5.2      0          +5.5       --        0      14,816    top_signoff.rst (TF12)
 TS2     lapis_dpu  sign-off        --        --         --         --        --     --        top_signoff.rst (TF14, three checks)
+S14     dpu_slice  sign-off        +10.0     0          +6.3       --        0      5,485     slice_signoff.rst
+TC1     lapis_dpu  clock tree      --        --         --         --        --     --        top_7_clock_trunk.rst
+TF15    lapis_dpu  detailed route  +1.8      0          +5.3       --        0      15,616    top_8_setup_closure.rst
+TF16    lapis_dpu  detailed route  +1.8      0          +5.3       --        0      15,616    top_8_setup_closure.rst
+TF17    lapis_dpu  ECO             +0.8      0          +5.1       --        0      --        top_8_setup_closure.rst
+TS3     lapis_dpu  sign-off (ir)   --        --         --         --        --     --        top_9_power_grid.rst (TF14)
+TI1-4   lapis_dpu  floorplan (ir)  --        --         --         --        --     --        top_9_power_grid.rst
+TF18    lapis_dpu  ECO             +2.5      0          +5.4       --        0      14,806    top_9_power_grid.rst
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

@@ -2,9 +2,9 @@
 .. top_7_clock_trunk.rst : clock insertion of the top and a spine trunk
 .. ============================================================================
 
-==============================================================
+===============================================================
 Run TC1: clock insertion of the top and a trunk along the spine
-==============================================================
+===============================================================
 
 1. Where the insertion delay goes
 =================================
@@ -44,15 +44,15 @@ near taps then brought each pair's mean to that of the latest.
 The table compares the figures of the clock-tree stage (placement estimates, SS) with those of the
 tree built under the single root in TF14.
 
-=================================  ================  ==================
+=================================  ================  ==========================
 Figure                             TF14 (one root)   TC1 (trunk)
-=================================  ================  ==================
-Sinks under pairs 1 to 4           17,900           987, 5,717, 7,150, 4,046
+=================================  ================  ==========================
+Sinks under pairs 1 to 4           17,900            987, 5,717, 7,150, 4,046
 Tree below the tap or root         259 to 553 ps     73 to 374 ps
 Mean register arrival, pair 1/4    --                750 / 754 ps
-Mean register arrival, pair 2/3    --                637 / 651 ps before balancing
+Mean register arrival, pair 2/3    --                637 / 651 ps, unbalanced
 Mean register arrival, all         728 ps            754 ps after balancing
-=================================  ================  ==================
+=================================  ================  ==========================
 
 The far taps came 110 ps after the near ones, through two BUFx24 stages and 245 um of wire, and the
 slices then added their 265 ps under each tap as before. The trunk was 26 ps later than the tree

@@ -58,22 +58,22 @@ abb8db8 (stages from TF15 reused where their inputs were unchanged), and TF17 is
 database taken through the ECO stage of commit 4f3b323. Slack is from the flow's extraction;
 flat figures come from ``make own-flat-timing`` and ``make own-slice-budgets``.
 
-=======================================  ===========  ===========  ===========
-Figure                                   TF14         TF16         TF17
-=======================================  ===========  ===========  ===========
-Setup WNS / TNS at SS, top               -21.2 / -1014 ps  +1.8 / 0   +0.8 / 0
-Hold WNS at FF, top                      +6.1 ps      +5.3 ps      +5.1 ps
-Cells (without taps)                     105,493      107,268      107,233
-SLVT share                               19.4%        27.9%        27.9%
-clk mean at the registers, SS            628 ps       673 ps       673 ps
-Router violations                        0            0            0
-Flat setup WNS at SS, between registers  -18.5 ps     +3.4 ps      +22.2 ps
-Flat setup WNS at SS, port paths         -12.0 ps     -13.8 ps     -14.8 ps
-Flat hold WNS at FF                      -1.7 ps      +8.8 ps      +8.8 ps
-Slice budgets, setup (worst)             -30.1 ps     +15.0 ps     +15.0 ps
-Slice budgets, hold at SS (worst)        -12.1 ps     -23.6 ps     -23.6 ps
-Top stage run time, floorplan to GDS     about 8 min  38 min       5 min (ECO)
-=======================================  ===========  ===========  ===========
+=======================================  ===================  ===========  ===========
+Figure                                   TF14                 TF16         TF17
+=======================================  ===================  ===========  ===========
+Setup WNS / TNS at SS, top               -21.2 / -1,014 ps    +1.8 / 0     +0.8 / 0
+Hold WNS at FF, top                      +6.1 ps              +5.3 ps      +5.1 ps
+Cells (without taps)                     105,493              107,268      107,233
+SLVT share                               19.4%                27.9%        27.9%
+clk mean at the registers, SS            628 ps               673 ps       673 ps
+Router violations                        0                    0            0
+Flat setup WNS at SS, between registers  -18.5 ps             +3.4 ps      +22.2 ps
+Flat setup WNS at SS, port paths         -12.0 ps             -13.8 ps     -14.8 ps
+Flat hold WNS at FF                      -1.7 ps              +8.8 ps      +8.8 ps
+Slice budgets, setup (worst)             -30.1 ps             +15.0 ps     +15.0 ps
+Slice budgets, hold at SS (worst)        -12.1 ps             -23.6 ps     -23.6 ps
+Top stage run time, floorplan to GDS     about 8 min          38 min       5 min (ECO)
+=======================================  ===================  ===========  ===========
 
 The high effort made the clock tree 45 ps later (the registers' mean), but the repairs more than
 made up for it. The clock-tree stage is most of the 38 minutes.
