@@ -38,8 +38,14 @@ global_route -start_incremental
 # timing counts the slices' registers into the mean clock arrival that port
 # budgets count from, which put the reference of the top's ports 15.6 ps
 # later than in the top alone in run TF16.
+#
+# On paths from input ports the margin is 12 ps. Their hold counts from the
+# register nearest the mean clock arrival, which sign-off picks with its own
+# extraction: on run TF18 sign-off read det_req_valid's hold at FF 6.5 ps
+# below the flow's, and 1.1 ps short.
 set setup_margin 20.0
 set hold_margin 5.0
+set port_hold_margin 12.0
 
 # Delay at FF of a cell on the earliest path through its output
 proc early_delay {hold_path inst_name} {
@@ -74,7 +80,11 @@ foreach path [find_timing_paths -path_delay max -corner SS -slack_max $setup_mar
     set delay [early_delay $hold_path $inst_name]
     if {$delay eq ""} continue
     set hold_slack [get_property $hold_path slack]
-    if {$hold_slack - $spent - $delay >= $hold_margin} {
+    set margin $hold_margin
+    if {[get_ports -quiet [get_full_name [get_property $hold_path startpoint]]] ne ""} {
+      set margin $port_hold_margin
+    }
+    if {$hold_slack - $spent - $delay >= $margin} {
       dict set removed $inst_name [list $delay $hold_slack [get_property $path slack]]
       set spent [expr {$spent + $delay}]
     }
