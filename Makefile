@@ -198,8 +198,9 @@ define copy_file
 cp $(1) $@
 endef
 
-# The views of the top come from the same script as the slice's.
-$(eval $(call stamp,$(TOP),views,$(B_TOP)/route.hash flow/common/handoff/views.tcl,))
+# The views of the top come from the same script as the slice's, and from
+# the ECO stage's database, so they follow that stage's stamp.
+$(eval $(call stamp,$(TOP),views,$(B_TOP)/eco.hash flow/common/handoff/views.tcl,))
 $(B_TOP)/views.stamp: $(B_TOP)/views.hash | $(B_TOP)/final.odb
 	$(call write_views,$(TOP))
 
