@@ -12,8 +12,11 @@ M2 to M7, the slices theirs on M2 to M6, and M8 and M9 carry only the power stra
 SoC's power layers. The function, floorplan and clocking are given in the Lapis-DPU specification, and
 every port and register in the Lapis-DPU interface.
 
-The figures in these notes come from the routed top of run TF14 and the routed slice signed off in run
-S13, unless a figure names another run. The design is not signed off. Section 11 lists what is open.
+The figures in these notes come from the routed top of run TF18 and the routed slice signed off in runs
+S13 and S14, unless a figure names another run. Run TF18 is the top built by ``make top-route`` from
+commit 04a2360, whose ECO stage writes the final database, netlist and parasitics from the routed one.
+With the flow's own extraction it has a worst setup slack of +2.49 ps at SS, a worst hold slack
+of +5.41 ps at FF and no router violation. The design is not signed off. Section 11 lists what is open.
 
 2 Hand-off views
 ================
@@ -45,12 +48,32 @@ that reads them (5%, as in the ``func`` constraints), while its setup and hold a
 view holds clock uncertainty, which the SoC's constraints must add. The kit's tap cell
 (``TAPCELL_ASAP7_75t_R``) has no timing view and links as a black box in both netlists.
 
-``make own-handoff`` reads the views back with OpenROAD, OpenSTA and KLayout (tests/own/README.rst,
-section 6). On the views of run TF14 it passed every part. The slice's view gave the setup, hold and
-clock-to-output figures of the routed slice netlist with its SPEF within 0.8 ps at SS and 0.5 ps at FF,
-against a limit of 5 ps. The top's netlist and SPEF timed with the slice's SS view and the hand-off
-``func`` constraints give a worst setup slack of -21.2 ps at SS, as the flow's own timing of run TF14
-does.
+``make own-handoff`` reads the views back with OpenROAD, OpenSTA and KLayout (Lapis-DPU own checks,
+section 7). The views of run TF18 were written by ``make handoff`` at commit dd32df8, in a build whose
+stage stamps all matched that commit, and the check passed every part on them. ``make own-handoff-fault``
+reported each of its five faulty views. The results are given below.
+
+===========================================  ==================================================
+Part                                         Result on the views of run TF18
+===========================================  ==================================================
+Abstracts                                    both outlines equal their dies, 528 slice pins and
+                                             317 top pins match the routed DEFs
+Netlists and constraints, SS, TT and FF      both levels link, all eight slices bind to the
+                                             slice's view, both modes' constraints read
+                                             without a warning
+Timing views, SS, TT and FF                  every port of each netlist in its view
+Slice view against its netlist, SS           2,092 figures, worst difference -0.8 ps
+                                             (``bank_rsp_data[36]``, early, rising)
+Slice view against its netlist, FF           2,092 figures, worst difference -0.5 ps
+                                             (``bank_rsp_data[61]``, early, rising)
+GDS                                          one top cell with the die's outline, the 8 slices
+                                             and the chirp table placed as in the DEF, and only
+                                             the memories empty
+===========================================  ==================================================
+
+The limit on the slice view's difference is 5 ps. The top's netlist and SPEF timed with the slice's
+views and the hand-off ``func`` constraints give a worst setup slack of +2.4 ps at SS and a worst hold
+slack of +5.4 ps at FF, against +2.49 and +5.41 ps in the flow's own timing of run TF18.
 
 3 Outline and pins
 ==================
@@ -102,42 +125,43 @@ Clock         Period     Shift      Pin          Function
 
 The top's trees are balanced from its pins. For the SoC's registers at the top's ports to be clocked with
 the top's own registers, the SoC's tree must reach each of the top's clock pins earlier than those
-registers by the insertion delay below. The delays are those of the routed top after extraction (run
-TF14, route_clocks.txt). The slices' clock pins are reached about 264 ps (SS) ahead of the top's registers,
-because each slice's own tree adds 265 ps (run S13), so that the slices' registers are clocked with the
+registers by the insertion delay below. The delays are those of the final top after extraction (run
+TF18, eco_clocks.txt). The slices' clock pins are reached 245 ps (SS) ahead of the top's registers, and
+each slice's own tree adds 265 ps (run S13), so the slices' registers are clocked about 20 ps after the
 top's.
 
 ============  ======  ==================  ==========  ==========  ==========  ==========
 Clock         Corner  Sinks               Min (ps)    Mean (ps)   Max (ps)    Skew (ps)
 ============  ======  ==================  ==========  ==========  ==========  ==========
-``clk``       SS      17,893 registers    609.5       627.7       660.6       51.1
-``clk``       SS      8 slice clock pins  351.9       363.5       368.1       16.1
-``lite_clk``  SS      199 registers       712.5       715.9       719.8       7.3
-``clk``       FF      17,893 registers    376.9       389.6       406.0       29.1
-``clk``       FF      8 slice clock pins  223.3       232.6       235.7       12.4
-``lite_clk``  FF      199 registers       412.2       414.5       416.8       4.6
+``clk``       SS      17,893 registers    573.1       590.6       617.5       44.3
+``clk``       SS      8 slice clock pins  343.5       345.4       347.2       3.7
+``lite_clk``  SS      199 registers       664.4       670.2       676.3       11.9
+``clk``       FF      17,893 registers    353.5       370.1       388.4       35.0
+``clk``       FF      8 slice clock pins  218.0       222.4       227.0       9.0
+``lite_clk``  FF      199 registers       389.4       395.8       403.3       13.9
 ============  ======  ==================  ==========  ==========  ==========  ==========
 
-``lite_clk`` stands 88 ps (SS) and 25 ps (FF) after ``clk`` at the registers, because its tree was
+``lite_clk`` stands 80 ps (SS) and 26 ps (FF) after ``clk`` at the registers, because its tree was
 balanced on placement estimates. The paths between the two clocks have the worst slacks below, timed on
-the hand-off views of run TF14 (the top's netlist and SPEF with the slice's views and the hand-off
+the hand-off views of run TF18 (the top's netlist and SPEF with the slice's views and the hand-off
 ``func`` constraints, clock uncertainty included). A skew between the two pins moves each figure by its
-amount, so ``lite_clk`` may reach its pin at most 17.6 ps after ``clk`` reaches its own, and at most
-43.0 ps before.
+amount, so ``lite_clk`` may reach its pin at most 18.7 ps after ``clk`` reaches its own, and at most
+44.4 ps before.
 
 =========================  =============  ============  =============  ============
 Paths                      Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 =========================  =============  ============  =============  ============
-``clk`` to ``lite_clk``    +43.0          +43.8         +296.8         +53.7
-``lite_clk`` to ``clk``    +17.6          +180.2        +338.3         +63.2
+``clk`` to ``lite_clk``    +44.4          +84.6         +303.3         +56.0
+``lite_clk`` to ``clk``    +18.7          +188.3        +328.6         +64.9
 =========================  =============  ============  =============  ============
 
-The largest setup skew of ``clk`` in the routed top, 331.7 ps, lies between a spine trunk register clocked
-at 685.4 ps and ``u_slice_6/clk`` at 342.2 ps, with 20 ps of uncertainty and 31.5 ps of common path credit
-(route_skew.txt), and the slice's own tree makes it up. That of ``lite_clk`` is 44.6 ps. After the clock
-tree stage, before routing, the ``clk`` latency ran from 409.4 ps at ``u_slice_2/clk`` to 800.9 ps at the
-chirp table's clock pin (cts_latency.txt). The timing views carry the insertion as clock tree paths on the
-``clk`` and ``lite_clk`` pins (at SS and no input transition, 523 to 656 ps for ``clk`` and 684 to 716 ps
+The largest setup skew of ``clk`` in the final top, 306.0 ps, lies between a spine port register
+(in ``u_spine_port_5.u_stage_5``) clocked at 637.9 ps and ``u_slice_5/clk`` at 320.9 ps, with 20 ps of
+uncertainty and 31.0 ps of common path credit (eco_skew.txt, with the 5% derate), and the slice's own
+tree makes it up. That of ``lite_clk`` is 49.9 ps. After the clock tree stage, before routing, the
+``clk`` latency ran from 398.7 ps at ``u_slice_5/clk`` to 752.5 ps at the chirp table's clock pin
+(cts_latency.txt). The timing views carry the insertion as clock tree paths on the ``clk`` and
+``lite_clk`` pins (at SS and no input transition, 515.9 to 611.6 ps for ``clk`` and 638.5 to 672.2 ps
 for ``lite_clk``), so a clock tree tool of the SoC can balance against them.
 
 4.2 Resets
@@ -153,9 +177,9 @@ given in the Lapis-DPU interface, section 5 (Resets). Neither reset changes the 
 ==============
 
 The budgets of the top's ports are given below. Each delay counts from the mean clock arrival at the
-top's registers, 627.7 ps for ``clk`` and 715.9 ps for ``lite_clk`` at SS in run TF14. The hand-off SDC
+top's registers, 590.6 ps for ``clk`` and 670.2 ps for ``lite_clk`` at SS in run TF18. The hand-off SDC
 (``lapis_dpu_func.sdc``) writes every port delay against the register whose arrival lies nearest that
-mean, ``u_cube_writer.first_beat[15]$_DFFE_PP_/CLK`` for ``clk`` and ``u_regs.cfg_step[10]$_SDFFE_PP0P_/CLK``
+mean, ``u_map_unit.skid_data[24]$_DFFE_PP_/CLK`` for ``clk`` and ``u_regs.request_wdata[11]$_DFFE_PP_/CLK``
 for ``lite_clk``, so the SoC's registers on the other side of each port must be clocked at that arrival
 for the budgets to add up to the period. The hold budget is 0 on every port, and every input is driven by
 a ``BUFx2_ASAP7_75t_R``. In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and the scan ports
@@ -179,8 +203,9 @@ The slice is closed against budgets of its own, which the top must meet on its s
 all eight placements. Every slice port is registered on both sides of the slice edge, so each hop has
 one cycle of 694 ps. The slice takes 40% of it (278 ps), and the outside share is 416 ps for every input
 and output, with a hold budget of 0, a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output.
-The derivation is in the Lapis-DPU specification, section 7.2. In run TF14 three placements miss these
-budgets (section 11).
+The derivation is in the Lapis-DPU specification, section 7.2. ``make own-slice-budgets`` measures
+every placement against these budgets, and a placement that misses them is listed in signoff/pending
+(section 11).
 
 6 Keep-out
 ==========
@@ -198,16 +223,20 @@ obstruction.
 7 Power grid, bumps and rails
 =============================
 
-The slice's supply pins are its M6 straps, which the top's M7 straps join. The top's grid is given below.
+The slice's supply pins are its M6 straps, which the top's M7 straps join. Over the slices M7 carries no
+signal, so the top lays a dense M7 grid there that crosses every M6 pin with vias, while the spine and the
+channels keep the sparser M7 straps among their signals. The top's grid is given below, with the pitch
+counted for one rail.
 
-=====  ==========  ==========  ======================================================
+=====  ==========  ==========  ==============================================================
 Layer  Width (um)  Pitch (um)  Use
-=====  ==========  ==========  ======================================================
+=====  ==========  ==========  ==============================================================
 M1-M2  0.018       0.54        rails on the top's own rows, via stacks up to M7
-M7     0.544       8.64        straps over the die except the keep-out
-M8     1.6         6.4         straps standing for the SoC's power layer
-M9     1.6         6.4         straps standing for the SoC's power layer, fed at bumps
-=====  ==========  ==========  ======================================================
+M7     0.288       1.08        straps over each slice, joined to its M6 supply pins and to M8
+M7     0.544       8.64        straps over the spine and the channels, cut round the keep-out
+M8     2.0         6.4         straps standing for the SoC's power layer
+M9     2.0         6.4         straps standing for the SoC's power layer, fed at bumps
+=====  ==========  ==========  ==============================================================
 
 The grid is fed at the SoC's bumps, at pads of 16 um that lie wholly on the die. VDD bumps stand at
 (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, 190 and 171 of them. Each bump is taken as
@@ -221,22 +250,29 @@ The static drop limit of 3% per rail is shared between the levels, because their
 slice (4.2 mV at 0.70 V) and 2.4% at the top (16.8 mV). The IR runs count every 256x128 bank at 4 mW and
 every 128x64 memory at 2 mW, all taken as active, and feed the top's grid at the bump points, so the drop
 in the SoC's package and bumps lies outside the 3%. The figures of both levels are given below. The top's
-own share of the current was not recorded by run TS1.
+drop on the layout of run TF18 comes from its whole sign-off run TS4, which had not finished when these
+notes were written, so the table gives the figures of the earlier grid on the layout of run TF14 (run TS3,
+the sign-off command's IR check alone).
 
-=========  =====  ===========================================  ==================  =====  ====
-Level      Rail   Current at 0.70 V                            Drop                Share  Run
-=========  =====  ===========================================  ==================  =====  ====
-dpu_slice  both   204 mA (142.6 mW on the workload, of which   0.39%, worst rail   0.6%   S13
-                  130 mW in the memories, an estimate)
-lapis_dpu  VDD    at least 1.63 A, the eight slices at         not computed        2.4%   TS1
-                  142.6 mW each
-lapis_dpu  VSS    at least 1.63 A, as VDD                      3.68% (25.7 mV) at  2.4%   TS1
-                                                               ``u_slice_1``
-=========  =====  ===========================================  ==================  =====  ====
+=========  =====  ======================================  ================================  =====  ====
+Level      Rail   Current at 0.70 V                       Drop                              Share  Run
+=========  =====  ======================================  ================================  =====  ====
+dpu_slice  both   204 mA (142.6 mW on the workload, of    0.39%, worst rail                 0.6%   S13
+                  which 130 mW in the memories, an
+                  estimate)
+lapis_dpu  VDD    1.73 A on TF14 (1.21 W in all, the      not yet measured on TF18 (run     2.4%   TS3
+                  eight slices at 142.6 mW each)          TS4); TF14: 3.65% (25.6 mV) at
+                                                          ``u_slice_6``
+lapis_dpu  VSS    1.73 A on TF14, as VDD                  not yet measured on TF18 (run     2.4%   TS3
+                                                          TS4); TF14: 3.68% (25.7 mV) at
+                                                          ``u_slice_1``
+=========  =====  ======================================  ================================  =====  ====
 
-The top misses its share on VSS, and its VDD drop was not computed because run TS1 refused a feed point
-beyond the end of its strap (section 11). Run TS1 was made on the layout of run TF12, and the drop of the
-layout of run TF14 has not been computed.
+On the layout of run TF14 the top missed its share on both rails. Its grid then had M7 straps every
+8.64 um per rail over the slices and M8 and M9 straps 1.6 um wide, and most of the drop lay between the
+slices' M6 pins and the few M7 straps that crossed them. A static solve of the floorplan with the present
+grid, each slice at 142.6 mW and the same bump points, estimated 1.83% on VDD (run TI4). That is an
+engineering estimate and not a sign-off figure.
 
 8 Scan
 ======
@@ -247,7 +283,9 @@ run at 10 ns (100 MHz), and ``test_mode`` opens every clock gate. Chain k (k = 0
 ``scan_in[k]``, runs through slice k's four chains in order, and then through the top's ``clk``
 flip-flops in slice k's quarter of the die on its side of the spine, to ``scan_out[k]``. A link may take a
 flip-flop's inverted output, so a chain's polarity is that of the routed netlist. The lengths and
-polarities below were counted on the routed netlists of run TF14 by tests/own/scan_chains.py.
+polarities below were counted on the final netlists of run TF18 and the slice of run S13 by
+tests/own/scan_chains.py, and ``make own-scan-top`` at commit dd32df8 shifted 256 bits through every
+chain with no error.
 
 ==========  ============  ===============================================  ===========  ==========
 Chain       Clock         Path                                             Flip-flops   Inverting
@@ -269,9 +307,9 @@ latency check (``make own-latency OWN_SOURCE=netlist``) runs a 32 x 32 frame thr
 routed netlists of both levels, pairs every load request of every engine with its response, and checks
 the data and the stage count. In that frame engine e reads banks b and b + 8 in slice (b + e) mod 8, for
 b = 0 to 7, so each engine reaches all 16 banks in all eight slices, the farthest included. At commit
-6d14bfb, on the routed netlists of run TF14 and of the slice signed off in run S13, it paired 32,768 reads
-with no data error and measured the stage counts below, each the minimum and the maximum over that
-engine's reads of that slice.
+dd32df8, on the final netlist of run TF18 and the routed netlist of the slice signed off in run S13, it
+paired 32,768 reads with no data error, sent all 8,192 map words, and measured the stage counts below,
+each the minimum and the maximum over that engine's reads of that slice.
 
 =======  =======  =======  =======  =======  =======  =======  =======  =======
 Engine   Slice 0  Slice 1  Slice 2  Slice 3  Slice 4  Slice 5  Slice 6  Slice 7
@@ -296,45 +334,26 @@ The kit gives the three SRAMs (``fakeram_256x128``, ``fakeregfile_128x64`` and `
 and a typical Liberty view only, and no layout. They stand as empty cells in both GDS files, as black boxes
 of their LEF size. Timing through them is taken from the typical view with a 10% derate at every corner,
 so every figure that rests on a path through a memory is an estimate. That includes the slice's timing
-(run S13), the timing views of both levels, the memories' clock arrivals, the slice's power (130 mW of its
-142.6 mW) and every IR figure of section 7.
+(run S13), the top's timing (run TF18), the timing views of both levels, the memories' clock arrivals, the
+slice's power (130 mW of its 142.6 mW) and every IR figure of section 7.
 
 11 Open items
 =============
 
 The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels and the
-project's own checks pass. That has not happened. The slice gave SIGNOFF PASS in run S13. The top's only
-whole sign-off run, TS1, was made on the layout of run TF12 and had not finished its mutants and DRC
-checks, and run TS2 repeated three of its failed checks on TF14. Every open item stands in
-signoff/pending with its figure. The rows at the time of writing are quoted below.
+project's own checks pass. That has not happened. The slice gave SIGNOFF PASS in runs S13 and S14. The
+top's whole sign-off run on the layout of run TF18 is TS4, whose results are not in these notes. Every open
+item stands in signoff/pending with its figure and cause, and that file is the list that counts. At the
+time of writing its rows are of the kinds below.
 
-.. code-block:: text
-
-   flow.dpu_slice.place.hold_wns_FF    -9.3 ps before the clock tree; hold is repaired in the clock-tree stage, whose gate passes
-   flow.dpu_slice.place.hold_wns_SS    -9.3 ps before the clock tree; hold is repaired in the clock-tree stage, whose gate passes
-   flow.lapis_dpu.place.setup_wns_SS   -58.3 ps before the clock tree (run TF14); the routed top reads -21.2 ps
-   flow.lapis_dpu.place.hold_wns_FF    -4.9 ps before the clock tree; hold is repaired in the clock-tree stage, whose hold is +7 ps or more
-   flow.lapis_dpu.cts.setup_wns_SS     -76.5 ps after the clock tree (run TF14); the routed top reads -21.2 ps
-   flow.lapis_dpu.route.setup_wns_SS   -21.2 ps, TNS -1.0 ns, on the routed top of run TF14; TF12 met +1.4 ps with scripts that the committed flow no longer reproduces
-   own-flat-timing.setup_SS                 -18.5 ps flat at SS on the routed top of run TF14 (twiddle generator partial products); the top alone reads -21.2 ps on det_rsp_ready
-   own-flat-timing.ports_setup_SS           -12.0 ps on port paths in the flat run of TF14 (det_rsp_ready and det_ outputs); the mean clock arrival there takes in the slices' registers
-   own-flat-timing.ports_hold_FF            -1.7 ps on a port path at FF in the flat run of TF14
-   own-flat-timing.shift.ports_hold_FF      -1.7 ps, the same port path in shift mode
-   own-slice-budgets.u_slice_1.setup_SS     -9.8 ps: the outside share of a u_slice_1 port exceeds its 416 ps budget at SS in TF14
-   own-slice-budgets.u_slice_7.setup_SS     -30.1 ps: the outside share of a u_slice_7 port exceeds its 416 ps budget at SS in TF14
-   own-slice-budgets.u_slice_2.hold_SS      -12.1 ps below the 0 ps minimum at SS on bank_rsp_data in TF14; flat hold slack on the path is positive
-   own-slice-budgets.u_slice_2.hold_FF      -4.0 ps below the 0 ps minimum at FF on a u_slice_2 output in TF14
-   lapis_dpu:ir:drop/VSS                    3.68% (25.7 mV) at u_slice_1 in run TS1, against the top's 2.4% share; each slice counts at its own sign-off power (142.6 mW), and the grid at the bumps needs more M8 and M9 metal or feed points
-   lapis_dpu:ir:drop/VDD                    run TS1 refused a bump feed point beyond the end of its M9 strap; the bump map now keeps points on their straps, and VDD's drop was not computed
-   lapis_dpu:rtl:registers                  run TS1's layout (TF12) was synthesized from an RTL of before the freeze, so u_map_unit.pop_last and u_frame_input.rfft_tready differ; TF14 comes from the frozen RTL, and its routed netlist is proved equal to it by the equivalence step
+* Flow gates of a stage that is judged before a later stage repairs it, such as hold before the clock
+  tree and setup at SS after placement.
+* Flat timing across both levels on the top's port paths, and slice budgets missed in some placements.
+* The top's static IR drop against its 2.4% share (section 7).
+* Sign-off checks whose figures come from an earlier layout of the top.
 
 The items below are open beside that list.
 
-* The top's whole sign-off has not been run on the layout of run TF14, so its DRC, LVS, IR drop and
-  mutants stand as in runs TS1 and TS2.
-* The hand-off views of run TF14 were written in a build whose stage stamps were refreshed by hand after
-  the top's setup script gained the one-corner switch, without a rebuild. The views that go to the SoC
-  must come from a clean build of the final layout.
+* The top's DRC, LVS, IR drop and mutants on the layout of run TF18 are not known until run TS4 has
+  finished.
 * The top's abstract obstructs the keep-out (section 6).
-* The top's own power was not recorded by run TS1, so its rail current is known only as the slices' share
-  (section 7).

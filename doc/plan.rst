@@ -552,17 +552,25 @@ tracks. The slice index arrives on three pins that the top ties, since the eight
 =======================
 
 The slice's grid has M1 rails, M5 straps across the banks' M4 supply pins, and M6 straps that are the
-slice's supply pins. The top adds M7 straps over everything but the keep-out, and M8 and M9 straps that
-stand for the SoC's power layers. The top's own rows have M1 and M2 rails joined straight to the M7
-straps, so the spine's M2 to M6 are left to its signals. The strap sizes at the top are given below.
+slice's supply pins. The top adds M7 straps, and M8 and M9 straps that stand for the SoC's power layers.
+M7 carries no signal over the slices, so there its straps are dense and cross every M6 supply pin with
+vias. Over the spine and the channels they are sparse and leave M7 to the signals, and they are cut round
+the keep-out. The top's own rows have M1 and M2 rails joined straight to the M7 straps, so the spine's M2
+to M6 are left to its signals. The strap sizes at the top are given below, with the pitch counted for one
+rail.
 
 =====  ==========  ==========  ============================================
 Layer  Width (um)  Pitch (um)  Use
 =====  ==========  ==========  ============================================
-M7     0.544       8.64        straps over the die except the keep-out
-M8     1.6         6.4         straps standing for the SoC's power layer
-M9     1.6         6.4         straps standing for the SoC's power layer
+M7     0.288       1.08        straps over each slice
+M7     0.544       8.64        straps over the spine and the channels
+M8     2.0         6.4         straps standing for the SoC's power layer
+M9     2.0         6.4         straps standing for the SoC's power layer
 =====  ==========  ==========  ============================================
+
+The first grid had the sparse M7 straps over the slices too, and M8 and M9 straps 1.6 um wide. On the
+layout of run TF14 its static drop was 3.65% on VDD and 3.68% on VSS (run TS3), against the top's 2.4%,
+most of it between the slices' M6 pins and the few M7 straps that crossed them.
 
 The grid is fed at the SoC's bumps. Each rail has a bump every 50 um in both directions, and the two
 rails' bump grids are offset by 25 um in x and y, as given below. Only bumps whose 16 um pad lies wholly
@@ -578,7 +586,7 @@ VSS    (50 + 50i, 50 + 50j)             16 x 16 um
 =====  ===============================  ==============
 
 On the 968.220 x 484.110 um die this gives 190 VDD bumps (19 by 10) and 171 VSS bumps (19 by 9), fed at
-1,440 and 1,296 points. The floorplan's grid script writes the points from the straps it has built, and
+1,392 and 1,296 points. The floorplan's grid script writes the points from the straps it has built, and
 they are kept in signoff/lapis_dpu.bumps.toml, with the generator named in its first line, as the power
 sources of the top's sign-off run.
 
@@ -587,15 +595,14 @@ The static drop is limited to 3% per rail and shared as 0.6% in the slice and 2.
 the two drops add. Every 256x128 bank counts 4 mW and every 128x64 memory 2 mW, all taken as active.
 That is 66 mW of memories per slice, 1.44 W/mm2 over its 0.0459 mm2, and 530 mW of memories in all. The
 top's IR run counts each slice instance with that slice's own power from its run (66 mW of memories plus
-logic), so the top's figure includes the slices' current. This is to be confirmed on the first IR run of
-the top, which has not been made.
+logic), so the top's figure includes the slices' current, as run TS3 confirmed.
 
 11 Clock tree
 =============
 
 ``clk`` enters at the middle of the north edge and runs down the channel between pairs 2 and 3 to the
-root at the spine centre. A balanced trunk along the spine feeds the eight slice clock pins, the top's
-port registers beside each slice, the hub and the two ends. Each slice has its own tree, and the top
+root at the spine centre. From the root one tree along the spine feeds the eight slice clock pins, the
+top's port registers beside each slice, the hub and the two ends. Each slice has its own tree, and the top
 balances its sinks against the slice's insertion delay from the slice's timing view. Two repeaters drive
 the wire from the pin down the channel, one at the pin and one halfway.
 
@@ -610,24 +617,24 @@ estimates, since the memories' clock pin loads come from their typical-only view
 
 ``lite_clk`` enters at the east edge, and its tree is balanced to ``clk`` at the east end, since the
 register block exchanges data with the ``clk`` domain in every ``lite_clk`` cycle. The port registers of
-each interface lie within 30 ps of their clock's mean arrival. The routed top gives the arrivals below,
-after extraction (run TF12).
+each interface lie within 30 ps of their clock's mean arrival. The final top gives the arrivals below,
+after extraction (run TF18).
 
 ============  ======  ==================  ==========  ==========
 Clock         Corner  Sinks               Mean (ps)   Skew (ps)
 ============  ======  ==================  ==========  ==========
-``clk``       SS      17,892 registers    585.0       46.7
-``clk``       SS      8 slice clock pins  336.3       10.1
-``lite_clk``  SS      199 registers       656.0       10.6
-``clk``       FF      17,892 registers    365.0       33.5
-``clk``       FF      8 slice clock pins  219.8       9.2
-``lite_clk``  FF      199 registers       382.2       7.2
+``clk``       SS      17,893 registers    590.6       44.3
+``clk``       SS      8 slice clock pins  345.4       3.7
+``lite_clk``  SS      199 registers       670.2       11.9
+``clk``       FF      17,893 registers    370.1       35.0
+``clk``       FF      8 slice clock pins  222.4       9.0
+``lite_clk``  FF      199 registers       395.8       13.9
 ============  ======  ==================  ==========  ==========
 
-The slices' pins come 249 ps (SS) ahead of the top's registers, against a clock path of 185 to 275 ps
-inside the slice. ``lite_clk`` was balanced on placement estimates and stands 72 ps after ``clk`` at the
-east end at SS after routing. The paths between the two clocks keep over 90 ps of setup slack and meet
-hold.
+The slices' pins come 245 ps (SS) ahead of the top's registers, against a clock path of 185 to 275 ps
+inside the slice. ``lite_clk`` was balanced on placement estimates and stands 80 ps after the mean of
+``clk`` at the registers at SS after routing. The paths between the two clocks keep at least 18.7 ps of
+setup slack and 56.0 ps of hold slack on the hand-off views (Lapis-DPU integration notes, section 4.1).
 
 12 Scan
 =======
