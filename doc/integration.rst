@@ -16,7 +16,10 @@ The figures in these notes come from the routed top of run TF18 and the routed s
 S13 and S14, unless a figure names another run. Run TF18 is the top built by ``make top-route`` from
 commit 04a2360, whose ECO stage writes the final database, netlist and parasitics from the routed one.
 With the flow's own extraction it has a worst setup slack of +2.49 ps at SS, a worst hold slack
-of +5.41 ps at FF and no router violation. The design is not signed off. Section 11 lists what is open.
+of +5.41 ps at FF and no router violation. Run TF19, the layout that is handed off, is TF18's routed
+database taken through the ECO stage of commit 754cacd, which keeps more hold buffers on the paths
+from input ports (+2.49 ps setup at SS, +5.80 ps hold at FF). Its clocks, pins, grid and the clock
+crossing figures below are those of TF18. The design is not signed off. Section 11 lists what is open.
 
 2 Hand-off views
 ================
@@ -146,7 +149,7 @@ balanced on placement estimates. The paths between the two clocks have the worst
 the hand-off views of run TF18 (the top's netlist and SPEF with the slice's views and the hand-off
 ``func`` constraints, clock uncertainty included). A skew between the two pins moves each figure by its
 amount, so ``lite_clk`` may reach its pin at most 18.7 ps after ``clk`` reaches its own, and at most
-44.4 ps before.
+44.4 ps before. ``make handoff-crossings`` prints these slacks from the hand-off views.
 
 =========================  =============  ============  =============  ============
 Paths                      Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)

@@ -66,3 +66,41 @@ views and is an estimate.
 
 The mutants and DRC checks and the levels, goals and record checks had not finished when this record
 was last written, after about 2 hours and 15 minutes of the run; the lines above are those that had.
+
+Run TS4: whole sign-off of lapis_dpu on layout TF18, stopped
+============================================================
+
+Run TS4 gave the routed top of run TF18 (record top_9_power_grid.rst) to the sign-off command in
+full, on 8 cores, from a separate work tree at commit dd32df8, with the slice's passing run S14
+beside it. It was stopped after 20 minutes, once its slack check had failed, so that the fix could
+be made and the whole run started again on the mended layout (TS5). The checks that had finished
+are below; the others (routing, IR, power, gate-level simulation, mutants, DRC, LVS, levels, goals,
+record and the timing constraint checks) did not run to the end.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 126 s
+   PASS  design       14 of 14 items passed, 127 s
+   PASS  structure    7 of 7 items passed, 142 s
+   PASS  bench        15 of 15 items passed, 149 s
+   PASS  placement    4 of 4 items passed, 268 s
+   PASS  crossings    3 of 3 items passed, 302 s
+   PASS  equiv        6 of 6 items passed, 379 s
+   PASS  grid         7 of 7 items passed, 535 s
+   FAIL  rtl          7 of 8 items passed, 1064 s
+         fail pending/registers: nothing fails under the pending row lapis_dpu:rtl:registers: remove the row
+   PASS  electrical   13 of 13 items passed, 1096 s
+   FAIL  slack        34 of 36 items passed, 1109 s
+         fail hold/func/FF: -0.001107 ns (at least 0), det_req_valid to u_read_port.req_valid_in$_SDFF_PP0_/D
+   PASS  corners      11 of 11 items passed, 1112 s
+   PASS  macros       11 of 11 items passed, 1174 s
+
+The RTL check proved TF18's netlist against the frozen RTL, so the pending row of TS1's mismatch
+had gone stale (it was removed at commit c923005, after TS4 had started). Setup passed at SS with
++5.7 ps (``det_req_addr[7]``), 3.2 ps above the flow's own figure. Hold at FF missed by 1.1 ps on
+``det_req_valid``, which the flow read at +5.4 ps: the ECO stage had taken a hold buffer off that
+path, and sign-off's port reference (the register nearest the mean clock arrival,
+``u_map_unit.fifo_data[856]``, picked with its own extraction) lay 6.5 ps away from the flow's on
+that path. The ECO now keeps a 12 ps hold margin on paths from input ports (run TF19: 46 buffers
+taken off instead of 63, hold at FF +5.8 ps in the flow).

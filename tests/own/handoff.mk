@@ -125,3 +125,17 @@ handoff-verdict:
 	$(call handoff_verdict,$(HANDOFF_RUN))
 
 .PHONY: own-handoff own-handoff-fault handoff-verdict
+
+# ---- Clock crossings on the views -------------------------------------------
+# The slack between clk and lite_clk at SS and FF, from which the integration
+# notes give the skew that the SoC may leave between the two clock pins.
+handoff-crossings: handoff
+	@mkdir -p $(HANDOFF_CHECKS)
+	@for corner in SS FF; do \
+	  CROSS_CORNER=$$corner HANDOFF_VIEWS=$(HANDOFF_VIEWS) timeout $(HANDOFF_TIMEOUT) $(STA) -no_init -exit \
+	    $(OWN)/handoff_crossings.tcl > $(HANDOFF_CHECKS)/crossings_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_CHECKS)/crossings_$$corner.log; exit 1; }; \
+	  grep '^CROSS' $(HANDOFF_CHECKS)/crossings_$$corner.log; \
+	done
+
+.PHONY: handoff-crossings
