@@ -86,15 +86,16 @@ command names them.
 |     | typical Liberty view with its two clocks   |          | models.                                |                              |
 |     | and write mask.                            |          |                                        |                              |
 +-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
-| C1  | The top's IR run counts the top's own      | high     | Open. The top's run counts each slice  | Sign-off ``ir`` check at the |
-|     | cells and memories, but the slices'        |          | instance with its own power (66 mW of  | top                          |
-|     | current also flows through the top's M7 to |          | memories plus logic). The sign-off IR  |                              |
-|     | M9 grid. Left out, it hides most of the    |          | check adds a hardened block's own run  |                              |
-|     | top's drop.                                |          | power to each instance by default, so  |                              |
-|     |                                            |          | the top's figure includes the slices'  |                              |
-|     |                                            |          | power. The first top IR run (TS1) read |                              |
-|     |                                            |          | 3.68% on VSS against the 2.4% share,   |                              |
-|     |                                            |          | so the case holds and is listed open.  |                              |
+| C1  | The top's IR run counts the top's own      | high     | The top's run counts each slice        | Sign-off ``ir`` check at the |
+|     | cells and memories, but the slices'        |          | instance at its own run's power        | top (runs TS3 and TS5)       |
+|     | current also flows through the top's M7 to |          | (142.6 mW). On TF14 that read 3.65% on |                              |
+|     | M9 grid. Left out, it hides most of the    |          | VDD and 3.68% on VSS at the slices'    |                              |
+|     | top's drop.                                |          | centres (TS3), so the case held. The   |                              |
+|     |                                            |          | slices got an M7 grid of their own     |                              |
+|     |                                            |          | every 1.08 um per rail, and M8 and M9  |                              |
+|     |                                            |          | straps 2.0 um wide: TS5 read 1.80% on  |                              |
+|     |                                            |          | VDD and 1.98% on VSS on TF19, inside   |                              |
+|     |                                            |          | the 2.4% share. Closed.                |                              |
 +-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
 | C2  | The check for room in the map FIFO counts  | high     | 8L words are reserved when a           | ``+test=map_stall``,         |
 |     | only the words in it. Words of groups      |          | receiver-3 group starts, and one is    | ``+test=odd_counts``         |

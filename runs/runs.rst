@@ -54,5 +54,8 @@ TF17    lapis_dpu  ECO             +0.8      0          +5.1       --        0  
 TS3     lapis_dpu  sign-off (ir)   --        --         --         --        --     --        top_9_power_grid.rst (TF14)
 TI1-4   lapis_dpu  floorplan (ir)  --        --         --         --        --     --        top_9_power_grid.rst
 TF18    lapis_dpu  ECO             +2.5      0          +5.4       --        0      14,806    top_9_power_grid.rst
+TS4     lapis_dpu  sign-off        +5.7      0          -1.1       --        --     14,806    top_signoff.rst (TF18, stopped)
+TF19    lapis_dpu  ECO             +2.5      0          +5.8       --        0      14,807    top_signoff.rst (TS4)
+TS5     lapis_dpu  sign-off        +3.5      0          +1.9       --        --     14,807    top_signoff.rst (TF19, DRC running)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

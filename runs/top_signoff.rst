@@ -104,3 +104,59 @@ path, and sign-off's port reference (the register nearest the mean clock arrival
 ``u_map_unit.fifo_data[856]``, picked with its own extraction) lay 6.5 ps away from the flow's on
 that path. The ECO now keeps a 12 ps hold margin on paths from input ports (run TF19: 46 buffers
 taken off instead of 63, hold at FF +5.8 ps in the flow).
+
+Run TS5: whole sign-off of lapis_dpu on layout TF19
+===================================================
+
+Run TS5 gave the routed top of run TF19 (TF18's routed database through the ECO stage of commit
+754cacd) to the sign-off command in full, on 8 cores, from a separate work tree at that commit, with
+the slice's passing run S14 beside it. Every check that had finished when this record was written
+passed, except the IR check, which failed only on its two pending rows:
+
+.. code-block:: text
+
+   PASS  lock, size, coverage, design, structure, bench, placement, crossings, equiv, grid
+   PASS  macros       11 of 11 items passed, 1152 s
+   PASS  rtl          7 of 7 items passed, 1238 s
+   PASS  gatesim      22 of 22 items passed, 1312 s
+   PASS  electrical   13 of 13 items passed, 1409 s
+   PASS  slack        36 of 36 items passed, 1419 s
+   PASS  power        4 of 4 items passed, 1743 s
+   PASS  mutants      2 of 2 items passed, 1856 s
+   PASS  exceptions, constrained, clocks, sdc (2815 s)
+   PASS  lvs          7 of 7 items passed, 3219 s
+   FAIL  ir           2 of 4 items passed, 3504 s
+         fail pending/drop/VSS: nothing fails under the pending row lapis_dpu:ir:drop/VSS: remove the row
+         fail pending/drop/VDD: nothing fails under the pending row lapis_dpu:ir:drop/VDD: remove the row
+
+Setup at SS is +3.5 ps (det_req_addr[2] into the read port) and hold at FF +1.9 ps
+(det_rsp_ready into u_read_port.valid_copy[0]). The static drop is 1.80% (12.6 mV) on VDD at
+u_slice_7 and 1.98% (13.9 mV) on VSS at u_slice_1, against the top's 2.4% share, with 1.21 W
+in all and a mean drop of 0.8 mV; the estimate of run TI4 was 1.83%. The IR rows left the pending
+list once these figures were read. The memories' power rests on their typical views and the
+project's per-macro figures, so the drop is an estimate.
+
+The DRC check runs the flow's KLayout deck on 951 windows of 10 um (a fifth of the die), and had
+finished 148 of them after about 50 minutes, so it needs about four hours on this machine. The
+routing, DRC, levels, goals and record checks had not finished when this record was written, and the
+run has no verdict yet. In the 148 windows done, the deck found these rules broken that a stock block
+does not break:
+
+================  =======  =======  ===========================================================
+Rule              Markers  Windows  Where
+================  =======  =======  ===========================================================
+V6.S.1-2-3        54,610   148      V6 arrays of the grid's via stacks, in every window
+GCUT.AUX.1        356      74       the gate-cut layer without gate, in the spine's cell rows
+M4.W.5            86       33       signal wires of the spine
+V1.M2.EN.2        34       20       vias onto M2 in the spine
+M4.S.2            20       1        signal wires in one window
+M5.W.5            20       9        signal wires of the spine
+M2.A.1, M3.A.1    10       8        short signal wires
+M7.W.5            2        1        a signal wire
+M2.S.2, M2.S.6    2        2        signal wires
+================  =======  =======  ===========================================================
+
+They are the next work on the top: a wider cut pitch for the grid's V6 arrays (the core grid's
+stacks from M2 to M7 have none given, and the M6 to M7 vias over the slices have 0.078 um), and a
+look at the cell rows and the router's wires for the others. The slice's own DRC, on its own GDS,
+passed in run S14.

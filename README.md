@@ -10,42 +10,51 @@ the cube for the angle DSP's read port, and a log-magnitude map summed over the 
 
 ![Routed lapis_dpu](doc/images/lapis_dpu.png)
 
-The routed top (run TF14, from the committed flow, by `make doc-pictures`): four slices north of the spine and four mirrored south, the spine's logic
-and routing between them, the keep-out of the process and temperature monitor (dark square) between the
-first and second pairs, and the chirp table at the centre.
+The routed top (run TF19, from the committed flow, by `make doc-pictures`): four slices north of the spine
+and four mirrored south, the spine's logic and routing between them, the keep-out of the process and
+temperature monitor (dark square) between the first and second pairs, and the chirp table at the centre.
 
 ## Status
 
-The design is not signed off. The slice gives SIGNOFF PASS (run S13). The top is routed; its first whole
-sign-off run (TS1, on the layout of run TF12) is recorded in [runs/top_signoff.rst](runs/top_signoff.rst),
-and the committed flow rebuilds the top at -21.2 ps setup at SS (run TF14), which is open. The RTL is
-frozen at commit d2b416a; a later RTL change needs a reason from a report, a review or a failing test.
-Every open item stands in [signoff/pending](signoff/pending) with its figure.
+The design is not signed off. The slice gives SIGNOFF PASS (run S14, with the outline goal). The top,
+rebuilt by `make top-route` from the committed flow (run TF19), meets setup and hold in the flow and at
+sign-off, and its static drop is inside its share. Its whole sign-off run TS5 passed every check that had
+finished when this page was written (timing in both modes at SS, TT and FF, IR, LVS, RTL match,
+equivalence, benches, coverage and mutants); its DRC check, which needs about four hours on this machine,
+had covered 148 of its 951 windows and found rules broken that a stock block does not break, so the top
+will not pass DRC as it stands. The routing, levels, goals and record checks of TS5 had not finished
+either. `make signoff` from a clean checkout has not been run end to end, and no release was made.
 
-The figures below come from commit 0a39993; the run column names the record in
-[runs/runs.rst](runs/runs.rst).
+The RTL is frozen at commit d2b416a; a later RTL change needs a reason from a report, a review or a
+failing test. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
+
+The figures below come from commit 754cacd (layout run TF19, the top's own checks on it, and the
+sign-off runs named); the run column names the record in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.0 ps (sign-off); top -21.2 ps (flow), flat -18.5 ps | S13, TF14, own-flat-timing |
-| Hold at FF | slack >= 0 | slice +6.3 ps (sign-off); top +6.1 ps (flow) | S13, TF14 |
-| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | S13, TS1 |
-| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints; det_rsp_ready misses by 21 ps | TF14 |
-| Utilization in the slice | 63% | 63.1% | S13 |
-| Channels between slices | at most 12 um | 10.2 um | TF14 |
-| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | S13, TF14 |
-| SLVT share | at most 32% of cells | slice 14.1%, top 19.4% | S13, TF14 |
-| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 3.68% on VSS | S13, TS1 |
+| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.0 ps (sign-off); top +2.5 ps (flow), +3.5 ps (sign-off); flat +4.4 ps between registers, -5.6 ps on port paths | S14, TS5, TF19 |
+| Hold at FF | slack >= 0 | slice +6.3 ps (sign-off); top +5.8 ps (flow), +1.9 ps (sign-off); flat +8.7 ps | S14, TS5, TF19 |
+| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | S14, TS5 |
+| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints, met by the top alone; flat timing misses the det_ inputs by 5.6 ps | TF19 |
+| Utilization in the slice | 63% | 63.1% | S14 |
+| Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 (goals check); 968.22 x 484.11 um = 468,731 um2 (floorplan) | S14, TF19 |
+| Channels between slices | at most 12 um | 10.2 um | TF19 |
+| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only (the top's routing check of TS5 had not finished) | S14, TF19 |
+| SLVT share | at most 32% of cells | slice 14.1%, top 16.1% | S14, TF19 |
+| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS | S14, TS5 |
 | Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | bench workload, full-frame |
-| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists | own-latency |
-| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | misses in u_slice_1, 2 and 7 (up to 30 ps) | own-slice-budgets |
+| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists | own-latency (TF18) |
+| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight, worst setup +9.0 ps, hold +9.1 ps | own-slice-budgets (TF19) |
 | Cells | about 310,000 | 325,238 synthesized at L = 4 | S1, T1 |
 
-Open items, in short: the routed top's setup slack at SS (-21.2 ps), the top's static IR drop on VSS
-(3.68% against its 2.4% share), flat timing and the slice budgets that follow from the top's slack,
-and the remaining items of the top's sign-off run in [signoff/pending](signoff/pending). The scripted
-ECO stage (`make top-eco`, run TF13) cleared the flat misses of the earlier layout TF12 and is not yet
-adapted to TF14.
+Open items, in short: the top's DRC (the grid's V6 arrays break V6.S.1-2-3 in every window checked,
+and a few classes on signal wires and in the cell rows, listed in [signoff/pending](signoff/pending)
+from the windows checked so far); flat timing on the `det_` input ports (-5.6 ps at SS), where the flat
+run's port reference, which counts the slices' registers, lies later than the top's own; the clock-tree
+stage's hold at FF before routing; and the release. The records of this work are
+[runs/top_8_setup_closure.rst](runs/top_8_setup_closure.rst),
+[runs/top_9_power_grid.rst](runs/top_9_power_grid.rst) and [runs/top_signoff.rst](runs/top_signoff.rst).
 
 ## Use
 
@@ -59,7 +68,7 @@ cache folder.
 | `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N failed` |
 | `make slice`, `make top-route` | the slice through routing and its views; the top through routing and GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
-| `make own-handoff` | the hand-off views read back as the SoC team reads them ([tests/own/README.rst](tests/own/README.rst), section 6) |
+| `make own-handoff` | the hand-off views read back as the SoC team reads them ([tests/own/README.rst](tests/own/README.rst), section 7) |
 | `make signoff` | both levels rebuilt from clean, the sign-off command on each, and the own checks |
 | `make full-frame` | the 128 x 128 frame through the top bench |
 
