@@ -252,10 +252,8 @@ IR figures to hold.
 The static drop limit of 3% per rail is shared between the levels, because their drops add, as 0.6% in the
 slice (4.2 mV at 0.70 V) and 2.4% at the top (16.8 mV). The IR runs count every 256x128 bank at 4 mW and
 every 128x64 memory at 2 mW, all taken as active, and feed the top's grid at the bump points, so the drop
-in the SoC's package and bumps lies outside the 3%. The figures of both levels are given below. The top's
-drop on the layout of run TF18 comes from its whole sign-off run TS4, which had not finished when these
-notes were written, so the table gives the figures of the earlier grid on the layout of run TF14 (run TS3,
-the sign-off command's IR check alone).
+in the SoC's package and bumps lies outside the 3%. The figures of both levels are given below, the top's
+from its whole sign-off run TS5 on the layout that is handed off (TF19).
 
 =========  =====  ======================================  ================================  =====  ====
 Level      Rail   Current at 0.70 V                       Drop                              Share  Run
@@ -263,19 +261,16 @@ Level      Rail   Current at 0.70 V                       Drop                  
 dpu_slice  both   204 mA (142.6 mW on the workload, of    0.39%, worst rail                 0.6%   S13
                   which 130 mW in the memories, an
                   estimate)
-lapis_dpu  VDD    1.73 A on TF14 (1.21 W in all, the      not yet measured on TF18 (run     2.4%   TS3
-                  eight slices at 142.6 mW each)          TS4); TF14: 3.65% (25.6 mV) at
-                                                          ``u_slice_6``
-lapis_dpu  VSS    1.73 A on TF14, as VDD                  not yet measured on TF18 (run     2.4%   TS3
-                                                          TS4); TF14: 3.68% (25.7 mV) at
+lapis_dpu  VDD    1.73 A (1.21 W in all, the eight        1.80% (12.6 mV) at                2.4%   TS5
+                  slices at 142.6 mW each)                ``u_slice_7``
+lapis_dpu  VSS    1.73 A, as VDD                          1.98% (13.9 mV) at                2.4%   TS5
                                                           ``u_slice_1``
 =========  =====  ======================================  ================================  =====  ====
 
-On the layout of run TF14 the top missed its share on both rails. Its grid then had M7 straps every
-8.64 um per rail over the slices and M8 and M9 straps 1.6 um wide, and most of the drop lay between the
-slices' M6 pins and the few M7 straps that crossed them. A static solve of the floorplan with the present
-grid, each slice at 142.6 mW and the same bump points, estimated 1.83% on VDD (run TI4). That is an
-engineering estimate and not a sign-off figure.
+The worst points are the slices' centres, where the sign-off solver draws each slice's current from its
+M6 pins. With M7 straps every 8.64 um per rail over the slices and M8 and M9 straps 1.6 um wide, the
+layout of run TF14 read 3.65% on VDD and 3.68% on VSS (run TS3); the slices' own M7 grid and the wider
+M8 and M9 brought the drop inside the share.
 
 8 Scan
 ======
@@ -345,18 +340,20 @@ slice's power (130 mW of its 142.6 mW) and every IR figure of section 7.
 
 The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels and the
 project's own checks pass. That has not happened. The slice gave SIGNOFF PASS in runs S13 and S14. The
-top's whole sign-off run on the layout of run TF18 is TS4, whose results are not in these notes. Every open
-item stands in signoff/pending with its figure and cause, and that file is the list that counts. At the
-time of writing its rows are of the kinds below.
+top's whole sign-off run on the handed-off layout (TF19) is TS5. It passed every check that had finished
+when these notes were written (timing, IR, LVS, the RTL match, equivalence, benches, coverage and
+mutants), and its DRC check, which takes about four hours, had found rules broken that a stock block does
+not break in the windows done. Every open item stands in signoff/pending with its figure and cause, and
+that file is the list that counts. At the time of writing its rows are of the kinds below.
 
-* Flow gates of a stage that is judged before a later stage repairs it, such as hold before the clock
-  tree and setup at SS after placement.
-* Flat timing across both levels on the top's port paths, and slice budgets missed in some placements.
-* The top's static IR drop against its 2.4% share (section 7).
-* Sign-off checks whose figures come from an earlier layout of the top.
+* Flow gates of a stage that is judged before a later stage repairs it, such as setup at SS after
+  placement and hold at FF after the clock tree.
+* Flat timing across both levels on the top's ``det_`` input ports (-5.6 ps at SS).
+* DRC rules of the top's GDS: the V6 arrays of the grid's via stacks (V6.S.1-2-3) and a few rules on
+  signal wires and in the cell rows.
 
 The items below are open beside that list.
 
-* The top's DRC, LVS, IR drop and mutants on the layout of run TF18 are not known until run TS4 has
-  finished.
+* The routing, levels, goals and record checks of run TS5 had not finished, and its DRC covered 148 of
+  951 windows.
 * The top's abstract obstructs the keep-out (section 6).
