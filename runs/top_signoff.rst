@@ -145,8 +145,8 @@ does not break:
 ================  =======  =======  ===========================================================
 Rule              Markers  Windows  Where
 ================  =======  =======  ===========================================================
-V6.S.1-2-3        54,610   148      V6 arrays of the grid's via stacks, in every window
-GCUT.AUX.1        356      74       the gate-cut layer without gate, in the spine's cell rows
+V6.S.1-2-3        54,610   148      V6 arrays of the core grid's M2 to M7 via stacks
+GCUT.AUX.1        356      74       gate cut without gate at the edges of decap fill cells
 M4.W.5            86       33       signal wires of the spine
 V1.M2.EN.2        34       20       vias onto M2 in the spine
 M4.S.2            20       1        signal wires in one window
@@ -156,7 +156,8 @@ M7.W.5            2        1        a signal wire
 M2.S.2, M2.S.6    2        2        signal wires
 ================  =======  =======  ===========================================================
 
-They are the next work on the top: a wider cut pitch for the grid's V6 arrays (the core grid's
-stacks from M2 to M7 have none given, and the M6 to M7 vias over the slices have 0.078 um), and a
-look at the cell rows and the router's wires for the others. The slice's own DRC, on its own GDS,
+They are the next work on the top. The core grid's stacks from M2 to M7 use a V6 array of eight cuts
+34 nm apart (``via6_7_544_36_1_8_66_66`` in the DEF), where the deck wants 45 nm; that connect needs
+the 0.078 um cut pitch that the M6 to M7 vias over the slices already have. The gate-cut markers lie
+at the edges of decap fill cells, and the rest are on signal wires of the router. The slice's own DRC, on its own GDS,
 passed in run S14.
