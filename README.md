@@ -46,6 +46,7 @@ sign-off runs named); the run column names the record in [runs/runs.rst](runs/ru
 | Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | bench workload, full-frame |
 | Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists | own-latency (TF18) |
 | Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight, worst setup +9.0 ps, hold +9.1 ps | own-slice-budgets (TF19) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | written by `make handoff` and read back by `make own-handoff` (PASS) | TF19 |
 | Cells | about 310,000 | 325,238 synthesized at L = 4 | S1, T1 |
 
 Open items, in short: the top's DRC (the grid's V6 arrays break V6.S.1-2-3 in every window checked,
