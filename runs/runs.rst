@@ -57,5 +57,6 @@ TF18    lapis_dpu  ECO             +2.5      0          +5.4       --        0  
 TS4     lapis_dpu  sign-off        +5.7      0          -1.1       --        --     14,806    top_signoff.rst (TF18, stopped)
 TF19    lapis_dpu  ECO             +2.5      0          +5.8       --        0      14,807    top_signoff.rst (TS4)
 TS5     lapis_dpu  sign-off        +3.5      0          +1.9       --        --     14,807    top_signoff.rst (TF19, DRC running)
+TF20    lapis_dpu  ECO             +2.0      0          +5.7       --        0      --        top_signoff.rst (trial, V6 cut pitch)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

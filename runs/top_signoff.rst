@@ -137,23 +137,23 @@ list once these figures were read. The memories' power rests on their typical vi
 project's per-macro figures, so the drop is an estimate.
 
 The DRC check runs the flow's KLayout deck on 951 windows of 10 um (a fifth of the die), and had
-finished 148 of them after about 50 minutes, so it needs about four hours on this machine. The
+finished 292 of them after about 90 minutes, so it needs about five hours on this machine. The
 routing, DRC, levels, goals and record checks had not finished when this record was written, and the
-run has no verdict yet. In the 148 windows done, the deck found these rules broken that a stock block
-does not break:
+run has no verdict. In the 292 windows done, the deck found these rules broken that a stock block
+does not break, all in the spine:
 
 ================  =======  =======  ===========================================================
 Rule              Markers  Windows  Where
 ================  =======  =======  ===========================================================
-V6.S.1-2-3        54,610   148      V6 arrays of the core grid's M2 to M7 via stacks
-GCUT.AUX.1        356      74       gate cut without gate at the edges of decap fill cells
-M4.W.5            86       33       signal wires of the spine
-V1.M2.EN.2        34       20       vias onto M2 in the spine
-M4.S.2            20       1        signal wires in one window
-M5.W.5            20       9        signal wires of the spine
-M2.A.1, M3.A.1    10       8        short signal wires
+V6.S.1-2-3        105,129  292      V6 arrays of the core grid's M2 to M7 via stacks
+GCUT.AUX.1        694      165      gate cut without gate at the edges of decap fill cells
+M4.W.5            150      59       signal wires
+M4.S.2            78       3        signal wires
+V1.M2.EN.2        42       25       vias onto M2 of signal wires
+M2.A.1, M3.A.1    35       24       short signal wires
+M5.W.5, M6.W.5    34       16       signal wires
 M7.W.5            2        1        a signal wire
-M2.S.2, M2.S.6    2        2        signal wires
+M2.S.2, M2.S.6    6        6        signal wires
 ================  =======  =======  ===========================================================
 
 They are the next work on the top. The core grid's stacks from M2 to M7 use a V6 array of eight cuts
@@ -161,3 +161,18 @@ They are the next work on the top. The core grid's stacks from M2 to M7 use a V6
 the 0.078 um cut pitch that the M6 to M7 vias over the slices already have. The gate-cut markers lie
 at the edges of decap fill cells, and the rest are on signal wires of the router. The slice's own DRC, on its own GDS,
 passed in run S14.
+
+Trial TF20: the V6 cut pitch of the core grid's stacks
+======================================================
+
+Trial TF20 rebuilt the top from the floorplan with one change to flow/lapis_dpu/pdn.tcl, not
+committed: ``add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078``. The stack's V6 array
+became ``via6_7_544_36_1_7_78_78`` (seven cuts, 46 nm apart), and the V2 to V5 arrays of the stack
+went to the same 78 nm pitch. The flow met setup at +2.0 ps at SS and hold at +5.7 ps at FF with
+no router violation, and flat timing passed everywhere (ports +4.9 ps setup at SS, +1.1 ps hold at
+FF), but the clock tree came out 29 ps later than TF19's (mean 619.9 ps at SS), and the slice budgets
+then missed in three placements (``u_slice_5`` hold -12.3 ps at SS and -3.9 ps at FF, ``u_slice_6``
+and ``u_slice_7`` setup -4.5 and -1.9 ps at SS). The flat port paths and the slice budgets both lie
+within the spread that a rebuild of the tree brings, so the change is to be taken up together with a
+fix that holds the slices' clock arrival against the top's, and with a whole sign-off run. It was not
+given to sign-off.

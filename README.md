@@ -20,8 +20,8 @@ The design is not signed off. The slice gives SIGNOFF PASS (run S14, with the ou
 rebuilt by `make top-route` from the committed flow (run TF19), meets setup and hold in the flow and at
 sign-off, and its static drop is inside its share. Its whole sign-off run TS5 passed every check that had
 finished when this page was written (timing in both modes at SS, TT and FF, IR, LVS, RTL match,
-equivalence, benches, coverage and mutants); its DRC check, which needs about four hours on this machine,
-had covered 148 of its 951 windows and found rules broken that a stock block does not break, so the top
+equivalence, benches, coverage and mutants); its DRC check, which needs about five hours on this machine,
+had covered 292 of its 951 windows and found rules broken that a stock block does not break, so the top
 will not pass DRC as it stands. The routing, levels, goals and record checks of TS5 had not finished
 either. `make signoff` from a clean checkout has not been run end to end, and no release was made.
 
