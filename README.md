@@ -19,11 +19,13 @@ temperature monitor (dark square) between the first and second pairs, and the ch
 The design is not signed off. The slice gives SIGNOFF PASS (run S14, with the outline goal). The top,
 rebuilt by `make top-route` from the committed flow (run TF19), meets setup and hold in the flow and at
 sign-off, and its static drop is inside its share. Its whole sign-off run TS5 passed every check that had
-finished when this page was written (timing in both modes at SS, TT and FF, IR, LVS, RTL match,
-equivalence, benches, coverage and mutants); its DRC check, which needs about five hours on this machine,
-had covered 292 of its 951 windows and found rules broken that a stock block does not break, so the top
-will not pass DRC as it stands. The routing, levels, goals and record checks of TS5 had not finished
-either. `make signoff` from a clean checkout has not been run end to end, and no release was made.
+finished when this page was written (timing in both modes at SS, TT and FF, LVS, RTL match, equivalence,
+benches, coverage and mutants). Its IR check read a drop inside the share and failed only on two pending
+rows that these figures made stale, which are now removed. Its DRC check, which needs about five hours on
+this machine, had covered 292 of its 951 windows and found rules broken that a stock block does not
+break, so the top will not pass DRC as it stands. The routing, levels, goals and record checks of TS5 had
+not finished either. `make signoff` from a clean checkout has not been run end to end, and no release was
+made.
 
 The RTL is frozen at commit d2b416a; a later RTL change needs a reason from a report, a review or a
 failing test. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
