@@ -354,6 +354,6 @@ that file is the list that counts. At the time of writing its rows are of the ki
 
 The items below are open beside that list.
 
-* The routing, levels, goals and record checks of run TS5 had not finished, and its DRC covered 292 of
+* The levels, goals and record checks of run TS5 had not finished, and its DRC covered 292 of
   951 windows.
 * The top's abstract obstructs the keep-out (section 6).

@@ -128,6 +128,7 @@ passed, except the IR check, which failed only on its two pending rows:
    FAIL  ir           2 of 4 items passed, 3504 s
          fail pending/drop/VSS: nothing fails under the pending row lapis_dpu:ir:drop/VSS: remove the row
          fail pending/drop/VDD: nothing fails under the pending row lapis_dpu:ir:drop/VDD: remove the row
+   PASS  routing      6 of 6 items passed, 6146 s
 
 Setup at SS is +3.5 ps (det_req_addr[2] into the read port) and hold at FF +1.9 ps
 (det_rsp_ready into u_read_port.valid_copy[0]). The static drop is 1.80% (12.6 mV) on VDD at
@@ -137,9 +138,9 @@ list once these figures were read. The memories' power rests on their typical vi
 project's per-macro figures, so the drop is an estimate.
 
 The DRC check runs the flow's KLayout deck on 951 windows of 10 um (a fifth of the die), and had
-finished 292 of them after about 90 minutes, so it needs about five hours on this machine. The
-routing, DRC, levels, goals and record checks had not finished when this record was written, and the
-run has no verdict. In the 292 windows done, the deck found these rules broken that a stock block
+finished 292 of them after about 90 minutes, so it needs about five hours on this machine. The DRC,
+levels, goals and record checks had not finished when this record was written, and the run has no
+verdict. In the 292 windows done, the deck found these rules broken that a stock block
 does not break, all in the spine:
 
 ================  =======  =======  ===========================================================

@@ -19,12 +19,12 @@ temperature monitor (dark square) between the first and second pairs, and the ch
 The design is not signed off. The slice gives SIGNOFF PASS (run S14, with the outline goal). The top,
 rebuilt by `make top-route` from the committed flow (run TF19), meets setup and hold in the flow and at
 sign-off, and its static drop is inside its share. Its whole sign-off run TS5 passed every check that had
-finished when this page was written (timing in both modes at SS, TT and FF, LVS, RTL match, equivalence,
-benches, coverage and mutants). Its IR check read a drop inside the share and failed only on two pending
+finished when this page was written (timing in both modes at SS, TT and FF, routing, LVS, RTL match,
+equivalence, benches, coverage and mutants). Its IR check read a drop inside the share and failed only on two pending
 rows that these figures made stale, which are now removed. Its DRC check, which needs about five hours on
 this machine, had covered 292 of its 951 windows and found rules broken that a stock block does not
-break, so the top will not pass DRC as it stands. The routing, levels, goals and record checks of TS5 had
-not finished either. `make signoff` from a clean checkout has not been run end to end, and no release was
+break, so the top will not pass DRC as it stands. The levels, goals and record checks of TS5 had not
+finished either. `make signoff` from a clean checkout has not been run end to end, and no release was
 made.
 
 The RTL is frozen at commit d2b416a; a later RTL change needs a reason from a report, a review or a
@@ -42,7 +42,7 @@ sign-off runs named); the run column names the record in [runs/runs.rst](runs/ru
 | Utilization in the slice | 63% | 63.1% | S14 |
 | Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 (goals check); 968.22 x 484.11 um = 468,731 um2 (floorplan) | S14, TF19 |
 | Channels between slices | at most 12 um | 10.2 um | TF19 |
-| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only (the top's routing check of TS5 had not finished) | S14, TF19 |
+| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | S14, TS5 |
 | SLVT share | at most 32% of cells | slice 14.1%, top 16.1% | S14, TF19 |
 | Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS | S14, TS5 |
 | Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | bench workload, full-frame |
