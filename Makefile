@@ -303,6 +303,7 @@ signoff:
 # the pending list, and a design with open items is not signed off.
 signoff-level:
 	@test -n "$(SIGNOFF_CONFIG)" || { echo "signoff-level needs SIGNOFF_CONFIG"; exit 1; }
+	@mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG) \
 	  > $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG).log 2>&1 || true
 	@tail -3 $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG).log

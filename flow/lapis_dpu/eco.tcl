@@ -184,6 +184,58 @@ if {[info commands routed_repair] ne ""} {
 } else {
   puts "eco: no repair on extracted parasitics in this tool"
 }
+# ---- Supply grid: V6 spacing -------------------------------------------------
+# The core grid's rails reach the M7 straps by via stacks from M2, whose V6
+# arrays pdngen draws with eight cuts 34 nm apart, where the V6 spacing rule
+# wants 45 nm (V6.S.1-2-3). Each array is drawn again with as many cuts at a
+# 78 nm pitch, as the M6 to M7 vias over the slices have, as fit in the old
+# array's span, so that its M6 and M7 shapes stay the same rectangles (a
+# wider M6 piece joins the stack's V5 landing into a shape that is no
+# rectangle). The stack's single V5 cut carries the same current as before.
+# This is done on the routed database: the same change made to the grid
+# ahead of placement moved the placement and rebuilt the clock tree 29 ps
+# later (trial TF20). The router's check below sees the new arrays.
+proc respace_stack_v6 {block old_name pitch} {
+  set old [$block findVia $old_name]
+  if {$old eq "NULL"} { error "eco: the grid has no via $old_name" }
+  set params [$old getViaParams]
+  set cut [$params getXCutSize]
+  set cols [$params getNumCutCols]
+  set span [expr {$cols * $cut + ($cols - 1) * [$params getXCutSpacing]}]
+  set new_cols [expr {($span - $cut) / $pitch + 1}]
+  set new_span [expr {$new_cols * $cut + ($new_cols - 1) * ($pitch - $cut)}]
+  set grow [expr {($span - $new_span) / 2}]
+  if {$new_cols < 1 || 2 * $grow != $span - $new_span} {
+    error "eco: $old_name takes no centred array at a pitch of $pitch"
+  }
+  $params setXCutSpacing [expr {$pitch - $cut}]
+  $params setYCutSpacing [expr {$pitch - $cut}]
+  $params setNumCutCols $new_cols
+  $params setXBottomEnclosure [expr {[$params getXBottomEnclosure] + $grow}]
+  $params setXTopEnclosure [expr {[$params getXTopEnclosure] + $grow}]
+  regsub {_1_[0-9]+_[0-9]+_[0-9]+$} $old_name "_1_${new_cols}_${pitch}_${pitch}" new_name
+  set new [odb::dbVia_create $block $new_name]
+  $new setViaGenerateRule [$old getViaGenerateRule]
+  $new setViaParams $params
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] ne $old} continue
+        lassign [$box getViaXY] x y
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $new $x $y $type
+        incr count
+      }
+    }
+  }
+  if {$count == 0} { error "eco: no array of $old_name found in the grid" }
+  puts "eco: $count arrays of $old_name drawn again as $new_name"
+}
+respace_stack_v6 $block via6_7_544_36_1_8_66_66 [expr {round(0.078 * $dbu)}]
+
 detailed_route -check_only -output_drc $drc_report {*}$route_layers
 global_connect
 check_placement -verbose
