@@ -258,6 +258,9 @@ SIGNOFF_DIR     = $(BUILD)/signoff
 SIGNOFF_RESULTS = $(SIGNOFF_DIR)/results.txt
 SIGNOFF_STEP    = .ci/step.sh $(SIGNOFF_RESULTS)
 SIGNOFF_JOBS   ?= 8
+# Extra words for each sign-off run, such as --record after a change that
+# moves the recorded figures
+SIGNOFF_FLAGS  ?=
 SIGNOFF_CLEAN  ?= 1
 SIGNOFF_LEVELS  = $(SLICE) $(TOP)
 
@@ -304,7 +307,7 @@ signoff:
 signoff-level:
 	@test -n "$(SIGNOFF_CONFIG)" || { echo "signoff-level needs SIGNOFF_CONFIG"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG) \
+	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG) \
 	  > $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG).log 2>&1 || true
 	@tail -3 $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG).log
 	@tail -1 $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG).log | grep -q '^SIGNOFF PASS'
