@@ -58,5 +58,9 @@ TS4     lapis_dpu  sign-off        +5.7      0          -1.1       --        -- 
 TF19    lapis_dpu  ECO             +2.5      0          +5.8       --        0      14,807    top_signoff.rst (TS4)
 TS5     lapis_dpu  sign-off        +3.5      0          +1.9       --        --     14,807    top_signoff.rst (TF19, DRC running)
 TF20    lapis_dpu  ECO             +2.0      0          +5.7       --        0      --        top_signoff.rst (trial, V6 cut pitch)
+TF21    lapis_dpu  ECO             +2.5      0          +5.8       --        0      14,807    top_signoff.rst (TF19 route, V6 arrays)
+TP1     lapis_dpu  placement       -52.8     -4,365     --         --        --     13,712    top_signoff.rst (trial, V6 at floorplan)
+S15     dpu_slice  sign-off        +10.0     0          +6.3       --        0      5,485     slice_signoff.rst (S14 layout rebuilt)
+TS6     lapis_dpu  sign-off        +3.5      0          +1.9       --        0      14,807    top_signoff.rst (TF21, SIGNOFF PASS)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

@@ -99,3 +99,24 @@ check passed at 45,854 um2. This is the run that the top's levels check reads.
    figures: synth_cells=32323 die_area_um2=45854 core_area_um2=44846 cell_area_um2=5485 power_mw=142.56
             period_ns=0.694 setup_slack_ns=0.010022 hold_slack_ns=0.006321
    SIGNOFF PASS dpu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run S15: the slice rebuilt on a new machine
+===========================================
+
+The build folder of a new machine of the same kind started empty, so the slice was built again by
+``make slice slice-route`` at 8 threads from commit 66441ad and given to the whole sign-off run on 6
+cores (``make signoff-level SIGNOFF_CONFIG=dpu_slice``), beside the top's rebuild. The layout came out
+as S14's (cell area 5,485 um2, setup +11.35 ps at SS and hold +9.5 ps at FF in the flow), and the run
+took about 35 minutes. It gave SIGNOFF PASS with S14's figures, and the record check compared all 14
+figures with ``runs/signoff.csv``. This is the run that the top's levels check reads in run TS6.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1111 s
+   PASS  drc          3 of 3 items passed, 1205 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       14 of 14 items passed, 0 s
+   figures: synth_cells=32323 die_area_um2=45854 core_area_um2=44846 cell_area_um2=5485 power_mw=142.56
+            period_ns=0.694 setup_slack_ns=0.010022 hold_slack_ns=0.006321
+   SIGNOFF PASS dpu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -177,3 +177,34 @@ and ``u_slice_7`` setup -4.5 and -1.9 ps at SS). The flat port paths and the sli
 within the spread that a rebuild of the tree brings, so the change is to be taken up together with a
 fix that holds the slices' clock arrival against the top's, and with a whole sign-off run. It was not
 given to sign-off.
+
+Layout TF21: the stack's V6 arrays drawn again on the routed database
+=====================================================================
+
+Layout TF21 is TF19's routed database (commit 754cacd's flow, rebuilt by ``make top-route`` on
+another machine of the same kind at 8 threads: the route stage gave TF19's figures again, +2.49 ps
+setup at SS, +5.8 ps hold at FF, 102,325 cells) taken through the ECO stage of commit 79143d3. That
+stage now draws each V6 array of the core grid's M2 to M7 stacks again after its timing edits:
+39,016 arrays of ``via6_7_544_36_1_8_66_66`` (eight cuts 34 nm apart) became
+``via6_7_544_36_1_6_78_78`` (six cuts 46 nm apart), centred in the same M6 and M7 rectangles.
+
+- A first version kept seven cuts at the 78 nm pitch, which needs M6 3 nm longer at each end of the
+  array. The router's check then found 78,032 rect-only faults on M6: the longer M6 piece and the
+  stack's V5 landing no longer joined into rectangles. With six cuts both metal shapes stay as they
+  were, and the router's check finds no violation.
+- Trial TP1 made the same change to the grid at the floorplan, ahead of placement, and ran the
+  placement stage at 8 threads. The placement was not TF19's: 91,529 cells against 91,389, setup
+  -52.8 ps at SS against -55.5. A change of the grid's cuts ahead of placement therefore moves
+  everything after it, as in trial TF20, and the change is made on the routed database, where it
+  moves no cell and no signal wire. The stack's single V5 cut is unchanged, so the stack carries its
+  current as before.
+- Timing is TF19's: the ECO stage reads +2.49 ps setup at SS and +5.8 ps hold at FF, with 0 router
+  violations.
+
+Before the whole run, the flow's KLayout deck was run by hand, as a diagnosis and not as a check of
+the project, on windows of 10 um cut from TF21's GDS in the way the sign-off command cuts them (every
+shape that touches the window and 0.6 um around it, without the nearest tap that the command adds
+for the latch-up rule). On the first 379 of the spine's 970 windows it found no rule beyond those
+that stock blocks break, apart from ACTIVE.LUP.1, which comes from the missing tap, and M4.W.3 on the
+chirp table's own 96 nm M4 supply pins, which the command counts as the macro abstract's own.
+V6.S.1-2-3, GCUT.AUX.1 and the signal-wire classes of run TS5 were not found.
