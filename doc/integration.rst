@@ -13,13 +13,16 @@ SoC's power layers. The function, floorplan and clocking are given in the Lapis-
 every port and register in the Lapis-DPU interface.
 
 The figures in these notes come from the routed top of run TF18 and the routed slice signed off in runs
-S13 and S14, unless a figure names another run. Run TF18 is the top built by ``make top-route`` from
+S13 to S15, unless a figure names another run. Run TF18 is the top built by ``make top-route`` from
 commit 04a2360, whose ECO stage writes the final database, netlist and parasitics from the routed one.
 With the flow's own extraction it has a worst setup slack of +2.49 ps at SS, a worst hold slack
-of +5.41 ps at FF and no router violation. Run TF19, the layout that is handed off, is TF18's routed
-database taken through the ECO stage of commit 754cacd, which keeps more hold buffers on the paths
-from input ports (+2.49 ps setup at SS, +5.80 ps hold at FF). Its clocks, pins, grid and the clock
-crossing figures below are those of TF18. The design is not signed off. Section 11 lists what is open.
+of +5.41 ps at FF and no router violation. Run TF19 is TF18's routed database taken through the ECO
+stage of commit 754cacd, which keeps more hold buffers on the paths from input ports (+2.49 ps setup
+at SS, +5.80 ps hold at FF). Run TF21, the layout that is handed off, is TF19's routed database taken
+through the ECO stage of commit 79143d3, which also draws the supply grid's V6 arrays at a legal cut
+pitch and moves no cell or signal wire; its timing is TF19's. Its clocks, pins, grid and the clock
+crossing figures below are those of TF18. Both levels give SIGNOFF PASS (slice run S15, top run TS6
+on TF21). Section 11 lists what is open.
 
 2 Hand-off views
 ================
@@ -52,12 +55,13 @@ view holds clock uncertainty, which the SoC's constraints must add. The kit's ta
 (``TAPCELL_ASAP7_75t_R``) has no timing view and links as a black box in both netlists.
 
 ``make own-handoff`` reads the views back with OpenROAD, OpenSTA and KLayout (Lapis-DPU own checks,
-section 7). The views of run TF18 were written by ``make handoff`` at commit dd32df8, in a build whose
-stage stamps all matched that commit, and the check passed every part on them. ``make own-handoff-fault``
-reported each of its five faulty views. The results are given below.
+section 7). In the release run R1 (runs/release_1_0.rst) ``make handoff`` wrote the views of both
+levels from the layouts rebuilt from clean at commit e7837a9 (the slice of S15 and the top of TF21),
+and the check passed every part on them; ``make own-handoff-fault`` reported each of its five faulty
+views. The results are given below; they equal those on the views of run TF18.
 
 ===========================================  ==================================================
-Part                                         Result on the views of run TF18
+Part                                         Result on the views of run R1
 ===========================================  ==================================================
 Abstracts                                    both outlines equal their dies, 528 slice pins and
                                              317 top pins match the routed DEFs
@@ -253,7 +257,7 @@ The static drop limit of 3% per rail is shared between the levels, because their
 slice (4.2 mV at 0.70 V) and 2.4% at the top (16.8 mV). The IR runs count every 256x128 bank at 4 mW and
 every 128x64 memory at 2 mW, all taken as active, and feed the top's grid at the bump points, so the drop
 in the SoC's package and bumps lies outside the 3%. The figures of both levels are given below, the top's
-from its whole sign-off run TS5 on the layout that is handed off (TF19).
+from its whole sign-off run TS6 on the layout that is handed off (TF21).
 
 =========  =====  ======================================  ================================  =====  ====
 Level      Rail   Current at 0.70 V                       Drop                              Share  Run
@@ -261,9 +265,9 @@ Level      Rail   Current at 0.70 V                       Drop                  
 dpu_slice  both   204 mA (142.6 mW on the workload, of    0.39%, worst rail                 0.6%   S13
                   which 130 mW in the memories, an
                   estimate)
-lapis_dpu  VDD    1.73 A (1.21 W in all, the eight        1.80% (12.6 mV) at                2.4%   TS5
+lapis_dpu  VDD    1.73 A (1.21 W in all, the eight        1.80% (12.6 mV) at                2.4%   TS6
                   slices at 142.6 mW each)                ``u_slice_7``
-lapis_dpu  VSS    1.73 A, as VDD                          1.98% (13.9 mV) at                2.4%   TS5
+lapis_dpu  VSS    1.73 A, as VDD                          1.98% (13.9 mV) at                2.4%   TS6
                                                           ``u_slice_1``
 =========  =====  ======================================  ================================  =====  ====
 
@@ -338,22 +342,21 @@ slice's power (130 mW of its 142.6 mW) and every IR figure of section 7.
 11 Open items
 =============
 
-The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels and the
-project's own checks pass. That has not happened. The slice gave SIGNOFF PASS in runs S13 and S14. The
-top's whole sign-off run on the handed-off layout (TF19) is TS5. It passed every check that had finished
-when these notes were written (timing, IR, LVS, the RTL match, equivalence, benches, coverage and
-mutants), and its DRC check, which takes about four hours, had found rules broken that a stock block does
-not break in the windows done. Every open item stands in signoff/pending with its figure and cause, and
-that file is the list that counts. At the time of writing its rows are of the kinds below.
+The design is signed off: the release run R1, one ``make signoff`` with the release bars from a fresh
+clone of commit e7837a9, gave SIGNOFF PASS at both levels and passed every own check (24 steps, none
+failed). Every open item stands in signoff/pending with its figure and cause, and that file is the list
+that counts; none of its rows is an item of the sign-off command. At the time of writing its rows are of
+the kinds below.
 
 * Flow gates of a stage that is judged before a later stage repairs it, such as setup at SS after
   placement and hold at FF after the clock tree.
-* Flat timing across both levels on the top's ``det_`` input ports (-5.6 ps at SS).
-* DRC rules of the top's GDS: the V6 arrays of the grid's via stacks (V6.S.1-2-3) and a few rules on
-  signal wires and in the cell rows.
+* Flat timing across both levels on the top's ``det_`` input ports (-5.6 ps at SS). The top alone meets
+  these paths at sign-off (+3.5 ps); the flat run counts the slices' registers into the mean clock
+  arrival from which the port budgets count, and that reference lies later than the top's own. The
+  hand-off constraints count the budgets from the top's registers alone (section 5).
 
 The items below are open beside that list.
 
-* The levels, goals and record checks of run TS5 had not finished, and its DRC covered 292 of
-  951 windows.
+* ``lite_clk`` reaches the top's registers 80 ps (SS) and 26 ps (FF) after ``clk`` (section 4). The
+  crossings between the two clocks meet their window with +18.7 ps at worst.
 * The top's abstract obstructs the keep-out (section 6).
