@@ -149,7 +149,12 @@ Clock         Corner  Sinks               Min (ps)    Mean (ps)   Max (ps)    Sk
 ============  ======  ==================  ==========  ==========  ==========  ==========
 
 ``lite_clk`` stands 80 ps (SS) and 26 ps (FF) after ``clk`` at the registers, because its tree was
-balanced on placement estimates. The paths between the two clocks have the worst slacks below, timed on
+balanced on placement estimates: the clock tree stage brings it to the ``clk`` registers at the east
+end, next to the register block, which it estimated at 684.3 ps (SS). Routed (layout TF21), those 1,083
+registers are reached at 592.6 ps (SS) and 373.3 ps (FF), so the ``lite_clk`` registers stand 77.6 ps
+and 22.5 ps after them too. The paths from ``clk`` into ``lite_clk`` use that skew: shifted by it alone,
+their setup slack at SS below (+44.4 ps) would become about -33 ps, so the balance needs those paths
+shortened first. The paths between the two clocks have the worst slacks below, timed on
 the hand-off views of run TF18 (the top's netlist and SPEF with the slice's views and the hand-off
 ``func`` constraints, clock uncertainty included). A skew between the two pins moves each figure by its
 amount, so ``lite_clk`` may reach its pin at most 18.7 ps after ``clk`` reaches its own, and at most
@@ -357,6 +362,7 @@ the kinds below.
 
 The items below are open beside that list.
 
-* ``lite_clk`` reaches the top's registers 80 ps (SS) and 26 ps (FF) after ``clk`` (section 4). The
-  crossings between the two clocks meet their window with +18.7 ps at worst.
+* ``lite_clk`` reaches the top's registers 80 ps (SS) and 26 ps (FF) after ``clk``, and 77.6 ps (SS)
+  after the ``clk`` registers at the east end (section 4). The crossings between the two clocks meet
+  their window with +18.7 ps at worst, and the paths from ``clk`` into ``lite_clk`` rely on the skew.
 * The top's abstract obstructs the keep-out (section 6).

@@ -59,3 +59,19 @@ slices then added their 265 ps under each tap as before. The trunk was 26 ps lat
 builder's own tree, so it was not taken into the flow. Lower insertion would need a faster wire to
 the far pairs or a shorter latency inside the slice, and the slice keeps the tree with which it was
 signed off. The clock figures of each later run are given in its own record.
+
+lite_clk against clk on layout TF21
+===================================
+
+The clock tree stage brings ``lite_clk`` to the ``clk`` registers at the east end (x above the die's
+width less 160 um), next to the register block, with a chain of delay buffers at its root, on
+placement estimates: 21 buffers took it from 309.4 ps to 683.9 ps against 684.3 ps for those
+registers (SS). Timed on TF21's final netlist and parasitics (``read_spef`` for each corner), the
+1,083 east-end ``clk`` registers are reached at 592.6 ps (SS) and 373.3 ps (FF) on average, the 199
+``lite_clk`` registers at 670.2 ps and 395.8 ps: the estimate of the east end was 92 ps too late,
+while ``lite_clk``'s own came out within 14 ps. ``lite_clk`` therefore stands 77.6 ps (SS) and
+22.5 ps (FF) after the ``clk`` registers that it was balanced to. The crossing paths meet their window
+(+18.7 ps setup at SS from ``lite_clk`` into ``clk``, +44.4 ps from ``clk`` into ``lite_clk``), but the
+paths from ``clk`` into ``lite_clk`` use the skew: shifted by 77.6 ps alone they would miss by about
+33 ps. Taking the chain down to the routed figure therefore needs those paths shortened first; it was
+not tried, and the item stays open.

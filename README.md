@@ -57,8 +57,10 @@ TS6 gave the same figures); the run column names the record in [runs/runs.rst](r
 
 Open items, in short: flat timing on the `det_` input ports (-5.6 ps at SS), where the flat run's port
 reference, which counts the slices' registers, lies later than the top's own (listed after three
-attempts); `lite_clk` reaches the top's registers 80 ps after `clk` at SS (the crossings meet their
-window with +18.7 ps); and the flow gates of the placement and clock-tree stages, which later stages
+attempts); `lite_clk` reaches the top's registers 80 ps after `clk` at SS, and 77.6 ps after the `clk`
+registers at the east end that it was balanced to on the clock tree stage's estimates (the crossings
+meet their window with +18.7 ps, and the paths from `clk` into `lite_clk` use the skew: balanced, they
+would miss by about 33 ps); and the flow gates of the placement and clock-tree stages, which later stages
 repair. The records of this work are [runs/top_signoff.rst](runs/top_signoff.rst),
 [runs/top_8_setup_closure.rst](runs/top_8_setup_closure.rst) and
 [runs/top_9_power_grid.rst](runs/top_9_power_grid.rst).
