@@ -20,9 +20,11 @@ of +5.41 ps at FF and no router violation. Run TF19 is TF18's routed database ta
 stage of commit 754cacd, which keeps more hold buffers on the paths from input ports (+2.49 ps setup
 at SS, +5.80 ps hold at FF). Run TF21, the layout that is handed off, is TF19's routed database taken
 through the ECO stage of commit 79143d3, which also draws the supply grid's V6 arrays at a legal cut
-pitch and moves no cell or signal wire; its timing is TF19's. Its clocks, pins, grid and the clock
-crossing figures below are those of TF18. Both levels give SIGNOFF PASS (slice run S15, top run TS6
-on TF21). Section 11 lists what is open.
+pitch and moves no cell or signal wire; its timing is TF19's. Run TF22, the layout that is handed
+off, is TF19's routed database taken through the ECO stage of commit 5d29e14, which also takes 4 of
+the 21 delay buffers off ``lite_clk``'s chain (section 4); its flow timing is TF19's. Its ``clk``
+figures, pins and grid are those of TF18, and its ``lite_clk`` and crossing figures are its own. Both
+levels give SIGNOFF PASS (release run R2 on TF22; R1 and TS6 on TF21). Section 11 lists what is open.
 
 2 Hand-off views
 ================
@@ -55,13 +57,13 @@ view holds clock uncertainty, which the SoC's constraints must add. The kit's ta
 (``TAPCELL_ASAP7_75t_R``) has no timing view and links as a black box in both netlists.
 
 ``make own-handoff`` reads the views back with OpenROAD, OpenSTA and KLayout (Lapis-DPU own checks,
-section 7). In the release run R1 (runs/release_1_0.rst) ``make handoff`` wrote the views of both
-levels from the layouts rebuilt from clean at commit e7837a9 (the slice of S15 and the top of TF21),
+section 7). In the release run R2 (runs/release_1_1.rst) ``make handoff`` wrote the views of both
+levels from the layouts rebuilt from clean at commit 5d29e14 (the slice of S15 and the top of TF22),
 and the check passed every part on them; ``make own-handoff-fault`` reported each of its five faulty
-views. The results are given below; they equal those on the views of run TF18.
+views. The results are given below; they equal those on the views of runs R1 and TF18.
 
 ===========================================  ==================================================
-Part                                         Result on the views of run R1
+Part                                         Result on the views of run R2
 ===========================================  ==================================================
 Abstracts                                    both outlines equal their dies, 528 slice pins and
                                              317 top pins match the routed DEFs
@@ -132,8 +134,8 @@ Clock         Period     Shift      Pin          Function
 
 The top's trees are balanced from its pins. For the SoC's registers at the top's ports to be clocked with
 the top's own registers, the SoC's tree must reach each of the top's clock pins earlier than those
-registers by the insertion delay below. The delays are those of the final top after extraction (run
-TF18, eco_clocks.txt). The slices' clock pins are reached 245 ps (SS) ahead of the top's registers, and
+registers by the insertion delay below. The delays are those of the final top after extraction (layout
+TF22, eco_clocks.txt). The slices' clock pins are reached 245 ps (SS) ahead of the top's registers, and
 each slice's own tree adds 265 ps (run S13), so the slices' registers are clocked about 20 ps after the
 top's.
 
@@ -142,29 +144,28 @@ Clock         Corner  Sinks               Min (ps)    Mean (ps)   Max (ps)    Sk
 ============  ======  ==================  ==========  ==========  ==========  ==========
 ``clk``       SS      17,893 registers    573.1       590.6       617.5       44.3
 ``clk``       SS      8 slice clock pins  343.5       345.4       347.2       3.7
-``lite_clk``  SS      199 registers       664.4       670.2       676.3       11.9
+``lite_clk``  SS      199 registers       594.5       600.3       606.4       11.9
 ``clk``       FF      17,893 registers    353.5       370.1       388.4       35.0
 ``clk``       FF      8 slice clock pins  218.0       222.4       227.0       9.0
-``lite_clk``  FF      199 registers       389.4       395.8       403.3       13.9
+``lite_clk``  FF      199 registers       350.4       356.7       364.3       13.9
 ============  ======  ==================  ==========  ==========  ==========  ==========
 
-``lite_clk`` stands 80 ps (SS) and 26 ps (FF) after ``clk`` at the registers, because its tree was
-balanced on placement estimates: the clock tree stage brings it to the ``clk`` registers at the east
-end, next to the register block, which it estimated at 684.3 ps (SS). Routed (layout TF21), those 1,083
-registers are reached at 592.6 ps (SS) and 373.3 ps (FF), so the ``lite_clk`` registers stand 77.6 ps
-and 22.5 ps after them too. The paths from ``clk`` into ``lite_clk`` use that skew: shifted by it alone,
-their setup slack at SS below (+44.4 ps) would become about -33 ps, so the balance needs those paths
-shortened first. The paths between the two clocks have the worst slacks below, timed on
-the hand-off views of run TF18 (the top's netlist and SPEF with the slice's views and the hand-off
+``lite_clk`` stands 9.7 ps after ``clk`` at the registers at SS and 13.4 ps before it at FF. The
+clock tree stage balances it on placement estimates to the ``clk`` registers at the east end, next to
+the register block; routed, those 1,083 registers are reached about 90 ps earlier than estimated, so
+the ECO stage measures both on the extracted wires and takes delay buffers off the end of
+``lite_clk``'s chain (4 of 21 in TF22), which leaves it 7.7 ps after them at SS and 16.6 ps before
+them at FF (592.6 ps and 373.3 ps). The paths between the two clocks have the worst slacks below, timed on
+the hand-off views of run R2 (the top's netlist and SPEF with the slice's views and the hand-off
 ``func`` constraints, clock uncertainty included). A skew between the two pins moves each figure by its
-amount, so ``lite_clk`` may reach its pin at most 18.7 ps after ``clk`` reaches its own, and at most
-44.4 ps before. ``make handoff-crossings`` prints these slacks from the hand-off views.
+amount, so ``lite_clk`` may reach its pin at most 93.2 ps after ``clk`` reaches its own, and at most
+14.5 ps before. ``make handoff-crossings`` prints these slacks from the hand-off views.
 
 =========================  =============  ============  =============  ============
 Paths                      Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 =========================  =============  ============  =============  ============
-``clk`` to ``lite_clk``    +44.4          +84.6         +303.3         +56.0
-``lite_clk`` to ``clk``    +18.7          +188.3        +328.6         +64.9
+``clk`` to ``lite_clk``    +14.5          +149.6        +295.0         +97.4
+``lite_clk`` to ``clk``    +93.2          +152.0        +370.0         +41.8
 =========================  =============  ============  =============  ============
 
 The largest setup skew of ``clk`` in the final top, 306.0 ps, lies between a spine port register
@@ -173,8 +174,8 @@ uncertainty and 31.0 ps of common path credit (eco_skew.txt, with the 5% derate)
 tree makes it up. That of ``lite_clk`` is 49.9 ps. After the clock tree stage, before routing, the
 ``clk`` latency ran from 398.7 ps at ``u_slice_5/clk`` to 752.5 ps at the chirp table's clock pin
 (cts_latency.txt). The timing views carry the insertion as clock tree paths on the ``clk`` and
-``lite_clk`` pins (at SS and no input transition, 515.9 to 611.6 ps for ``clk`` and 638.5 to 672.2 ps
-for ``lite_clk``), so a clock tree tool of the SoC can balance against them.
+``lite_clk`` pins (at SS and no input transition, 515.9 to 611.6 ps for ``clk`` and 569.8 to 601.2 ps
+for ``lite_clk``, views of run R2), so a clock tree tool of the SoC can balance against them.
 
 4.2 Resets
 ----------
@@ -189,7 +190,7 @@ given in the Lapis-DPU interface, section 5 (Resets). Neither reset changes the 
 ==============
 
 The budgets of the top's ports are given below. Each delay counts from the mean clock arrival at the
-top's registers, 590.6 ps for ``clk`` and 670.2 ps for ``lite_clk`` at SS in run TF18. The hand-off SDC
+top's registers, 590.6 ps for ``clk`` and 600.3 ps for ``lite_clk`` at SS (layout TF22). The hand-off SDC
 (``lapis_dpu_func.sdc``) writes every port delay against the register whose arrival lies nearest that
 mean, ``u_map_unit.skid_data[24]$_DFFE_PP_/CLK`` for ``clk`` and ``u_regs.request_wdata[11]$_DFFE_PP_/CLK``
 for ``lite_clk``, so the SoC's registers on the other side of each port must be clocked at that arrival
@@ -262,7 +263,7 @@ The static drop limit of 3% per rail is shared between the levels, because their
 slice (4.2 mV at 0.70 V) and 2.4% at the top (16.8 mV). The IR runs count every 256x128 bank at 4 mW and
 every 128x64 memory at 2 mW, all taken as active, and feed the top's grid at the bump points, so the drop
 in the SoC's package and bumps lies outside the 3%. The figures of both levels are given below, the top's
-from its whole sign-off run TS6 on the layout that is handed off (TF21).
+from its release run R2 on the layout that is handed off (TF22), the same as those of TS6 on TF21.
 
 =========  =====  ======================================  ================================  =====  ====
 Level      Rail   Current at 0.70 V                       Drop                              Share  Run
@@ -270,9 +271,9 @@ Level      Rail   Current at 0.70 V                       Drop                  
 dpu_slice  both   204 mA (142.6 mW on the workload, of    0.39%, worst rail                 0.6%   S13
                   which 130 mW in the memories, an
                   estimate)
-lapis_dpu  VDD    1.73 A (1.21 W in all, the eight        1.80% (12.6 mV) at                2.4%   TS6
+lapis_dpu  VDD    1.73 A (1.21 W in all, the eight        1.80% (12.6 mV) at                2.4%   R2
                   slices at 142.6 mW each)                ``u_slice_7``
-lapis_dpu  VSS    1.73 A, as VDD                          1.98% (13.9 mV) at                2.4%   TS6
+lapis_dpu  VSS    1.73 A, as VDD                          1.98% (13.9 mV) at                2.4%   R2
                                                           ``u_slice_1``
 =========  =====  ======================================  ================================  =====  ====
 
@@ -347,8 +348,8 @@ slice's power (130 mW of its 142.6 mW) and every IR figure of section 7.
 11 Open items
 =============
 
-The design is signed off: the release run R1, one ``make signoff`` with the release bars from a fresh
-clone of commit e7837a9, gave SIGNOFF PASS at both levels and passed every own check (24 steps, none
+The design is signed off: the release run R2, one ``make signoff`` with the release bars from a fresh
+clone of commit 5d29e14, gave SIGNOFF PASS at both levels and passed every own check (24 steps, none
 failed). Every open item stands in signoff/pending with its figure and cause, and that file is the list
 that counts; none of its rows is an item of the sign-off command. At the time of writing its rows are of
 the kinds below.
@@ -362,7 +363,7 @@ the kinds below.
 
 The items below are open beside that list.
 
-* ``lite_clk`` reaches the top's registers 80 ps (SS) and 26 ps (FF) after ``clk``, and 77.6 ps (SS)
-  after the ``clk`` registers at the east end (section 4). The crossings between the two clocks meet
-  their window with +18.7 ps at worst, and the paths from ``clk`` into ``lite_clk`` rely on the skew.
+* ``lite_clk`` reaches its registers 9.7 ps after ``clk`` at SS and 13.4 ps before it at FF (section 4):
+  its delay chain is one set of buffers for both corners, and no count of them meets both closer. The
+  SoC may leave ``lite_clk`` up to 14.5 ps ahead of ``clk`` at the pins.
 * The top's abstract obstructs the keep-out (section 6).

@@ -63,5 +63,7 @@ TP1     lapis_dpu  placement       -52.8     -4,365     --         --        -- 
 S15     dpu_slice  sign-off        +10.0     0          +6.3       --        0      5,485     slice_signoff.rst (S14 layout rebuilt)
 TS6     lapis_dpu  sign-off        +3.5      0          +1.9       --        0      14,807    top_signoff.rst (TF21, SIGNOFF PASS)
 R1      both       release         +3.5      0          +1.9       --        0      14,807    release_1_0.rst (e7837a9, 24 of 24)
+TF22    lapis_dpu  ECO             +2.5      0          +5.8       --        0      14,805    top_7_clock_trunk.rst (lite_clk chain)
+R2      both       release         +3.5      0          +1.9       --        0      14,805    release_1_1.rst (5d29e14, 24 of 24)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

@@ -75,3 +75,35 @@ while ``lite_clk``'s own came out within 14 ps. ``lite_clk`` therefore stands 77
 paths from ``clk`` into ``lite_clk`` use the skew: shifted by 77.6 ps alone they would miss by about
 33 ps. Taking the chain down to the routed figure therefore needs those paths shortened first; it was
 not tried, and the item stays open.
+
+lite_clk balanced in the ECO stage (layout TF22)
+================================================
+
+Layout TF22 is TF21 with one more step in the ECO stage, ahead of the hold-buffer removal: it traces
+the chain of delay buffers from the ``lite_clk`` pin, times the 199 ``lite_clk`` registers and the
+1,083 east-end ``clk`` registers on the routed wires at SS and FF, and takes off the chain's end as
+many buffers as bring the larger of the two corners' differences to its least, counting each buffer
+at the chain's routed stage delay. On TF21's route it measured 77.7 ps (SS) and 22.5 ps (FF) of
+lateness and took off 4 of the 21 buffers. The nets of the removed buffers are routed again with the
+rest of the stage's changes.
+
+=====================================  ==============  ==============
+Figure (final netlist, extracted)      TF21            TF22
+=====================================  ==============  ==============
+``lite_clk`` registers, mean, SS       670.2 ps        600.3 ps
+``lite_clk`` registers, mean, FF       395.8 ps        356.7 ps
+East-end ``clk`` registers, SS / FF    592.6 / 373.3   592.6 / 373.3
+``lite_clk`` after the east end, SS    +77.6 ps        +7.7 ps
+``lite_clk`` after the east end, FF    +22.5 ps        -16.6 ps
+``lite_clk`` after all ``clk``, SS     +79.6 ps        +9.7 ps
+``lite_clk`` after all ``clk``, FF     +25.7 ps        -13.4 ps
+Hold buffers taken off late paths      46              62
+Setup WNS at SS / hold WNS at FF       +2.49 / +5.8    +2.49 / +5.8
+=====================================  ==============  ==============
+
+The buffers' delay is not in the same ratio at SS and FF as the ``clk`` tree's, so no count meets
+both corners: four buffers leave +7.7 ps at SS and -16.6 ps at FF, and three or five would leave
+more at one of them (about 25 ps and 26 ps by the chain's stage delay). The stage's repair on
+extracted wires added or resized no cell (``eco: 0 new or resized cells``), and the flow's setup and
+hold figures did not move. The crossing slacks on TF22's hand-off views are given in the release
+record of run R2.

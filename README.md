@@ -10,58 +10,60 @@ the cube for the angle DSP's read port, and a log-magnitude map summed over the 
 
 ![Routed lapis_dpu](doc/images/lapis_dpu.png)
 
-The routed top (layout TF21, from the committed flow, by `make doc-pictures`): four slices north of the spine
+The routed top (layout TF22, from the committed flow, by `make doc-pictures`): four slices north of the spine
 and four mirrored south, the spine's logic and routing between them, the keep-out of the process and
 temperature monitor (dark square) between the first and second pairs, and the chirp table at the centre.
 
 ## Status
 
-Both levels give SIGNOFF PASS. The slice passed in run S15 (the layout of S14, rebuilt on this machine),
-and the top, rebuilt by `make top-route` from the committed flow (layout TF21: TF19's routed database
-through the ECO stage, which now also draws the supply grid's V6 arrays at a legal pitch), passed its
-first whole sign-off run, TS6, with every check: timing in both modes at SS, TT and FF, IR, DRC, LVS,
-routing, the RTL match, equivalence, benches, coverage, mutants, levels and goals. Its figures are in
-[runs/signoff.csv](runs/signoff.csv).
+Both levels give SIGNOFF PASS. The slice's layout is that of S14, and the top, rebuilt by `make
+top-route` from the committed flow, is layout TF22: TF19's routed database through the ECO stage, which
+draws the supply grid's V6 arrays at a legal pitch, takes `lite_clk`'s delay buffers down to the routed
+`clk` arrival, and takes needless hold buffers off late paths. The recorded figures in
+[runs/signoff.csv](runs/signoff.csv) are those of the sign-off runs S15 and TS6 (on TF21); the release
+run's lie within the record check's 2% of them (the top's cell area 14,805 against 14,806.8 um2, every
+other printed figure equal).
 
-Release 1.0 is commit e7837a9. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that
-commit (run R1, [runs/release_1_0.rst](runs/release_1_0.rst)) rebuilt both levels from clean, gave
+Release 1.1 is commit 5d29e14. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that
+commit (run R2, [runs/release_1_1.rst](runs/release_1_1.rst)) rebuilt both levels from clean, gave
 SIGNOFF PASS under the release bars at both levels, passed every own check on the routed netlists and
-wrote and read back the hand-off views: 24 passed, 0 failed. The figures below are that run's, and equal
-those of S15 and TS6.
+wrote and read back the hand-off views: 24 passed, 0 failed. Release 1.0 (commit e7837a9, run R1,
+[runs/release_1_0.rst](runs/release_1_0.rst)) differs from it only in the ECO stage's step that
+balances `lite_clk`, after which that stage takes 62 hold buffers off late paths instead of 46; every
+figure of the table below is the same in both runs.
 
 The RTL is frozen at commit d2b416a; a later RTL change needs a reason from a report, a review or a
 failing test. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-The figures below come from commit e7837a9 (release run R1 on layout TF21, whose sign-off runs S15 and
-TS6 gave the same figures); the run column names the record in [runs/runs.rst](runs/runs.rst).
+The figures below come from commit 5d29e14 (release run R2 on layout TF22); the run column names the
+record in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.0 ps (sign-off); top +2.5 ps (flow), +3.5 ps (sign-off); flat +4.4 ps between registers, -5.6 ps on port paths (listed) | R1, TF21 |
-| Hold at FF | slack >= 0 | slice +6.3 ps (sign-off); top +5.8 ps (flow), +1.9 ps (sign-off); flat +8.7 ps | R1, TF21 |
-| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | S15, TS6 |
-| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints, met by the top alone at sign-off; flat timing misses the det_ inputs by 5.6 ps | TS6, TF21 |
-| Utilization in the slice | 63% | 63.1% | S15 |
-| Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 and 468,725 um2 (goals check) | S15, TS6 |
-| Channels between slices | at most 12 um | 10.2 um | TF21 |
-| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | S15, TS6 |
-| SLVT share | at most 32% of cells | slice 14.1%, top 16.1% | S15, TF21 |
-| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS | R1 |
-| DRC | no rule beyond a stock block's | none at either level (top: 951 windows of 10 um) | R1 |
-| Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | TS6, full-frame |
-| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists | own-latency (R1) |
-| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight, worst setup +9.0 ps, hold +9.1 ps | own-slice-budgets (R1) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | written by `make handoff` and read back by `make own-handoff` (PASS) | R1 |
+| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.0 ps (sign-off); top +2.5 ps (flow), +3.5 ps (sign-off); flat +4.4 ps between registers, -5.6 ps on port paths (listed) | R2, TF22 |
+| Hold at FF | slack >= 0 | slice +6.3 ps (sign-off); top +5.8 ps (flow), +1.9 ps (sign-off); flat +8.7 ps | R2, TF22 |
+| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | R2 |
+| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints, met by the top alone at sign-off; flat timing misses the det_ inputs by 5.6 ps | R2 |
+| Utilization in the slice | 63% | 63.1% | R2 |
+| Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 and 468,725 um2 (goals check) | R2 |
+| Channels between slices | at most 12 um | 10.2 um | TF22 |
+| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | R2 |
+| SLVT share | at most 32% of cells | slice 14.1%, top 16.1% (14.6% over the whole design) | own-slvt (R2), TF22 |
+| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS | R2 |
+| DRC | no rule beyond a stock block's | none at either level (top: 951 windows of 10 um) | R2 |
+| Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | R2 |
+| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists | own-latency (R2) |
+| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight, worst setup +9.0 ps, hold +9.1 ps | own-slice-budgets (R2) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | written by `make handoff` and read back by `make own-handoff` (PASS) | R2 |
 | Cells | about 310,000 | 325,238 synthesized at L = 4 | S1, T1 |
 | CI time | 30 minutes | 24.8 minutes (1,488 s) for the last landing's CI run | CI |
 
 Open items, in short: flat timing on the `det_` input ports (-5.6 ps at SS), where the flat run's port
 reference, which counts the slices' registers, lies later than the top's own (listed after three
-attempts); `lite_clk` reaches the top's registers 80 ps after `clk` at SS, and 77.6 ps after the `clk`
-registers at the east end that it was balanced to on the clock tree stage's estimates (the crossings
-meet their window with +18.7 ps, and the paths from `clk` into `lite_clk` use the skew: balanced, they
-would miss by about 33 ps); and the flow gates of the placement and clock-tree stages, which later stages
-repair. The records of this work are [runs/top_signoff.rst](runs/top_signoff.rst),
+attempts); and the flow gates of the placement and clock-tree stages, which later stages repair.
+`lite_clk` now reaches its registers 9.7 ps after `clk` at SS and 13.4 ps before it at FF; the ECO
+stage sets its delay chain on the routed wires, and no count of buffers meets both corners closer
+([runs/top_7_clock_trunk.rst](runs/top_7_clock_trunk.rst)). The records of this work are [runs/top_signoff.rst](runs/top_signoff.rst),
 [runs/top_8_setup_closure.rst](runs/top_8_setup_closure.rst) and
 [runs/top_9_power_grid.rst](runs/top_9_power_grid.rst).
 
