@@ -296,11 +296,8 @@ signoff:
 	@for check in $(OWN_HANDOFF); do \
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check; \
 	done
-	@echo; echo "Sign-off summary"; cat $(SIGNOFF_RESULTS)
-	@passed=$$(grep -c ' PASS ' $(SIGNOFF_RESULTS) || true); \
-	 failed=$$(grep -c ' FAIL ' $(SIGNOFF_RESULTS) || true); \
-	 echo "$$passed passed, $$failed failed"; \
-	 test "$$failed" -eq 0
+	@echo; echo "Sign-off summary"
+	@.ci/step.sh --summary $(SIGNOFF_RESULTS)
 
 # One sign-off run, which passes on SIGNOFF PASS only: OPEN leaves items on
 # the pending list, and a design with open items is not signed off.

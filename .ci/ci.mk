@@ -1,10 +1,11 @@
 # ============================================================================
 # ci.mk : the test command of the README, as CI runs it
 # ============================================================================
-# make test      every step below, then 'N passed, N failed'
+# make test      every step below, then 'N passed, N listed, N failed'
 # The steps run in lanes, one after another, and the lanes run side by side.
-# Each step records PASS or FAIL; a failed step does not stop the later ones,
-# but the run exits non-zero.
+# Each step records PASS, LISTED or FAIL. LISTED is a pass on rows of
+# signoff/pending, whose keys stand below the step's line. A failed step does
+# not stop the later ones, but the run exits non-zero.
 
 SIGNOFF  ?= signoff
 PYTHON   ?= /usr/bin/python3
@@ -55,6 +56,27 @@ flow-gate-fault:
 	  echo "flow gate passed a faulty stage report"; exit 1; \
 	else echo "flow gate failed on the faulty stage report, as it must"; fi
 
+# ---- Step table -------------------------------------------------------------
+# Fake steps that print a listed miss of a scratch pending list: the one that
+# exits 0 must be recorded LISTED, the one that exits 1 FAIL, and a listed
+# line without its figure must fail.
+STEP_FAULT_DIR = $(CI_DIR)/step-fault
+STEP_FAULT     = STEP_PENDING=$(STEP_FAULT_DIR)/pending .ci/step.sh $(STEP_FAULT_DIR)/results.txt
+
+step-fault:
+	@rm -rf $(STEP_FAULT_DIR)
+	@mkdir -p $(STEP_FAULT_DIR)
+	@echo "own-step.setup_SS  -1.0 ps" > $(STEP_FAULT_DIR)/pending
+	@$(STEP_FAULT) exit-0 sh -c 'echo "LISTED own-step.setup_SS -1.0"' > /dev/null
+	@$(STEP_FAULT) exit-1 sh -c 'echo "LISTED own-step.setup_SS -1.0"; exit 1' > /dev/null
+	@$(STEP_FAULT) no-figure sh -c 'echo "LISTED own-step.setup_SS"' > /dev/null
+	@if grep -q '^exit-0  *LISTED ' $(STEP_FAULT_DIR)/results.txt \
+	   && grep -qx '    listed: own-step.setup_SS' $(STEP_FAULT_DIR)/results.txt \
+	   && grep -q '^exit-1  *FAIL ' $(STEP_FAULT_DIR)/results.txt \
+	   && grep -q '^no-figure  *FAIL ' $(STEP_FAULT_DIR)/results.txt; then \
+	  echo "step table: LISTED on exit 0, FAIL on exit 1 and on a line without a figure, as it must"; \
+	else echo "step table recorded a listed step wrongly (see $(STEP_FAULT_DIR)/results.txt)"; exit 1; fi
+
 # ---- Function ---------------------------------------------------------------
 test-function:
 	@$(STEP) lock                  $(SIGNOFF) lock
@@ -66,6 +88,7 @@ test-function:
 # The RTL benches share build/checks/rtl/top.f, so they stay in one lane.
 test-sources:
 	@$(STEP) flow-gate-fault       $(CI_MAKE) flow-gate-fault
+	@$(STEP) step-fault            $(CI_MAKE) step-fault
 	@$(STEP) reset-x               $(CI_MAKE) own-reset-x
 	@$(STEP) reset-x-fault         $(CI_MAKE) own-reset-x-fault
 	@$(STEP) latency               $(CI_MAKE) own-latency
@@ -138,7 +161,7 @@ test-flat: test-top
 # The results are listed in the order below, whichever lane ran them. A step
 # that left no line fails.
 CI_STEPS = lock model slice-function top-function \
-           flow-gate-fault slice-flow slice-place-gate slice-cts-gate slice-route-gate \
+           flow-gate-fault step-fault slice-flow slice-place-gate slice-cts-gate slice-route-gate \
            slice-scan slice-scan-fault slice-floorplan-check floorplan-check-fault slice-early \
            top-flow top-place-gate top-cts-gate top-route-gate top-eco-gate top-scan top-scan-fault \
            top-floorplan-check top-early slice-equiv top-equiv equiv-fault \
@@ -153,17 +176,8 @@ test:
 	@mkdir -p $(CI_DIR)/logs
 	@touch $(RESULTS)
 	@$(MAKE) --no-print-directory -j $(CI_LANES) test-lanes || echo "a lane stopped before its last step"
-	@printf '%s\n' $(CI_STEPS) > $(CI_DIR)/steps.txt
-	@for step in $(CI_STEPS); do \
-	   grep "^$$step " $(RESULTS) || printf '%-28s FAIL (no result)\n' $$step; \
-	 done > $(RESULTS).sorted
-	@awk 'NR == FNR { listed[$$1]; next } !($$1 in listed)' $(CI_DIR)/steps.txt $(RESULTS) >> $(RESULTS).sorted
-	@mv $(RESULTS).sorted $(RESULTS)
-	@echo; echo "Results"; cat $(RESULTS)
-	@passed=$$(grep -c ' PASS ' $(RESULTS) || true); \
-	 failed=$$(grep -c ' FAIL ' $(RESULTS) || true); \
-	 echo "$$passed passed, $$failed failed"; \
-	 test "$$failed" -eq 0
+	@echo; echo "Results"
+	@.ci/step.sh --summary $(RESULTS) $(CI_STEPS)
 
 .PHONY: test test-lanes test-function test-sources test-slice test-top test-slice-checks test-top-early
-.PHONY: test-netlists test-flat ci-top-place flow-gate flow-gate-fault
+.PHONY: test-netlists test-flat ci-top-place flow-gate flow-gate-fault step-fault

@@ -8,7 +8,8 @@ Reads BUILD_DIR/LEVEL/STAGE_checks.txt and STAGE_figures.txt and fails on any
 count above zero or negative slack that the pending list does not name under
 the key flow.LEVEL.STAGE.ITEM (items: the check's key, or setup_wns_CORNER and
 hold_wns_CORNER for slack). A missing file, a missing key, an unreadable line
-or a value of -1 fails.
+or a value of -1 fails. A listed miss is printed as "LISTED KEY FIGURE", the
+form that the CI and sign-off step tables count.
 
 Hold is judged from the clock tree on. Before it, clocks are ideal and the
 hold figure only foretells what the clock tree stage repairs, so the gate of
@@ -65,7 +66,10 @@ def main(argv):
         key = f"flow.{level}.{stage}.{item}"
         if not bad:
             return
-        (listed if key in pending else misses).append(f"{key}: {text}")
+        if key in pending:
+            listed.append(f"{key} {text}")
+        else:
+            misses.append(f"{key}: {text}")
 
     try:
         checks = read_pairs(build / level / f"{stage}_checks.txt")
@@ -103,7 +107,7 @@ def main(argv):
         judge(item, slack < 0.0, f"{slack:.2f} ps")
 
     for line in listed:
-        print(f"listed {line}")
+        print(f"LISTED {line}")
     for line in misses:
         print(f"FAIL {line}")
     print(f"{'FAIL' if misses else 'PASS'} {level} {stage}: {len(misses)} unlisted misses, {len(listed)} listed")

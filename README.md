@@ -76,11 +76,11 @@ cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N failed` |
+| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N listed, N failed`, where a listed step passed only on rows of signoff/pending, whose keys stand below it |
 | `make slice`, `make top-route` | the slice through routing and its views; the top through routing and GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make own-handoff` | the hand-off views read back as the SoC team reads them ([tests/own/README.rst](tests/own/README.rst), section 7) |
-| `make signoff` | both levels rebuilt from clean, the sign-off command on each, the own checks, and the hand-off views written and read back; `SIGNOFF_FLAGS=--release` applies the release bars, as in run R1 |
+| `make signoff` | both levels rebuilt from clean, the sign-off command on each, the own checks, and the hand-off views written and read back, with the same step table in `build/signoff/results.txt`; `SIGNOFF_FLAGS=--release` applies the release bars, as in run R1 |
 | `make full-frame` | the 128 x 128 frame through the top bench |
 
 ## Contents
