@@ -142,6 +142,12 @@ endef
 $(B_SLICE)/views.stamp: $(B_SLICE)/views.hash | $(B_SLICE)/final.odb
 	$(call write_views,$(SLICE))
 
+# Mean clock arrival at the slice's registers by corner and pin slew, from
+# its extraction, which the top's clock tree balances against
+$(eval $(call stamp,$(SLICE),insertion,$(B_SLICE)/route.hash flow/common/handoff/insertion.tcl,))
+$(B_SLICE)/insertion.txt: $(B_SLICE)/insertion.hash | $(B_SLICE)/final.odb
+	$(STAGE_ENV) LEVEL=$(SLICE) $(PNR_RUN) $(PNR_LOG) $(B_SLICE)/logs/insertion.log flow/common/handoff/insertion.tcl > /dev/null
+
 # ---- Top --------------------------------------------------------------------
 # The top's stage rules ($(B_TOP)/synth.v, floorplan.odb, place.odb) come
 # with its scripts.

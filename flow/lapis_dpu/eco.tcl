@@ -6,14 +6,18 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $level_dir clock_report.tcl]
 
 read_db [file join $build_dir route.odb]
+
+# Parasitics ahead of the constraints, so that the port delays count from
+# the register nearest the mean clock arrival on the extracted wires, as in
+# sign-off
+foreach corner $corners {
+  read_spef -corner $corner [file join $build_dir route_$corner.spef]
+}
 set ::clock_tree_built 1
 read_sdc [file join $level_dir func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach corner $corners {
-  read_spef -corner $corner [file join $build_dir route_$corner.spef]
-}
 report_place_figures $build_dir eco_before $corners
 
 set block [ord::get_db_block]
@@ -28,72 +32,7 @@ foreach inst [$block getInsts] {
 # The router follows the edits and the legalizer's moves from here on.
 global_route -start_incremental
 
-# ---- lite_clk against clk at the east end -----------------------------------
-# The clock tree stage brings lite_clk to the clk registers at the east end
-# with a chain of delay buffers at its root, on placement estimates. Routed,
-# those clk registers are reached about 90 ps earlier than estimated, while
-# lite_clk comes out near its estimate (layout TF21: 77.6 ps late at SS and
-# 22.5 ps at FF). Buffers are taken off the chain's end, next to the tree,
-# as many as bring the larger of the two corners' differences to its least,
-# counting each buffer at the chain's routed stage delay at that corner. The paths that
-# cross between the two clocks are then repaired with the rest below.
 set rerouted {}
-set east_edge [expr {[[$block getDieArea] xMax] / double($dbu) - 160}]
-set east_pins {}
-foreach pin [register_clock_pins clk] {
-  lassign [[$block findInst [get_full_name [$pin instance]]] getLocation] x y
-  if {$x / double($dbu) > $east_edge} { lappend east_pins $pin }
-}
-set lite_pins [register_clock_pins lite_clk]
-set chain {}
-set net [[$block findBTerm lite_clk] getNet]
-while 1 {
-  set next ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match lite_clk_delay_* [$inst getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
-      set next $inst
-    }
-  }
-  if {$next eq ""} break
-  lappend chain $next
-  set net [[$next findITerm Y] getNet]
-}
-if {[llength $chain] == 0} { error "eco: lite_clk has no delay chain" }
-set lateness [dict create]
-foreach corner {SS FF} {
-  dict set lateness $corner [expr {[lindex [arrival_figures $lite_pins $corner] 2] - [lindex [arrival_figures $east_pins $corner] 2]}]
-}
-# Each buffer off the chain takes away one stage of a buffer driving the
-# next, since a buffer of the chain still drives the tree, so a stage counts
-# at the chain's mean stage delay up to its last buffer.
-set chain_first [get_pins [get_full_name [lindex $chain 0]]/A]
-set chain_last  [get_pins [get_full_name [lindex $chain end]]/A]
-set stage [dict create]
-foreach corner {SS FF} {
-  dict set stage $corner [expr {([clock_arrival_at $chain_last $corner] - [clock_arrival_at $chain_first $corner]) / max(1, [llength $chain] - 1)}]
-}
-set best_count 0
-set best_miss [tcl::mathfunc::max {*}[lmap corner {SS FF} { expr {abs([dict get $lateness $corner])} }]]
-for {set count 1} {$count < [llength $chain]} {incr count} {
-  set miss [tcl::mathfunc::max {*}[lmap corner {SS FF} {
-    expr {abs([dict get $lateness $corner] - $count * [dict get $stage $corner])}
-  }]]
-  if {$miss < $best_miss} { set best_count $count; set best_miss $miss }
-}
-puts [format "eco: lite_clk %.1f ps (SS) and %.1f ps (FF) after clk at the east end; %d of %d delay buffers off leave %.1f ps" \
-  [dict get $lateness SS] [dict get $lateness FF] $best_count [llength $chain] $best_miss]
-if {$best_count > 0} {
-  set taken {}
-  foreach inst [lrange $chain end-[expr {$best_count - 1}] end] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { lappend rerouted [$net getName] }
-    }
-    lappend taken [$inst getName]
-  }
-  remove_buffers {*}$taken
-}
 
 # ---- Hold buffers on late paths ---------------------------------------------
 # Hold repair ahead of routing works on estimated wires and clock arrivals,
@@ -330,6 +269,19 @@ report_place_figures $build_dir eco $corners
 set_case_analysis 0 [get_ports scan_en]
 report_stage_checks $build_dir eco $sdc_files $drc_report
 report_clock_figures [file join $build_dir eco_clocks.txt] {clk lite_clk} $corners
+report_clock_groups [file join $build_dir eco_clock_groups.txt] $corners
+
+# ---- Clock balance ----------------------------------------------------------
+# The clock tree stage sets lite_clk's root on estimates. Routed and
+# extracted, its registers must stay within 10 ps of the clk registers that
+# they exchange data with, at SS and at FF, or the layout is not taken.
+read_slice_insertion [file join $slice_dir insertion.txt]
+set balance [report_clock_balance [file join $build_dir eco_clock_balance.txt] $corners]
+dict for {corner figures} $balance {
+  lassign $figures slices lite
+  puts [format "eco: %s, slices' registers %+.1f ps from the top's, lite_clk %+.1f ps from its clk registers" $corner $slices $lite]
+  if {abs($lite) > 10} { error [format "eco: lite_clk lies %+.1f ps from its clk registers at %s, more than 10 ps" $lite $corner] }
+}
 report_clock_skew -digits 1 > [file join $build_dir eco_skew.txt]
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir eco_setup_SS.txt]
 report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir eco_hold_FF.txt]

@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $level_dir clock_report.tcl]
 
 read_db [file join $build_dir grt.odb]
+
+# Estimates on the global routes ahead of the constraints, so that the port
+# delays count from the register nearest the mean clock arrival on them
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc [file join $level_dir func.sdc]
 unset_case_analysis [get_ports scan_en]
@@ -68,6 +72,9 @@ report_place_figures $build_dir route $corners
 set_case_analysis 0 [get_ports scan_en]
 report_stage_checks $build_dir route $sdc_files [file join $build_dir route_drc.rpt]
 report_clock_figures [file join $build_dir route_clocks.txt] {clk lite_clk} $corners
+report_clock_groups [file join $build_dir route_clock_groups.txt] $corners
+read_slice_insertion [file join $slice_dir insertion.txt]
+report_clock_balance [file join $build_dir route_clock_balance.txt] $corners
 report_clock_skew -digits 1 > [file join $build_dir route_skew.txt]
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir route_setup_SS.txt]
 report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 -group_path_count 5 > [file join $build_dir route_hold_FF.txt]

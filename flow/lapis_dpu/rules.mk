@@ -12,9 +12,9 @@ TOP_HOOKS    = tools/pnr_top.tcl
 export PNR_TOP_HOOKS = $(CURDIR)/$(TOP_HOOKS)
 
 $(eval $(call stamp,$(TOP),synth,$(TOP_SYNTH_IN),$(LIB_FILES_SS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE)))
-$(eval $(call stamp,$(TOP),floorplan,$(B_TOP)/synth.hash $(FLOW_COMMON) $(TOP_STAGES),))
+$(eval $(call stamp,$(TOP),floorplan,$(B_TOP)/synth.hash $(FLOW_COMMON) $(TOP_STAGES) $(B_SLICE)/insertion.hash flow/$(TOP)/slice_layout_view.tcl,))
 $(eval $(call stamp,$(TOP),place,$(B_TOP)/floorplan.hash $(addprefix flow/$(TOP)/,place.tcl func.sdc shift.sdc),))
-$(eval $(call stamp,$(TOP),cts,$(B_TOP)/place.hash flow/$(TOP)/cts.tcl tools/pnr_options.tcl,))
+$(eval $(call stamp,$(TOP),cts,$(B_TOP)/place.hash flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl tools/pnr_options.tcl $(B_SLICE)/insertion.hash,))
 $(eval $(call stamp,$(TOP),grt,$(B_TOP)/cts.hash flow/$(TOP)/grt.tcl,))
 $(eval $(call stamp,$(TOP),route,$(B_TOP)/grt.hash flow/$(TOP)/route.tcl,))
 $(eval $(call stamp,$(TOP),gds,$(B_TOP)/eco.hash flow/common/gds_merge.py flow/$(TOP)/rules.mk $(wildcard $(B_SLICE)/final.gds),$(GDS_FILES)))
@@ -30,9 +30,17 @@ $(B_TOP)/synth.v: $(B_TOP)/synth.hash | $(B_SLICE)/views.stamp
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTH_RUN) > $(B_TOP)/logs/synth.log 2>&1 || { tail -20 $(B_TOP)/logs/synth.log; exit 1; }
 
+# ---- Slice view of the layout stages ----------------------------------------
+# The slice's timing view with the clock tree paths of its clock pin set to
+# the mean arrival at its registers, which the top's tree balances against
+TOP_SLICE_VIEWS = $(foreach corner,SS FF,$(B_TOP)/$(SLICE)_layout_$(corner).lib)
+$(B_TOP)/$(SLICE)_layout_%.lib: $(B_SLICE)/views.stamp $(B_SLICE)/insertion.txt flow/$(TOP)/slice_layout_view.tcl
+	@mkdir -p $(@D)
+	tclsh flow/$(TOP)/slice_layout_view.tcl $(B_SLICE)/$(SLICE)_$*.lib $(B_SLICE)/insertion.txt $* $@
+
 # ---- Floorplan and placement ------------------------------------------------
 # The floorplan also writes the bump map, $(TOP).bumps.toml.
-$(B_TOP)/floorplan.odb: $(B_TOP)/floorplan.hash | $(B_TOP)/synth.v
+$(B_TOP)/floorplan.odb: $(B_TOP)/floorplan.hash | $(B_TOP)/synth.v $(TOP_SLICE_VIEWS)
 	$(STAGE_ENV) $(PNR_RUN) $(PNR_LOG) $(B_TOP)/logs/floorplan.log flow/$(TOP)/floorplan.tcl > /dev/null
 
 # place.def is the placed layout for the early sign-off run.

@@ -13,11 +13,6 @@ foreach file [glob -directory [file join $flow_dir common] *.tcl] {
   if {[file tail $file] ne "check_floorplan.tcl"} { source $file }
 }
 
-# Settings and steps of the layout tool's own for this level
-if {[info exists ::env(PNR_TOP_HOOKS)] && $::env(PNR_TOP_HOOKS) ne ""} {
-  source $::env(PNR_TOP_HOOKS)
-}
-
 # ---- Libraries --------------------------------------------------------------
 # The slice enters as its abstract and its timing views, one per corner.
 read_lef $::env(TECH_LEF)
@@ -27,15 +22,20 @@ read_lef [file join $slice_dir $slice.lef]
 # ---- Corners ----------------------------------------------------------------
 # SS for setup, FF for hold. The chirp table has a typical view only, read at
 # both corners under the SDC's 10% derate. A session that writes timing views
-# loads one corner only.
+# loads one corner only, and the slice's own view. The layout stages read
+# the slice's view with the mean register arrival as its clock tree paths.
 set corners {SS FF}
-if {[info exists ::env(VIEW_CORNER)]} { set corners [list $::env(VIEW_CORNER)] }
+set slice_view [file join $build_dir ${slice}_layout_%s.lib]
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER)]
+  set slice_view [file join $slice_dir ${slice}_%s.lib]
+}
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [concat $::env(LIB_FILES_$corner) $::env(SRAM_LIBS)] {
     read_liberty -corner $corner $lib
   }
-  read_liberty -corner $corner [file join $slice_dir ${slice}_$corner.lib]
+  read_liberty -corner $corner [format $slice_view $corner]
 }
 
 # ---- Layers -----------------------------------------------------------------
@@ -53,6 +53,13 @@ set route_adjustments {M2 0.5 M3-M7 0.2}
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 # The clock trunk runs on M5 to M7, not at the platform's mean of all layers.
 set_wire_rc -clock -layer M5
+set extraction_rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+
+# Settings and steps of the layout tool's own for this level. They come
+# after the RC values, which they may replace.
+if {[info exists ::env(PNR_TOP_HOOKS)] && $::env(PNR_TOP_HOOKS) ne ""} {
+  source $::env(PNR_TOP_HOOKS)
+}
 
 # ---- Cells ------------------------------------------------------------------
 set site          asap7sc7p5t
