@@ -9,6 +9,13 @@
 # setup repair and places again on new logic.
 set_effort high
 
+# ---- Estimates --------------------------------------------------------------
+# Estimates of wire delay follow the extraction rules instead of the
+# one-layer values of set_wire_rc. With clock wires taken at M5's values the
+# clock tree stage put the top's registers 90 ps later at SS than routing
+# and extraction did, and balanced the slices and lite_clk on that.
+set_extraction_rules_file $extraction_rules
+
 # ---- Repair on extracted parasitics -----------------------------------------
 # Setup and hold at both corners. Each round is routed again and kept only if
 # it gains; -all_gains also takes small gains and reroutes late nets that go
