@@ -24,14 +24,21 @@ handoff_env = HANDOFF_VIEWS=$(1) HANDOFF_OUT=$(2) HANDOFF_TOLERANCE=$(HANDOFF_TO
               HANDOFF_COMPARE="SS FF" HANDOFF_SDC=flow/$(SLICE)/func.sdc
 handoff_sta  = timeout $(HANDOFF_TIMEOUT) $(STA) -no_init -exit $(OWN)/handoff_timing.tcl
 
+# The top's abstract is also checked against the keep-out and the supply
+# straps, since the SoC places it.
+# $(call handoff_abstract_top,VIEWS,OUT)
+define handoff_abstract_top
+HANDOFF_LEVEL=$(TOP) HANDOFF_DEF=$(HANDOFF_TOP_DEF) HANDOFF_BLOCKS=$(SLICE) HANDOFF_SOC=1 $(handoff_env) \
+  timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) $(OWN)/handoff_abstract.tcl \
+  > $(2)/abstract_$(TOP).log 2>&1
+endef
+
 define handoff_sessions
 rm -rf $(2); mkdir -p $(2); \
 HANDOFF_LEVEL=$(SLICE) HANDOFF_DEF=$(HANDOFF_SLICE_DEF) HANDOFF_BLOCKS= $(handoff_env) \
   timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) $(OWN)/handoff_abstract.tcl \
   > $(2)/abstract_$(SLICE).log 2>&1; \
-HANDOFF_LEVEL=$(TOP) HANDOFF_DEF=$(HANDOFF_TOP_DEF) HANDOFF_BLOCKS=$(SLICE) $(handoff_env) \
-  timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) $(OWN)/handoff_abstract.tcl \
-  > $(2)/abstract_$(TOP).log 2>&1; \
+$(call handoff_abstract_top,$(1),$(2)); \
 for corner in SS FF; do \
   HANDOFF_STEP=netlist HANDOFF_LEVEL=$(SLICE) HANDOFF_CORNER=$$corner $(handoff_env) $(handoff_sta) \
     > $(2)/netlist_$(SLICE)_$$corner.log 2>&1; \
@@ -89,7 +96,10 @@ own-handoff:
 # slow clock-to-output in the fast view), the top's abstract 4 um too low,
 # driving cells of a library that no corner has in the top's constraints,
 # and the slice's GDS in place of the top's. The other files are links.
+# A sixth fault, the top's abstract obstructed over the keep-out, needs a
+# second copy of that file, which the top's abstract session reads alone.
 HANDOFF_FAULT = $(HANDOFF_CHECKS)/fault
+HANDOFF_KEEPOUT_FAULT = $(HANDOFF_FAULT)/keepout
 HANDOFF_FAULT_KEYS = outline.$(TOP) read.$(SLICE)_SS accuracy.FF sdc.$(TOP)_func_TT \
                      gds.top_cell gds.outline gds.top_placements gds.slices
 
@@ -119,7 +129,16 @@ own-handoff-fault:
 	@for key in $(HANDOFF_FAULT_KEYS); do \
 	  grep -q "^FAIL   $$key " $(HANDOFF_FAULT)/verdict.txt || { echo "hand-off check did not report $$key"; exit 1; }; \
 	done
-	@echo "hand-off check failed on each of the five faulty views, as it must"
+	@mkdir -p $(HANDOFF_KEEPOUT_FAULT)/views/$(SLICE) $(HANDOFF_KEEPOUT_FAULT)/views/$(TOP) $(HANDOFF_KEEPOUT_FAULT)/run
+	@ln -s $(abspath $(HANDOFF_VIEWS))/$(SLICE)/$(SLICE).lef $(HANDOFF_KEEPOUT_FAULT)/views/$(SLICE)/
+	@awk -f $(OWN)/faults/abstract_keepout_closed.awk $(abspath $(HANDOFF_VIEWS))/$(TOP)/$(TOP).lef \
+	  > $(HANDOFF_KEEPOUT_FAULT)/views/$(TOP)/$(TOP).lef
+	@$(call handoff_abstract_top,$(abspath $(HANDOFF_KEEPOUT_FAULT)/views),$(HANDOFF_KEEPOUT_FAULT)/run); true
+	@result=$(HANDOFF_KEEPOUT_FAULT)/run/abstract_$(TOP).txt; \
+	grep -q DONE $$result 2>/dev/null || { echo "FAIL   abstract_$(TOP) did not finish (see $(HANDOFF_KEEPOUT_FAULT)/run)"; exit 1; }; \
+	grep '^FAIL' $$result; \
+	grep -q "^FAIL   keepout.$(TOP) " $$result || { echo "hand-off check did not report keepout.$(TOP)"; exit 1; }
+	@echo "hand-off check failed on each of the six faulty views, as it must"
 
 handoff-verdict:
 	$(call handoff_verdict,$(HANDOFF_RUN))
