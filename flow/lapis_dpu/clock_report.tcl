@@ -117,9 +117,11 @@ proc report_clock_groups {file corners} {
 proc read_slice_insertion {path} {
   set in [open $path]
   set ::slice_insertion [dict create]
+  set ::slice_insertion_late [dict create]
   foreach line [lrange [split [string trim [read $in]] \n] 1 end] {
-    lassign $line corner slew count mean
+    lassign $line corner slew count mean min max late
     dict lappend ::slice_insertion $corner [list $slew $mean]
+    if {$late ne ""} { dict lappend ::slice_insertion_late $corner [list $slew $late] }
   }
   close $in
   foreach corner {SS FF} {
@@ -127,8 +129,8 @@ proc read_slice_insertion {path} {
   }
 }
 
-proc slice_insertion_at {corner slew} {
-  set points [dict get $::slice_insertion $corner]
+# Linear between the figures at the slews on either side
+proc insertion_between {points slew} {
   set low [lindex $points 0]
   foreach high [lrange $points 1 end] {
     if {$slew <= [lindex $high 0] || $high eq [lindex $points end]} {
@@ -138,6 +140,16 @@ proc slice_insertion_at {corner slew} {
     }
     set low $high
   }
+}
+
+proc slice_insertion_at {corner slew} {
+  insertion_between [dict get $::slice_insertion $corner] $slew
+}
+
+# The same for the late arrivals under the constraints' derates
+proc slice_late_insertion_at {corner slew} {
+  if {![dict exists $::slice_insertion_late $corner]} { error "clock report: the slice's insertion has no late $corner figures" }
+  insertion_between [dict get $::slice_insertion_late $corner] $slew
 }
 
 # Mean arrival at a slice's registers through its clock pin

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $level_dir clock_report.tcl]
+source [file join $level_dir budgets.tcl]
 
 read_db [file join $build_dir route.odb]
 
@@ -33,6 +34,18 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set rerouted {}
+
+# ---- Slice port budgets -----------------------------------------------------
+# The slice's budgets become targets of this stage (budgets.tcl): maximum
+# delays into the slice's inputs, taken back before the final reports, and
+# delay buffers on outputs whose hold share is short. The guards cover the
+# wire inside the slice up to its first cells, which this session does not
+# see (3 ps on the routed layout of TF23).
+read_slice_insertion [file join $slice_dir insertion.txt]
+read_slice_budgets [file join $flow_dir $slice func.sdc]
+puts "eco: [constrain_slice_input_budgets 6.0] slice inputs limited to their budgets"
+puts "eco: [llength [slice_input_budget_misses]] slice inputs over their budgets before repair"
+puts "eco: [repair_slice_output_budgets $corners 3.0 30.0 BUFx2_ASAP7_75t_R 3] delay buffers on slice outputs short of their hold budget"
 
 # ---- Hold buffers on late paths ---------------------------------------------
 # Hold repair ahead of routing works on estimated wires and clock arrivals,
@@ -189,6 +202,12 @@ if {[info commands routed_repair] ne ""} {
 } else {
   puts "eco: no repair on extracted parasitics in this tool"
 }
+set misses [slice_input_budget_misses]
+puts "eco: [llength $misses] slice inputs over their budgets after repair"
+set out [open [file join $build_dir eco_input_budgets.txt] a]
+foreach miss $misses { puts $out [format "over budget: %-34s %8.1f" {*}$miss] }
+close $out
+release_slice_input_budgets
 # ---- Supply grid: V6 spacing -------------------------------------------------
 # The core grid's rails reach the M7 straps by via stacks from M2, whose V6
 # arrays pdngen draws with eight cuts 34 nm apart, where the V6 spacing rule
