@@ -229,9 +229,23 @@ DEF holds a placement blockage and routing blockages on M1 to M7 there, and rows
 M7 are cut round it. M8 and M9 carry no signal wire anywhere on the die, and only the top's M8 and M9 power
 straps (section 7) pass over the keep-out.
 
-Note that the top's abstract does not show the keep-out. It obstructs the whole outline on M1 to M9, so
-the SoC must take the keep-out from this section and place the monitor there against the abstract's
-obstruction.
+The top's abstract (``lapis_dpu.lef``) leaves the keep-out open, so the monitor can be placed from the
+abstract alone. Its layers hold what is given below. The signal pins are those of the routed top DEF.
+
+=====================  ==========================================================================
+Layers                 Content of the abstract
+=====================  ==========================================================================
+cell layers, M1-M7     obstruction over the whole outline except the keep-out
+M8                     obstruction over the whole outline
+M9                     pins ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``), both ``INOUT``,
+                       whose shapes are the top's M9 straps of each rail (section 7), and an
+                       obstruction over the rest of the layer
+=====================  ==========================================================================
+
+The SoC connects its supplies to the M9 straps through its bumps. The M8 straps are no pins, because they
+are joined to the M9 straps inside the top and the IR figures of section 7 take the current from the M9
+feed points only. ``make own-handoff`` checks the keep-out and the supply pins of the abstract against
+the routed DEF (Lapis-DPU own checks, section 7).
 
 7 Power grid, bumps and rails
 =============================

@@ -418,10 +418,12 @@ The response to a load is in the stage-12 register exactly ``XBAR_LATENCY`` - 1 
 request was in the stage-1 register, and is written to address c of the chosen buffer half. The engine
 keeps its own tag pipeline for this and nothing else identifies a response.
 
-``sched_engine_on`` enables the engine and map stage clock gate. The slice also opens the gate while
-``rst_n`` is low and while ``test_mode`` is high. ``slice_idle`` is high when no write-back waits and no
-result is in the rounding or map pipeline. The top keeps ``sched_engine_on`` high from the frame's first
-column load until every slice shows ``slice_idle``, and sends slots and MAC steps only while it is high.
+``sched_engine_on`` enables the engine and map stage clock gate. The gate is open in exactly the cycles
+in which ``sched_engine_on`` is high, the engine's own reset register holds the reset (section 5.1), or
+``test_mode`` is high, and closed in every other cycle. ``slice_idle`` is high when no write-back waits and
+no result is in the rounding or map pipeline. The top raises ``sched_engine_on`` on entering COMPUTE, no
+later than the frame's first column load, keeps it high until every slice shows ``slice_idle``, and lowers
+it at the move to HELD. It sends slots and MAC steps only while ``sched_engine_on`` is high.
 
 ``sched_engine_on`` is sampled with ``sched_op`` in the same cycle. A load or write-back slot that arrives
 with ``sched_engine_on`` low is dropped and gives no engine request, whatever ``test_mode`` is, because

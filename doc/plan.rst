@@ -600,11 +600,33 @@ logic), so the top's figure includes the slices' current, as run TS3 confirmed.
 11 Clock tree
 =============
 
+11.1 Structure
+--------------
+
 ``clk`` enters at the middle of the north edge and runs down the channel between pairs 2 and 3 to the
-root at the spine centre. From the root one tree along the spine feeds the eight slice clock pins, the
-top's port registers beside each slice, the hub and the two ends. Each slice has its own tree, and the top
-balances its sinks against the slice's insertion delay from the slice's timing view. Two repeaters drive
-the wire from the pin down the channel, one at the pin and one halfway.
+root at the spine centre, through two repeaters, one at the pin and one halfway. From the root one tree
+feeds the eight slice clock pins and every register of the top. Each slice has its own tree, built and
+signed off with the slice, so a slice's registers are clocked at the arrival at its pin plus the slice's
+insertion. The top's tree balances its registers against the slices' registers, so that both levels see
+one clock.
+
+The slice's insertion is measured on the extraction of the routed slice, as the mean arrival at its
+registers for each slew at its clock pin (``build/dpu_slice/insertion.txt``). The layout stages of the
+top read the slice's timing view with its clock tree paths set to that mean, and the tree builder
+balances each slice pin against them. The builder meets this only to within its skew limit, so each slice
+is then trimmed at SS: a slice that comes late has its pin driven from a higher level of the tree by a
+root buffer beside the pin, a slice that comes early gets delay buffers in front of the pin, and the cell
+that drives the pin is sized to the nearest arrival. The table below gives the slice's insertion at the
+slews that its pins see in the top.
+
+=======  ===========  ==================  ===================
+Corner   Pin slew     Mean (ps)           Range (ps)
+=======  ===========  ==================  ===================
+SS       10 ps        248.6               191.6 to 264.4
+SS       20 ps        251.5               194.5 to 267.3
+FF       10 ps        148.9               132.4 to 159.4
+FF       20 ps        151.1               134.6 to 161.6
+=======  ===========  ==================  ===================
 
 The SRAM clock pins are on the register tree, not on a separate macro tree, at both levels. They are taken
 off their nets before the tree is built, so that the tree builder does not give them a tree of their
@@ -615,26 +637,52 @@ is clocked no later than 10 ps after the registers' mean arrival at SS. In the r
 are clocked at 248 to 280 ps against 277 to 283 ps for the registers (run S11). These arrivals are
 estimates, since the memories' clock pin loads come from their typical-only views.
 
-``lite_clk`` enters at the east edge, and its tree is balanced to ``clk`` at the east end, since the
-register block exchanges data with the ``clk`` domain in every ``lite_clk`` cycle. The port registers of
-each interface lie within 30 ps of their clock's mean arrival. The final top gives the arrivals below,
-after extraction (run TF18).
+11.2 lite_clk
+-------------
 
-============  ======  ==================  ==========  ==========
-Clock         Corner  Sinks               Mean (ps)   Skew (ps)
-============  ======  ==================  ==========  ==========
-``clk``       SS      17,893 registers    590.6       44.3
-``clk``       SS      8 slice clock pins  345.4       3.7
-``lite_clk``  SS      199 registers       670.2       11.9
-``clk``       FF      17,893 registers    370.1       35.0
-``clk``       FF      8 slice clock pins  222.4       9.0
-``lite_clk``  FF      199 registers       395.8       13.9
-============  ======  ==================  ==========  ==========
+``lite_clk`` enters at the east edge on the spine's axis. Its tree is built like ``clk``'s, from the same
+cells: an entry of repeaters (``BUFx12f``) along the axis from the pin to a root (``BUFx24``), and a tree
+from the root back to its registers at the east end, built in the same call as ``clk``'s tree. The
+register block exchanges data with 182 ``clk`` registers in every ``lite_clk`` cycle, so the mean arrival
+at the ``lite_clk`` registers must meet theirs at both corners. ``clk``'s delay to those registers comes
+from two kinds of stage, which scale differently between the corners: repeaters on long wires, as in the
+entry and the trunk along the spine, and buffers on short wires, with which the tree builder delays the
+top's registers to the slices' insertion. ``lite_clk`` gets both kinds: the root's distance from the pin
+sets its long wire, and ``BUFx4`` buffers after the pin's repeater its short-wire stages. The clock tree
+stage measures the rate of each at SS and FF on the built trees, solves for the count of buffers and the
+distance that meet both corners, and then sets the distance again on the measured errors.
 
-The slices' pins come 245 ps (SS) ahead of the top's registers, against a clock path of 185 to 275 ps
-inside the slice. ``lite_clk`` was balanced on placement estimates and stands 80 ps after the mean of
-``clk`` at the registers at SS after routing. The paths between the two clocks keep at least 18.7 ps of
-setup slack and 56.0 ps of hold slack on the hand-off views (Lapis-DPU integration notes, section 4.1).
+11.3 Estimates
+--------------
+
+Every stage estimates wire delay from the kit's extraction rules, which the extraction after routing
+uses. With clock wires estimated at M5's resistance and capacitance, the clock tree stage put the top's
+registers about 90 ps later at SS than routing and extraction did (run TF21), and every balance that it
+set rested on that. With the rules, the clock tree stage's estimate of each group of sinks lies within
+12 ps of its global-route figure (run TF23).
+
+11.4 Kept trees
+---------------
+
+Once the trees are built and balanced, every cell and net of both clock networks is kept from timing
+repair (``set_dont_touch``). Repair works on the data paths only, so the balance holds through the later
+stages, and the ECO stage measures it again on the extracted wires. It fails the layout if ``lite_clk``
+lies more than 10 ps from its ``clk`` registers at SS or FF.
+
+11.5 Insertion and OCV
+----------------------
+
+The insertion delay of ``clk`` follows from the slice. A far slice pin lies about 370 um along the spine
+from the root and 240 um from the pin down the channel, and the slice adds its own 250 ps at SS, so the
+top's registers are clocked at about 590 ps at SS and 380 ps at FF. Two registers in different pairs
+share only the entry and the root (about 130 ps at SS), so the non-common part of a path between a far
+pair and the east end is about 460 ps on each side. The 5% OCV derate then costs about 2 x 0.05 x 460 =
+46 ps of setup at SS, which with the 20 ps setup uncertainty leaves 628 ps of the 694 ps cycle for logic
+and wire. The tree's own skew comes on top: within one group of sinks the arrivals spread by up to
+about 30 ps at SS (run TF23, clock tree stage), so a path between the latest and the earliest register
+of two groups is left about 598 ps. At FF the non-common part is about 300 ps a side, and hold loses 2 x 0.05 x 300 = 30 ps to OCV
+besides its 8 ps of uncertainty. The measured figures of the handed-off layout are given in the
+Lapis-DPU integration notes, section 4.1.
 
 12 Scan
 =======

@@ -65,5 +65,6 @@ TS6     lapis_dpu  sign-off        +3.5      0          +1.9       --        0  
 R1      both       release         +3.5      0          +1.9       --        0      14,807    release_1_0.rst (e7837a9, 24 of 24)
 TF22    lapis_dpu  ECO             +2.5      0          +5.8       --        0      14,805    top_7_clock_trunk.rst (lite_clk chain)
 R2      both       release         +3.5      0          +1.9       --        0      14,805    release_1_1.rst (5d29e14, 24 of 24)
+TF23    lapis_dpu  ECO             +1.2      0          +5.1       --        0      14,859    top_10_clock_balance.rst (a09876d)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 
