@@ -224,3 +224,64 @@ proc repair_slice_output_budgets {corners guard setup_floor buffer_cell max_stag
   set ::sta_crpr_enabled $saved
   return $inserted
 }
+
+# ---- Top's port budgets under the reference that flat timing takes --------
+# The top's constraints count each port delay of clk from the register
+# nearest the mean clock arrival (midway between early and late) over every
+# clk register. In the top's own session the slices are views, so those are
+# the top's registers; flat timing counts the slices' registers too, so its
+# reference lies their share (47,392 of 65,285 registers) of their offset
+# from the top's away, and a port path that the top meets can miss flat.
+# A later reference is the same as a larger input delay and a smaller output
+# delay. Each clk port delay of the constraints is set a second time with
+# -add_delay, moved by the offset of the flat mean from the top's at SS and
+# at FF, and the larger maximum and the smaller minimum of each port then
+# bind, so that repair meets the ports under either reference. GUARD is
+# added where a later reference binds (input maximum, output minimum), for
+# the reference register's own distance from the mean and the estimate of
+# the slices' registers: on TF24 the top's session and flat timing differed
+# by 3.6 ps at the worst input port against an offset of 3.5 ps. Returns
+# the offsets; release_port_reference sets the constraints' own delays
+# again.
+proc constrain_ports_to_flat_reference {sdc_file corners guard} {
+  set top_pins [register_clock_pins clk]
+  set slice_pins [lmap slice [slice_instances] { get_pins $slice/clk }]
+  set top_count [llength $top_pins]
+  set registers [expr {$top_count + $::slice_register_count * [llength $slice_pins]}]
+  set offsets [dict create]
+  foreach corner $corners {
+    set top [lindex [arrival_figures $top_pins $corner] 2]
+    set slices [tcl::mathop::+ {*}[lmap pin $slice_pins { slice_pin_register_arrival $pin $corner }]]
+    set mean [expr {($top * $top_count + $::slice_register_count * $slices) / $registers}]
+    dict set offsets $corner [expr {$mean - $top}]
+  }
+
+  set in [open $sdc_file]
+  set lines [split [read $in] \n]
+  close $in
+  namespace eval ::flat_reference {}
+  set ::flat_reference::core [at_mean_arrival clk]
+  set ::flat_reference_lines {}
+  set delay_line {^\s*set_(input|output)_delay\s+\{\*\}\$core\s+-(max|min)\s+(-?[0-9.]+)\s+(.*)$}
+  foreach line $lines {
+    if {[regexp {^\s*set\s+core_scan_(in|out)\s} $line]} {
+      namespace eval ::flat_reference $line
+    } elseif {[regexp $delay_line $line -> direction side value ports]} {
+      lappend ::flat_reference_lines $line
+      dict for {corner offset} $offsets {
+        set moved [expr {$direction eq "input" ? $value + $offset : $value - $offset}]
+        if {"$direction $side" eq "input max"} { set moved [expr {$moved + $guard}] }
+        if {"$direction $side" eq "output min"} { set moved [expr {$moved - $guard}] }
+        namespace eval ::flat_reference [list set_${direction}_delay {*}$::flat_reference::core -$side $moved -add_delay] $ports
+      }
+    }
+  }
+  if {![llength $::flat_reference_lines]} { error "budgets: $sdc_file has no clk port delays" }
+  return $offsets
+}
+
+# Each line set once more without -add_delay, which replaces the delays of
+# its clock edge with the constraints' own.
+proc release_port_reference {} {
+  foreach line $::flat_reference_lines { namespace eval ::flat_reference $line }
+}

@@ -120,6 +120,7 @@ proc read_slice_insertion {path} {
   set ::slice_insertion_late [dict create]
   foreach line [lrange [split [string trim [read $in]] \n] 1 end] {
     lassign $line corner slew count mean min max late
+    set ::slice_register_count $count
     dict lappend ::slice_insertion $corner [list $slew $mean]
     if {$late ne ""} { dict lappend ::slice_insertion_late $corner [list $slew $late] }
   }

@@ -46,6 +46,9 @@ read_slice_budgets [file join $flow_dir $slice func.sdc]
 puts "eco: [constrain_slice_input_budgets 6.0] slice inputs limited to their budgets"
 puts "eco: [llength [slice_input_budget_misses]] slice inputs over their budgets before repair"
 puts "eco: [repair_slice_output_budgets $corners 3.0 30.0 BUFx2_ASAP7_75t_R 3] delay buffers on slice outputs short of their hold budget"
+set offsets [constrain_ports_to_flat_reference [file join $level_dir func.sdc] {SS FF} 2.0]
+puts [format "eco: port delays of clk also set from the flat reference, %+.1f ps (SS) and %+.1f ps (FF) from the top's" \
+  [dict get $offsets SS] [dict get $offsets FF]]
 
 # ---- Hold buffers on late paths ---------------------------------------------
 # Hold repair ahead of routing works on estimated wires and clock arrivals,
@@ -207,7 +210,17 @@ puts "eco: [llength $misses] slice inputs over their budgets after repair"
 set out [open [file join $build_dir eco_input_budgets.txt] a]
 foreach miss $misses { puts $out [format "over budget: %-34s %8.1f" {*}$miss] }
 close $out
+# Worst slack of the paths from the inputs or to the outputs, over the path groups
+proc port_slack {direction path_delay corner} {
+  set ports [expr {$direction eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
+  set paths [find_timing_paths -path_delay $path_delay -corner $corner -$direction $ports -group_path_count 1]
+  if {![llength $paths]} { error "eco: no port path ($direction, $path_delay, $corner)" }
+  tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+}
+puts [format "eco: ports under both references after repair: input setup %.1f ps (SS), output hold %.1f ps (SS) and %.1f ps (FF)" \
+  [port_slack from max SS] [port_slack to min SS] [port_slack to min FF]]
 release_slice_input_budgets
+release_port_reference
 # ---- Supply grid: V6 spacing -------------------------------------------------
 # The core grid's rails reach the M7 straps by via stacks from M2, whose V6
 # arrays pdngen draws with eight cuts 34 nm apart, where the V6 spacing rule

@@ -65,7 +65,7 @@ $(B_TOP)/route.odb: $(B_TOP)/route.hash | $(B_TOP)/grt.odb
 # ---- Timing ECO -------------------------------------------------------------
 # Edits on the routed database, routed again where they touched, give the
 # final database, netlist and parasitics.
-$(eval $(call stamp,$(TOP),eco,$(B_TOP)/route.hash flow/$(TOP)/eco.tcl,))
+$(eval $(call stamp,$(TOP),eco,$(B_TOP)/route.hash flow/$(TOP)/eco.tcl flow/$(TOP)/budgets.tcl flow/$(SLICE)/func.sdc,))
 TOP_FINAL = $(addprefix $(B_TOP)/final.,odb def v) $(foreach c,SS TT FF,$(B_TOP)/final_$(c).spef)
 $(B_TOP)/final.odb: $(B_TOP)/eco.hash | $(B_TOP)/route.odb
 	$(call run_stage,$(TOP),eco) || { rm -f $@; exit 1; }
