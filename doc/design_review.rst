@@ -7,7 +7,9 @@ recomputing its budgets. Every fault found is listed below with its failing case
 to the plan, and the testbench run or check that covers it. Rows R1 to R13 come from the review of
 the plan. Rows C1 to C6 come from a second review of the revised plan, with the decision taken for each.
 Rows F1 to F4 are faults that the project's own runs found later in the design and its flow, each with
-the fix taken. Runs named ``+test=NAME`` are runs of the top testbench unless the slice bench is named,
+the fix taken. Rows K1 to K5 come from a review of the top's clock plan (plan, section 11, and the clock
+tree, global route and ECO stages as built), made by working a far pair against the east end, ``lite_clk``
+against ``clk`` and the keep-out detour through it at SS and FF; K5 is a weakness that stays. Runs named ``+test=NAME`` are runs of the top testbench unless the slice bench is named,
 runs with numbers (S5, P4, TF12) have records in runs/, and sign-off checks are named as the sign-off
 command names them.
 
@@ -165,4 +167,47 @@ command names them.
 |     | (run S5), and with one buffer a pin by     |          | arrive at 248 to 280 ps against 282 ps |                              |
 |     | 50.7 ps (run S6).                          |          | for the registers (run S11).           |                              |
 +-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
-
+| K1  | ``lite_clk``'s entry was solved for SS and | high     | The root's reach is set again, with    | ECO stage's balance gate,    |
+|     | FF on the tree builder's places and        |          | legalization inside each measurement,  | runs TF23 and TF24 (+1.6 ps  |
+|     | estimates, and repair and routing then     |          | after the tree's repair and again on   | SS, +9.1 ps FF)              |
+|     | moved it: solved to +1.0 ps (SS) and +3.4  |          | the global routes, and the ECO stage   |                              |
+|     | ps (FF) from its ``clk`` registers, it     |          | measures the balance on the extracted  |                              |
+|     | read -42.1 and -29.2 ps after the tree's   |          | routes and fails beyond 10 ps (seen    |                              |
+|     | repair, and -37.5 and -24.4 ps again on    |          | failing on layout TF22 at +77.9 ps).   |                              |
+|     | the global routes (run TF24). The plan     |          |                                        |                              |
+|     | allows 10 ps.                              |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| K2  | The late stages read the constraints       | medium   | Parasitics are read before the         | Sign-off ``slack`` check of  |
+|     | before the parasitics, so the port delays  |          | constraints in every stage after       | the top;                     |
+|     | counted from the register nearest the mean |          | global route (``det_rsp_ready`` +1.4   | ``own-flat-timing``, run     |
+|     | arrival on estimated clock wires, not on   |          | ps at the ECO stage).                  | TF23                         |
+|     | the extracted ones that sign-off reads.    |          |                                        |                              |
+|     | ``det_rsp_ready`` read -14 ps of setup at  |          |                                        |                              |
+|     | the ECO stage against the reference that   |          |                                        |                              |
+|     | sign-off takes.                            |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| K3  | The top's tree balanced each slice pin to  | high     | The slice's register insertion is      | ECO stage's balance report,  |
+|     | the clock tree paths of the slice's view,  |          | measured on its extracted layout at    | runs TF23 and TF24 (+4.8 ps  |
+|     | an estimate, so the slices' registers lay  |          | each corner and pin slew, the top's    | SS, +3.1 ps FF)              |
+|     | wherever that estimate put them: about 20  |          | stages read a slice view built from    |                              |
+|     | ps after the top's in layout TF22, and 11  |          | it, and each slice is trimmed after    |                              |
+|     | to 22 ps ahead of them in TF17. Flat port  |          | the tree against it (a tap on a higher |                              |
+|     | paths and the slices' budgets moved with   |          | level when late, delay buffers when    |                              |
+|     | it.                                        |          | early).                                |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| K4  | The plan derived the cycle left for logic  | low      | The plan, section 11.5, counts the     | Plan, section 11.5           |
+|     | from the OCV derate on the non-common tree |          | tree's own spread: about 598 ps are    |                              |
+|     | alone (628 ps at SS), without the spread   |          | left for logic and wire on such a path |                              |
+|     | of arrivals inside a group of sinks. A     |          | at SS.                                 |                              |
+|     | path from the latest register of one group |          |                                        |                              |
+|     | to the earliest of another has about 30 ps |          |                                        |                              |
+|     | less.                                      |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| K5  | The chirp table's clock pin takes the leaf | low      | No change. Its paths are timed at      | Sign-off ``slack`` check of  |
+|     | net of the nearest ``clk`` register, and   |          | every stage after the tree and at      | the top                      |
+|     | no step checks its arrival against the     |          | sign-off. No gate of the flow checks   |                              |
+|     | registers that it exchanges data with. On  |          | its arrival, which stays a weakness.   |                              |
+|     | layout TF25 it is clocked 17.0 ps (SS) and |          |                                        |                              |
+|     | 7.6 ps (FF) after the mean of the 283      |          |                                        |                              |
+|     | registers that it exchanges data with.     |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+

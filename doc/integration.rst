@@ -12,19 +12,15 @@ M2 to M7, the slices theirs on M2 to M6, and M8 and M9 carry only the power stra
 SoC's power layers. The function, floorplan and clocking are given in the Lapis-DPU specification, and
 every port and register in the Lapis-DPU interface.
 
-The figures in these notes come from the routed top of run TF18 and the routed slice signed off in runs
-S13 to S15, unless a figure names another run. Run TF18 is the top built by ``make top-route`` from
-commit 04a2360, whose ECO stage writes the final database, netlist and parasitics from the routed one.
-With the flow's own extraction it has a worst setup slack of +2.49 ps at SS, a worst hold slack
-of +5.41 ps at FF and no router violation. Run TF19 is TF18's routed database taken through the ECO
-stage of commit 754cacd, which keeps more hold buffers on the paths from input ports (+2.49 ps setup
-at SS, +5.80 ps hold at FF). Run TF21, the layout that is handed off, is TF19's routed database taken
-through the ECO stage of commit 79143d3, which also draws the supply grid's V6 arrays at a legal cut
-pitch and moves no cell or signal wire; its timing is TF19's. Run TF22, the layout that is handed
-off, is TF19's routed database taken through the ECO stage of commit 5d29e14, which also takes 4 of
-the 21 delay buffers off ``lite_clk``'s chain (section 4); its flow timing is TF19's. Its ``clk``
-figures, pins and grid are those of TF18, and its ``lite_clk`` and crossing figures are its own. Both
-levels give SIGNOFF PASS (release run R2 on TF22; R1 and TS6 on TF21). Section 11 lists what is open.
+The figures in these notes come from the routed top of run TF25 and the routed slice signed off in runs
+S13 to S15, unless a figure names another run. Run TF25 is both levels built from clean by ``make slice
+slice-route top-route`` at commit 3186fde (8 threads): the top's clock tree balances its registers
+against the slices' measured insertion (section 4), and its ECO stage repairs against the slices' port
+budgets and against the port reference that flat timing takes. With the flow's own extraction it has a
+worst setup slack of +6.0 ps at SS, a worst hold slack of +4.5 ps at FF and no router violation. Its
+clock, crossing, skew and port reference figures (sections 4 and 5) are its own. Figures that name run
+R2 or TF22 come from release 1.1 (commit 5d29e14), whose layout TF22 this one replaces, and have not been
+taken again on TF25 unless section 11 says so. Section 11 lists what is open.
 
 2 Hand-off views
 ================
@@ -135,47 +131,59 @@ Clock         Period     Shift      Pin          Function
 The top's trees are balanced from its pins. For the SoC's registers at the top's ports to be clocked with
 the top's own registers, the SoC's tree must reach each of the top's clock pins earlier than those
 registers by the insertion delay below. The delays are those of the final top after extraction (layout
-TF22, eco_clocks.txt). The slices' clock pins are reached 245 ps (SS) ahead of the top's registers, and
-each slice's own tree adds 265 ps (run S13), so the slices' registers are clocked about 20 ps after the
-top's.
+TF25, eco_clocks.txt).
 
 ============  ======  ==================  ==========  ==========  ==========  ==========
 Clock         Corner  Sinks               Min (ps)    Mean (ps)   Max (ps)    Skew (ps)
 ============  ======  ==================  ==========  ==========  ==========  ==========
-``clk``       SS      17,893 registers    573.1       590.6       617.5       44.3
-``clk``       SS      8 slice clock pins  343.5       345.4       347.2       3.7
-``lite_clk``  SS      199 registers       594.5       600.3       606.4       11.9
-``clk``       FF      17,893 registers    353.5       370.1       388.4       35.0
-``clk``       FF      8 slice clock pins  218.0       222.4       227.0       9.0
-``lite_clk``  FF      199 registers       350.4       356.7       364.3       13.9
+``clk``       SS      17,893 registers    578.3       593.9       610.7       32.3
+``clk``       SS      8 slice clock pins  339.1       348.7       358.7       19.6
+``lite_clk``  SS      199 registers       586.5       589.2       593.1       6.6
+``clk``       FF      17,893 registers    364.1       380.0       397.2       33.0
+``clk``       FF      8 slice clock pins  224.4       233.2       239.4       15.0
+``lite_clk``  FF      199 registers       377.6       381.6       383.4       5.7
 ============  ======  ==================  ==========  ==========  ==========  ==========
 
-``lite_clk`` stands 9.7 ps after ``clk`` at the registers at SS and 13.4 ps before it at FF. The
-clock tree stage balances it on placement estimates to the ``clk`` registers at the east end, next to
-the register block; routed, those 1,083 registers are reached about 90 ps earlier than estimated, so
-the ECO stage measures both on the extracted wires and takes delay buffers off the end of
-``lite_clk``'s chain (4 of 21 in TF22), which leaves it 7.7 ps after them at SS and 16.6 ps before
-them at FF (592.6 ps and 373.3 ps). The paths between the two clocks have the worst slacks below, timed on
-the hand-off views of run R2 (the top's netlist and SPEF with the slice's views and the hand-off
-``func`` constraints, clock uncertainty included). A skew between the two pins moves each figure by its
-amount, so ``lite_clk`` may reach its pin at most 93.2 ps after ``clk`` reaches its own, and at most
-14.5 ps before. ``make handoff-crossings`` prints these slacks from the hand-off views.
+The top's tree balances its registers against the slices' registers, not against the slices' clock pins.
+The slice's insertion from its clock pin to its 5,924 registers is measured on its extracted layout at
+each corner and pin slew (245.7 ps at SS and 146.5 ps at FF with no slew at the pin, insertion.txt of
+the slice), and each slice pin is driven to bring its registers to the top's mean. On the final top
+(eco_clock_balance.txt, TF25) the slices' registers lie at a mean of 598.7 ps at SS and 383.1 ps at FF,
+against 593.9 ps and 380.0 ps for the top's registers: 4.8 ps and 3.1 ps apart. Flat timing, which counts
+every register with the constraints' derates, puts the slices' late arrivals 633.5 to 652.8 ps at SS
+against 634.6 ps for the top's (``make own-slice-budgets``), u_slice_6 and u_slice_7 the latest.
+
+``lite_clk``'s entry is built in the same tree call as ``clk``'s, with the same buffers (a repeater at
+the pin, two repeaters and a BUFx24 root on the spine's axis, and eight BUFx4 stages), and its root's
+reach is set for SS and FF together after the tree and again on the global routes. Its 199 registers lie
+1.6 ps (SS) and 9.1 ps (FF) after the 182 ``clk`` registers that they exchange data with (589.2 against
+587.6 ps and 381.6 against 372.6 ps), and the ECO stage fails when either figure exceeds 10 ps. The
+paths between the two clocks have the worst slacks below, timed on the hand-off views of layout TF25 (the
+top's netlist and SPEF with the slice's views and the hand-off ``func`` constraints, clock uncertainty
+included; ``make handoff-crossings``).
 
 =========================  =============  ============  =============  ============
 Paths                      Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 =========================  =============  ============  =============  ============
-``clk`` to ``lite_clk``    +14.5          +149.6        +295.0         +97.4
-``lite_clk`` to ``clk``    +93.2          +152.0        +370.0         +41.8
+``clk`` to ``lite_clk``    +74.3          +86.7         +331.4         +48.6
+``lite_clk`` to ``clk``    +82.0          +144.0        +344.6         +66.6
 =========================  =============  ============  =============  ============
 
-The largest setup skew of ``clk`` in the final top, 306.0 ps, lies between a spine port register
-(in ``u_spine_port_5.u_stage_5``) clocked at 637.9 ps and ``u_slice_5/clk`` at 320.9 ps, with 20 ps of
-uncertainty and 31.0 ps of common path credit (eco_skew.txt, with the 5% derate), and the slice's own
-tree makes it up. That of ``lite_clk`` is 49.9 ps. After the clock tree stage, before routing, the
-``clk`` latency ran from 398.7 ps at ``u_slice_5/clk`` to 752.5 ps at the chirp table's clock pin
-(cts_latency.txt). The timing views carry the insertion as clock tree paths on the ``clk`` and
-``lite_clk`` pins (at SS and no input transition, 515.9 to 611.6 ps for ``clk`` and 569.8 to 601.2 ps
-for ``lite_clk``, views of run R2), so a clock tree tool of the SoC can balance against them.
+A skew between the two pins moves each figure by its amount: a ``lite_clk`` that comes late adds to the
+setup and takes from the hold of the paths into ``lite_clk``, and the other way round for the paths out
+of it. ``lite_clk`` may therefore reach its pin at most 48.6 ps after ``clk`` reaches its own (the hold
+of ``clk`` to ``lite_clk`` at FF), and at most 66.6 ps before it (the hold of ``lite_clk`` to ``clk`` at
+FF). Release 1.1 left a window of 93.2 ps after and 14.5 ps before.
+
+The largest setup skew of ``clk`` in the final top, 324.8 ps, lies between a register of
+``u_trunk_west_balance`` clocked at 650.1 ps and ``u_slice_3/clk`` at 316.8 ps, with 20 ps of uncertainty
+and 28.5 ps of common path credit (eco_skew.txt, with the 5% derate), and the slice's own tree makes it
+up. That of ``lite_clk`` is 40.1 ps. The chirp table's clock pin hangs on the leaf net of the nearest
+``clk`` register and is clocked 17.0 ps (SS) and 7.6 ps (FF) after the mean of the 283 registers that it
+exchanges data with; its paths are timed at sign-off, and no stage of the flow checks that arrival
+(Lapis-DPU design review results, K5). The timing views carry the insertion as clock tree paths on the
+``clk`` and ``lite_clk`` pins (at SS and no input transition, 507.6 to 615.4 ps for ``clk`` and 562.2 to
+581.6 ps for ``lite_clk``, views of TF25), so a clock tree tool of the SoC can balance against them.
 
 4.2 Resets
 ----------
@@ -190,10 +198,10 @@ given in the Lapis-DPU interface, section 5 (Resets). Neither reset changes the 
 ==============
 
 The budgets of the top's ports are given below. Each delay counts from the mean clock arrival at the
-top's registers, 590.6 ps for ``clk`` and 600.3 ps for ``lite_clk`` at SS (layout TF22). The hand-off SDC
+top's registers, 593.9 ps for ``clk`` and 589.2 ps for ``lite_clk`` at SS (layout TF25). The hand-off SDC
 (``lapis_dpu_func.sdc``) writes every port delay against the register whose arrival lies nearest that
-mean, ``u_map_unit.skid_data[24]$_DFFE_PP_/CLK`` for ``clk`` and ``u_regs.request_wdata[11]$_DFFE_PP_/CLK``
-for ``lite_clk``, so the SoC's registers on the other side of each port must be clocked at that arrival
+mean, ``u_hub.rd_rsp_data[34]$_DFF_P_/CLK`` for ``clk`` and ``u_regs.cfg_bins[0]$_SDFFE_PP0P_/CLK`` for
+``lite_clk``, so the SoC's registers on the other side of each port must be clocked at that arrival
 for the budgets to add up to the period. The hold budget is 0 on every port, and every input is driven by
 a ``BUFx2_ASAP7_75t_R``. In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and the scan ports
 are timed for hold only.
@@ -362,22 +370,18 @@ slice's power (130 mW of its 142.6 mW) and every IR figure of section 7.
 11 Open items
 =============
 
-The design is signed off: the release run R2, one ``make signoff`` with the release bars from a fresh
-clone of commit 5d29e14, gave SIGNOFF PASS at both levels and passed every own check (24 steps, none
-failed). Every open item stands in signoff/pending with its figure and cause, and that file is the list
-that counts; none of its rows is an item of the sign-off command. At the time of writing its rows are of
-the kinds below.
-
-* Flow gates of a stage that is judged before a later stage repairs it, such as setup at SS after
-  placement and hold at FF after the clock tree.
-* Flat timing across both levels on the top's ``det_`` input ports (-5.6 ps at SS). The top alone meets
-  these paths at sign-off (+3.5 ps); the flat run counts the slices' registers into the mean clock
-  arrival from which the port budgets count, and that reference lies later than the top's own. The
-  hand-off constraints count the budgets from the top's registers alone (section 5).
+Release 1.1 (run R2, commit 5d29e14) is signed off. The layout of these notes, TF25, has passed
+``make own-flat-timing``, ``make own-slice-budgets``, the hand-off check and the sign-off command's
+``slack``, ``electrical`` and ``clocks`` checks of the top; its full sign-off and release run are recorded
+in runs/ once made. Every open item stands in signoff/pending with its figure and cause, and that file is
+the list that counts; none of its rows is an item of the sign-off command. At the time of writing it holds
+one row: setup at SS after placement, on ideal clocks (-24.1 ps on TF25), which the clock tree stage
+(+1.8 ps) and the ECO stage (+6.0 ps) repair.
 
 The items below are open beside that list.
 
-* ``lite_clk`` reaches its registers 9.7 ps after ``clk`` at SS and 13.4 ps before it at FF (section 4):
-  its delay chain is one set of buffers for both corners, and no count of them meets both closer. The
-  SoC may leave ``lite_clk`` up to 14.5 ps ahead of ``clk`` at the pins.
-* The top's abstract obstructs the keep-out (section 6).
+* The chirp table's clock arrival is not checked by any stage of the flow (section 4.1; Lapis-DPU design
+  review results, K5).
+* The hand-off constraints count the port budgets from the top's registers alone (section 5). A flat
+  session of the SoC that counts the slices' registers takes a reference 3.5 ps later at SS; the top's
+  ECO stage repairs its ports against both references, and the flat run meets them (+2.4 ps at SS).

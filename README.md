@@ -16,17 +16,18 @@ temperature monitor (dark square) between the first and second pairs, and the ch
 
 ## Status
 
-**Work since release 1.1 (not released).** The top's flow now balances its clock tree against the
+**Work since release 1.1 (not yet released).** The top's flow balances its clock tree against the
 slices' measured register insertion, estimates wires from the extraction rules, builds `lite_clk`'s
 entry in the same tree call as `clk`'s and fails the ECO stage when `lite_clk` lies more than 10 ps from
-its `clk` registers; the top's abstract leaves the keep-out open on M1 to M7 and shows the supply straps
-as pins. On layout TF23 (commit a09876d, [runs/top_10_clock_balance.rst](runs/top_10_clock_balance.rst))
-the slices' and the top's registers lie +4.8 ps (SS) and +3.1 ps (FF) apart and `lite_clk` +1.6 and
-+9.1 ps from its `clk` registers. Open: flat timing still misses on the top's input ports by 4.9 ps at
-SS (listed), `make own-slice-budgets` fails on TF23 in u_slice_6, u_slice_7 (twiddle inputs) and
-u_slice_0 (bank response hold), listed in signoff/pending, and the ECO stage's budget targets written
-for them have not been through a full run. No sign-off run, hand-off check or release run has been
-made on TF23; the figures below are those of release 1.1.
+its `clk` registers; the ECO stage repairs against the slices' port budgets and against the port
+reference that flat timing takes; the top's abstract leaves the keep-out open on M1 to M7 and shows the
+supply straps as pins. On layout TF25 (commit 3186fde,
+[runs/top_11_flat_reference.rst](runs/top_11_flat_reference.rst)) the slices' and the top's registers
+lie +4.8 ps (SS) and +3.1 ps (FF) apart, `lite_clk` +1.6 and +9.1 ps from its `clk` registers, `make
+own-flat-timing` passes with no listed row (ports +2.4 ps setup at SS), `make own-slice-budgets` passes
+in all eight placements, the hand-off check passes on the new abstract, and the sign-off command's
+slack, electrical and clocks checks pass on the top (setup +6.8 ps, hold +4.7 ps). The full sign-off
+and release run of this layout is not recorded here yet; the figures below are those of release 1.1.
 
 Both levels give SIGNOFF PASS. The slice's layout is that of S14, and the top, rebuilt by `make
 top-route` from the committed flow, is layout TF22: TF19's routed database through the ECO stage, which
