@@ -650,7 +650,11 @@ entry and the trunk along the spine, and buffers on short wires, with which the 
 top's registers to the slices' insertion. ``lite_clk`` gets both kinds: the root's distance from the pin
 sets its long wire, and ``BUFx4`` buffers after the pin's repeater its short-wire stages. The clock tree
 stage measures the rate of each at SS and FF on the built trees, solves for the count of buffers and the
-distance that meet both corners, and then sets the distance again on the measured errors.
+distance that meet both corners, and then sets the distance again on the measured errors. Repair,
+legalization and routing still move the balance (from +1.0 ps at SS to -42.1 ps after the tree's repair,
+and -37.5 ps on the global routes, in run TF24), so the distance is set again after the tree's repair
+and again at global route, each time with legalization inside the measurement (Lapis-DPU design review
+results, K1).
 
 11.3 Estimates
 --------------
@@ -674,7 +678,9 @@ lies more than 10 ps from its ``clk`` registers at SS or FF.
 
 The insertion delay of ``clk`` follows from the slice. A far slice pin lies about 370 um along the spine
 from the root and 240 um from the pin down the channel, and the slice adds its own 250 ps at SS, so the
-top's registers are clocked at about 590 ps at SS and 380 ps at FF. Two registers in different pairs
+top's registers are clocked at about 590 ps at SS and 380 ps at FF. As built (layout TF25) the slice pins
+are reached at 348.7 ps (SS) and 233.2 ps (FF) on average, the top's registers at 593.9 ps and 380.0 ps,
+and the slices' registers at 598.7 ps and 383.1 ps. Two registers in different pairs
 share only the entry and the root (about 130 ps at SS), so the non-common part of a path between a far
 pair and the east end is about 460 ps on each side. The 5% OCV derate then costs about 2 x 0.05 x 460 =
 46 ps of setup at SS, which with the 20 ps setup uncertainty leaves 628 ps of the 694 ps cycle for logic

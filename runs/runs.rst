@@ -66,6 +66,7 @@ R1      both       release         +3.5      0          +1.9       --        0  
 TF22    lapis_dpu  ECO             +2.5      0          +5.8       --        0      14,805    top_7_clock_trunk.rst (lite_clk chain)
 R2      both       release         +3.5      0          +1.9       --        0      14,805    release_1_1.rst (5d29e14, 24 of 24)
 TF23    lapis_dpu  ECO             +1.2      0          +5.1       --        0      14,859    top_10_clock_balance.rst (a09876d)
+TB1     lapis_dpu  detailed route  +2.5      0          +5.8       --        0      14,811    top_10_clock_balance.rst (ed4b58a, clock groups)
 TF24    lapis_dpu  ECO             +0.5      0          +5.1       --        0      14,860    top_11_flat_reference.rst (86298b0)
 TF25    lapis_dpu  ECO             +6.0      0          +4.5       --        0      14,859    top_11_flat_reference.rst (3186fde)
 TQ1     lapis_dpu  sign-off        +6.8      0          +4.7       --        --     --        top_11_flat_reference.rst (TF25, three checks)

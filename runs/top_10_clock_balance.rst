@@ -2,9 +2,9 @@
 .. top_10_clock_balance.rst : one clock across both levels
 .. ============================================================================
 
-=========================================================
+================================================================
 Run TF23: the top's clock balanced against the slices' registers
-=========================================================
+================================================================
 
 Run TF23 is the full flow of both levels at commit a09876d (slice rebuilt from synthesis, top from
 synthesis to the ECO stage, 8 threads), with the clock work of that commit: estimates from the
@@ -14,10 +14,67 @@ in the same tree call as ``clk``'s, and the ECO stage's balance gate. Figures ar
 1. Estimates against the routes
 ===============================
 
-Mean arrival of each sink group at the clock tree stage (estimate) and at global route, run TF23. The
-earlier flow (run TF21, clock wires at M5's RC) put the top's registers at about 682 ps at SS at the
-clock tree stage against 579.6 to 593.4 ps routed, and the slice pins at about 431 against 345; that
-flow wrote no group table, so only these figures stand for it.
+Before. The earlier flow (commit ed4b58a, clock wires estimated at M5's RC) wrote no group table. Run
+TB1 built it again from clean (slice and top through the route stage, 4 threads; its route stage reads
++2.49 ps setup and +5.8 ps hold, and its east end 592.6 ps at SS, the figures of TF18 and TF19) and
+flow/lapis_dpu/clock_groups_of.tcl measured its clock tree stage, on that flow's own estimates, and its
+routed and extracted database with the current groups:
+
+=============  =====  ========  ========  ======  ========  ========  ======
+Group          Sinks  SS tree   SS route  Diff    FF tree   FF route  Diff
+=============  =====  ========  ========  ======  ========  ========  ======
+west_end          68     683.2     576.5  +106.7     438.5     358.5   +80.0
+pair_1           821     682.7     579.9  +102.8     434.5     357.2   +77.3
+keepout_area     291     682.9     580.4  +102.5     441.9     364.4   +77.5
+pair_2          3832     681.9     587.4   +94.5     436.0     363.8   +72.2
+hub             3234     681.8     592.8   +89.0     443.0     374.6   +68.4
+pair_3          5974     681.2     592.1   +89.1     440.2     371.9   +68.3
+pair_4          2590     681.8     593.4   +88.4     440.5     373.1   +67.4
+east_end        1083     683.0     592.6   +90.4     441.5     373.3   +68.2
+lite_clk         199     693.6     670.2   +23.4     407.7     395.8   +11.9
+u_slice_0 pin      1     436.1     344.5   +91.6     298.6     225.3   +73.3
+u_slice_1 pin      1     436.1     344.7   +91.4     298.6     225.6   +73.0
+u_slice_2 pin      1     432.4     346.2   +86.2     287.3     219.0   +68.3
+u_slice_3 pin      1     432.6     346.4   +86.2     287.6     219.2   +68.4
+u_slice_4 pin      1     424.1     343.6   +80.5     283.4     218.1   +65.3
+u_slice_5 pin      1     423.9     343.5   +80.4     283.3     218.0   +65.3
+u_slice_6 pin      1     433.9     347.0   +86.9     296.9     227.0   +69.9
+u_slice_7 pin      1     433.8     347.2   +86.6     296.8     227.0   +69.8
+=============  =====  ========  ========  ======  ========  ========  ======
+
+Every group's estimate lay 67 to 107 ps late, the west end most, and ``lite_clk``'s only 12 to 23 ps, so
+the stage's balance between them was off by up to 83 ps. On the extracted route of TB1 the slices'
+registers, counted at their measured insertion, lay +6.9 ps (SS) and +3.8 ps (FF) from the top's.
+
+After. Run TF25 (commit 3186fde), the clock tree stage's estimate against the extracted route, measured
+the same way; the ECO stage's own group report (``eco_clock_groups.txt``) gives the same figures:
+
+=============  =====  ========  ========  ======  ========  ========  ======
+Group          Sinks  SS tree   SS route  Diff    FF tree   FF route  Diff
+=============  =====  ========  ========  ======  ========  ========  ======
+west_end          68     595.6     602.6    -7.0     383.9     388.4    -4.5
+pair_1           829     594.8     600.8    -6.0     383.4     386.6    -3.2
+keepout_area     216     594.4     603.0    -8.6     384.7     390.3    -5.6
+pair_2          3900     590.3     598.3    -8.0     381.4     386.8    -5.4
+hub             3200     584.7     587.8    -3.1     373.3     374.7    -1.4
+pair_3          5969     588.8     590.8    -2.0     375.7     376.6    -0.9
+pair_4          2613     593.9     597.1    -3.2     379.2     381.1    -1.9
+east_end        1098     595.9     597.9    -2.0     379.4     379.7    -0.3
+lite_clk         199     593.0     589.2    +3.8     382.1     381.6    +0.5
+u_slice_0 pin      1     342.3     350.2    -7.9     234.3     239.4    -5.1
+u_slice_1 pin      1     343.1     351.1    -8.0     232.0     237.1    -5.1
+u_slice_2 pin      1     343.3     346.3    -3.0     233.0     234.4    -1.4
+u_slice_3 pin      1     337.1     339.1    -2.0     226.9     227.7    -0.8
+u_slice_4 pin      1     345.0     346.6    -1.6     230.0     229.7    +0.3
+u_slice_5 pin      1     343.2     342.6    +0.6     227.0     224.4    +2.6
+u_slice_6 pin      1     355.8     358.7    -2.9     237.2     238.0    -0.8
+u_slice_7 pin      1     351.8     354.9    -3.1     234.0     234.8    -0.8
+=============  =====  ========  ========  ======  ========  ========  ======
+
+Every group lies within 8.6 ps of its extracted figure at SS and 5.6 ps at FF; the estimate is slightly
+early on the west half and the slice pins of the first pair, and ``lite_clk`` 3.8 ps late at SS.
+
+The table below is run TF23's clock tree stage against its global route, kept for the record.
 
 =============  =====  ========  ========  ========  ========
 Group          Sinks  SS tree   SS grt    FF tree   FF grt
