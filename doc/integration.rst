@@ -18,9 +18,10 @@ slice-route top-route`` at commit 3186fde (8 threads): the top's clock tree bala
 against the slices' measured insertion (section 4), and its ECO stage repairs against the slices' port
 budgets and against the port reference that flat timing takes. With the flow's own extraction it has a
 worst setup slack of +6.0 ps at SS, a worst hold slack of +4.5 ps at FF and no router violation. Its
-clock, crossing, skew and port reference figures (sections 4 and 5) are its own. Figures that name run
-R2 or TF22 come from release 1.1 (commit 5d29e14), whose layout TF22 this one replaces, and have not been
-taken again on TF25 unless section 11 says so. Section 11 lists what is open.
+clock, crossing, skew and port reference figures (sections 4 and 5) are its own. Release 1.2 is commit
+04f4d40: its release run R3 (runs/release_1_2.rst) rebuilt both levels from clean, byte for byte the
+layouts of S15 and TF25, and both give SIGNOFF PASS under the release bars. Figures that name an earlier
+run were not taken again on TF25. Section 11 lists what is open.
 
 2 Hand-off views
 ================
@@ -53,16 +54,18 @@ view holds clock uncertainty, which the SoC's constraints must add. The kit's ta
 (``TAPCELL_ASAP7_75t_R``) has no timing view and links as a black box in both netlists.
 
 ``make own-handoff`` reads the views back with OpenROAD, OpenSTA and KLayout (Lapis-DPU own checks,
-section 7). In the release run R2 (runs/release_1_1.rst) ``make handoff`` wrote the views of both
-levels from the layouts rebuilt from clean at commit 5d29e14 (the slice of S15 and the top of TF22),
-and the check passed every part on them; ``make own-handoff-fault`` reported each of its five faulty
-views. The results are given below; they equal those on the views of runs R1 and TF18.
+section 7). In the release run R3 (runs/release_1_2.rst) ``make handoff`` wrote the views of both
+levels from the layouts rebuilt from clean at commit 04f4d40 (the slice of S15 and the top of TF25),
+and the check passed every part on them; ``make own-handoff-fault`` reported each of its six faulty
+views, the abstract that covers the keep-out among them. The results are given below.
 
 ===========================================  ==================================================
-Part                                         Result on the views of run R2
+Part                                         Result on the views of run R3
 ===========================================  ==================================================
 Abstracts                                    both outlines equal their dies, 528 slice pins and
-                                             317 top pins match the routed DEFs
+                                             317 top pins match the routed DEFs, the keep-out
+                                             open on M1 to M7, VDD and VSS as 151 pins each on
+                                             the M9 straps
 Netlists and constraints, SS, TT and FF      both levels link, all eight slices bind to the
                                              slice's view, both modes' constraints read
                                              without a warning
@@ -77,8 +80,8 @@ GDS                                          one top cell with the die's outline
 ===========================================  ==================================================
 
 The limit on the slice view's difference is 5 ps. The top's netlist and SPEF timed with the slice's
-views and the hand-off ``func`` constraints give a worst setup slack of +2.4 ps at SS and a worst hold
-slack of +5.4 ps at FF, against +2.49 and +5.41 ps in the flow's own timing of run TF18.
+views, as the sign-off command times them in run R3, give a worst setup slack of +6.8 ps at SS and a
+worst hold slack of +4.7 ps at FF, against +6.0 and +4.5 ps in the flow's own timing of run TF25.
 
 3 Outline and pins
 ==================
@@ -285,7 +288,7 @@ The static drop limit of 3% per rail is shared between the levels, because their
 slice (4.2 mV at 0.70 V) and 2.4% at the top (16.8 mV). The IR runs count every 256x128 bank at 4 mW and
 every 128x64 memory at 2 mW, all taken as active, and feed the top's grid at the bump points, so the drop
 in the SoC's package and bumps lies outside the 3%. The figures of both levels are given below, the top's
-from its release run R2 on the layout that is handed off (TF22), the same as those of TS6 on TF21.
+from its release run R3 on the layout that is handed off (TF25), the same as those of R2 on TF22.
 
 =========  =====  ======================================  ================================  =====  ====
 Level      Rail   Current at 0.70 V                       Drop                              Share  Run
@@ -293,9 +296,9 @@ Level      Rail   Current at 0.70 V                       Drop                  
 dpu_slice  both   204 mA (142.6 mW on the workload, of    0.39%, worst rail                 0.6%   S13
                   which 130 mW in the memories, an
                   estimate)
-lapis_dpu  VDD    1.73 A (1.21 W in all, the eight        1.80% (12.6 mV) at                2.4%   R2
+lapis_dpu  VDD    1.73 A (1.21 W in all, the eight        1.80% (12.6 mV) at                2.4%   R3
                   slices at 142.6 mW each)                ``u_slice_7``
-lapis_dpu  VSS    1.73 A, as VDD                          1.98% (13.9 mV) at                2.4%   R2
+lapis_dpu  VSS    1.73 A, as VDD                          1.98% (13.9 mV) at                2.4%   R3
                                                           ``u_slice_1``
 =========  =====  ======================================  ================================  =====  ====
 
@@ -364,16 +367,15 @@ The kit gives the three SRAMs (``fakeram_256x128``, ``fakeregfile_128x64`` and `
 and a typical Liberty view only, and no layout. They stand as empty cells in both GDS files, as black boxes
 of their LEF size. Timing through them is taken from the typical view with a 10% derate at every corner,
 so every figure that rests on a path through a memory is an estimate. That includes the slice's timing
-(run S13), the top's timing (run TF18), the timing views of both levels, the memories' clock arrivals, the
+(run S13), the top's timing (run TF25), the timing views of both levels, the memories' clock arrivals, the
 slice's power (130 mW of its 142.6 mW) and every IR figure of section 7.
 
 11 Open items
 =============
 
-Release 1.1 (run R2, commit 5d29e14) is signed off. The layout of these notes, TF25, has passed
-``make own-flat-timing``, ``make own-slice-budgets``, the hand-off check and the sign-off command's
-``slack``, ``electrical`` and ``clocks`` checks of the top; its full sign-off and release run are recorded
-in runs/ once made. Every open item stands in signoff/pending with its figure and cause, and that file is
+The design is signed off: the release run R3, one ``make signoff`` with the release bars from a fresh
+clone of commit 04f4d40, gave SIGNOFF PASS at both levels and passed every own check, flat timing and the
+slices' budgets included, with no listed row (24 steps, none failed). Every open item stands in signoff/pending with its figure and cause, and that file is
 the list that counts; none of its rows is an item of the sign-off command. At the time of writing it holds
 one row: setup at SS after placement, on ideal clocks (-24.1 ps on TF25), which the clock tree stage
 (+1.8 ps) and the ECO stage (+6.0 ps) repair.

@@ -10,75 +10,66 @@ the cube for the angle DSP's read port, and a log-magnitude map summed over the 
 
 ![Routed lapis_dpu](doc/images/lapis_dpu.png)
 
-The routed top (layout TF22, from the committed flow, by `make doc-pictures`): four slices north of the spine
+The routed top (layout TF25, from the committed flow, by `make doc-pictures`): four slices north of the spine
 and four mirrored south, the spine's logic and routing between them, the keep-out of the process and
 temperature monitor (dark square) between the first and second pairs, and the chirp table at the centre.
 
 ## Status
 
-**Work since release 1.1 (not yet released).** The top's flow balances its clock tree against the
-slices' measured register insertion, estimates wires from the extraction rules, builds `lite_clk`'s
-entry in the same tree call as `clk`'s and fails the ECO stage when `lite_clk` lies more than 10 ps from
-its `clk` registers; the ECO stage repairs against the slices' port budgets and against the port
-reference that flat timing takes; the top's abstract leaves the keep-out open on M1 to M7 and shows the
-supply straps as pins. On layout TF25 (commit 3186fde,
-[runs/top_11_flat_reference.rst](runs/top_11_flat_reference.rst)) the slices' and the top's registers
-lie +4.8 ps (SS) and +3.1 ps (FF) apart, `lite_clk` +1.6 and +9.1 ps from its `clk` registers, `make
-own-flat-timing` passes with no listed row (ports +2.4 ps setup at SS), `make own-slice-budgets` passes
-in all eight placements, the hand-off check passes on the new abstract, and the sign-off command's
-slack, electrical and clocks checks pass on the top (setup +6.8 ps, hold +4.7 ps). The full sign-off
-and release run of this layout is not recorded here yet; the figures below are those of release 1.1.
+Release 1.2 is commit 04f4d40. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that
+commit (run R3, [runs/release_1_2.rst](runs/release_1_2.rst)) rebuilt both levels from clean, gave
+SIGNOFF PASS under the release bars at both levels, passed every own check on the routed netlists,
+flat timing across both levels and the slices' budgets in all eight placements included, and wrote and
+read back the hand-off views: 24 passed, 0 listed, 0 failed, in 1 hour 16 minutes. The slice's layout
+is that of S15; the top's is TF25, byte for byte.
 
-Both levels give SIGNOFF PASS. The slice's layout is that of S14, and the top, rebuilt by `make
-top-route` from the committed flow, is layout TF22: TF19's routed database through the ECO stage, which
-draws the supply grid's V6 arrays at a legal pitch, takes `lite_clk`'s delay buffers down to the routed
-`clk` arrival, and takes needless hold buffers off late paths. The recorded figures in
-[runs/signoff.csv](runs/signoff.csv) are those of the sign-off runs S15 and TS6 (on TF21); the release
-run's lie within the record check's 2% of them (the top's cell area 14,805 against 14,806.8 um2, every
-other printed figure equal).
-
-Release 1.1 is commit 5d29e14. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that
-commit (run R2, [runs/release_1_1.rst](runs/release_1_1.rst)) rebuilt both levels from clean, gave
-SIGNOFF PASS under the release bars at both levels, passed every own check on the routed netlists and
-wrote and read back the hand-off views: 24 passed, 0 failed. Release 1.0 (commit e7837a9, run R1,
-[runs/release_1_0.rst](runs/release_1_0.rst)) differs from it only in the ECO stage's step that
-balances `lite_clk`, after which that stage takes 62 hold buffers off late paths instead of 46; every
-figure of the table below is the same in both runs.
+Since release 1.1 (commit 5d29e14, run R2) the top's clock is one clock with the slices': its tree
+balances the top's registers against the slices' registers at their insertion measured on the slice's
+extraction, every stage estimates wires from the extraction rules (each sink group's estimate within
+8.6 ps of its extracted arrival, against 67 to 107 ps before), `lite_clk`'s entry is built in the same
+tree call as `clk`'s and the ECO stage fails when it lies more than 10 ps from its `clk` registers, and
+the ECO stage repairs the top against the slices' port budgets and against the port reference that
+flat timing takes. The top's abstract leaves the keep-out open on M1 to M7 and shows the supply straps
+as pins. The records are [runs/top_10_clock_balance.rst](runs/top_10_clock_balance.rst) and
+[runs/top_11_flat_reference.rst](runs/top_11_flat_reference.rst); the clock plan's review findings are
+rows K1 to K5 of [doc/design_review.rst](doc/design_review.rst).
 
 The RTL is frozen at commit d2b416a; a later RTL change needs a reason from a report, a review or a
 failing test. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-The figures below come from commit 5d29e14 (release run R2 on layout TF22); the run column names the
-record in [runs/runs.rst](runs/runs.rst).
+The figures below come from commit 04f4d40 (release run R3 on layouts S15 and TF25) unless the run
+column names another; the run column names the record in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.0 ps (sign-off); top +2.5 ps (flow), +3.5 ps (sign-off); flat +4.4 ps between registers, -5.6 ps on port paths (listed) | R2, TF22 |
-| Hold at FF | slack >= 0 | slice +6.3 ps (sign-off); top +5.8 ps (flow), +1.9 ps (sign-off); flat +8.7 ps | R2, TF22 |
-| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | R2 |
-| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints, met by the top alone at sign-off; flat timing misses the det_ inputs by 5.6 ps | R2 |
-| Utilization in the slice | 63% | 63.1% | R2 |
-| Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 and 468,725 um2 (goals check) | R2 |
-| Channels between slices | at most 12 um | 10.2 um | TF22 |
-| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | R2 |
-| SLVT share | at most 32% of cells | slice 14.1%, top 16.1% (14.6% over the whole design) | own-slvt (R2), TF22 |
-| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS | R2 |
-| DRC | no rule beyond a stock block's | none at either level (top: 951 windows of 10 um) | R2 |
-| Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | R2 |
-| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists | own-latency (R2) |
-| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight, worst setup +9.0 ps, hold +9.1 ps | own-slice-budgets (R2) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | written by `make handoff` and read back by `make own-handoff` (PASS) | R2 |
+| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.0 ps (sign-off); top +6.0 ps (flow), +6.8 ps (sign-off); flat +22.9 ps between registers, +2.4 ps on port paths | R3, TF25 |
+| Hold at FF | slack >= 0 | slice +6.3 ps (sign-off); top +4.5 ps (flow), +4.7 ps (sign-off); flat +8.9 ps between registers, +5.9 ps on port paths | R3, TF25 |
+| Clock balance between the levels | slices' and top's registers within 5 ps | +4.8 ps at SS, +3.1 ps at FF (598.7 against 593.9 ps, 383.1 against 380.0 ps) | TF25 |
+| `lite_clk` against its `clk` registers | within 10 ps | +1.6 ps at SS, +9.1 ps at FF; the SoC may bring `lite_clk` to its pin up to 48.6 ps after `clk` and 66.6 ps before | TF25 |
+| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | R3 |
+| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints, met by the top alone at sign-off and by flat timing | R3 |
+| Utilization in the slice | 63% | 63.1% | R3 |
+| Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 and 468,725 um2 (goals check) | R3 |
+| Channels between slices | at most 12 um | 10.2 um | TF25 |
+| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | R3 |
+| SLVT share | at most 32% of cells | slice 14.1%; 16.2% over the whole design, the slice counted in all eight placements | own-slvt (R3) |
+| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS | R3 |
+| DRC | no rule beyond a stock block's | none at either level | R3 |
+| Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | R3 |
+| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists | own-latency (R3) |
+| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight, worst setup +3.6 ps (u_slice_7), hold +3.0 ps (u_slice_7, FF) | own-slice-budgets (R3) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | written by `make handoff` and read back by `make own-handoff` (PASS), keep-out open in the abstract | R3 |
 | Cells | about 310,000 | 325,238 synthesized at L = 4 | S1, T1 |
-| CI time | 30 minutes | 24.8 minutes (1,488 s) for the last landing's CI run | CI |
+| CI time | 30 minutes | 25.4 minutes (1,524 s) for the last landing's CI run | CI |
 
-Open items, in short: flat timing on the `det_` input ports (-5.6 ps at SS), where the flat run's port
-reference, which counts the slices' registers, lies later than the top's own (listed after three
-attempts); and the flow gates of the placement and clock-tree stages, which later stages repair.
-`lite_clk` now reaches its registers 9.7 ps after `clk` at SS and 13.4 ps before it at FF; the ECO
-stage sets its delay chain on the routed wires, and no count of buffers meets both corners closer
-([runs/top_7_clock_trunk.rst](runs/top_7_clock_trunk.rst)). The records of this work are [runs/top_signoff.rst](runs/top_signoff.rst),
-[runs/top_8_setup_closure.rst](runs/top_8_setup_closure.rst) and
-[runs/top_9_power_grid.rst](runs/top_9_power_grid.rst).
+Open items, in short: placement's setup on ideal clocks (-24.1 ps at SS, listed in signoff/pending),
+which the clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair; the chirp table's clock arrival,
+which no stage of the flow checks (+17.0 ps at SS against the registers that it exchanges data with,
+design review K5); the slices' trims after the tree, which leave three slices 7.7 to 14.7 ps late at the
+tree's estimate and the balance 0.2 ps inside its 5 ps; and mutant 22 of the top, which only an
+assertion inside the slice could catch and which stays a survivor with its reason in
+[tb/README.rst](tb/README.rst). The hand-off constraints count the port budgets from the top's
+registers alone ([doc/integration.rst](doc/integration.rst), section 5).
 
 ## Use
 
@@ -93,7 +84,7 @@ cache folder.
 | `make slice`, `make top-route` | the slice through routing and its views; the top through routing and GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make own-handoff` | the hand-off views read back as the SoC team reads them ([tests/own/README.rst](tests/own/README.rst), section 7) |
-| `make signoff` | both levels rebuilt from clean, the sign-off command on each, the own checks, and the hand-off views written and read back, with the same step table in `build/signoff/results.txt`; `SIGNOFF_FLAGS=--release` applies the release bars, as in run R1 |
+| `make signoff` | both levels rebuilt from clean, the sign-off command on each, the own checks, and the hand-off views written and read back, with the same step table in `build/signoff/results.txt`; `SIGNOFF_FLAGS=--release` applies the release bars, as in run R3 |
 | `make full-frame` | the 128 x 128 frame through the top bench |
 
 ## Contents
