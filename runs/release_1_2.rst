@@ -146,5 +146,6 @@ Notes on the run:
 - Slice: 29 of 30 mutants caught, 20 of 20 in control logic.
 - The top's recorded figures moved within the record check's bounds (setup +6.8 against +3.5 ps, hold
   +4.7 against +1.9 ps, cell area 14,859 against 14,807 um2, wire 1.488 against 1.506 m); the record
-  is renewed from a run with ``--record`` on the same build (run TS7).
+  is renewed from a run with ``--record`` on the same build (run TS7: SIGNOFF PASS, 28 checks passed,
+  the same figures).
 - IR drop 1.80% (VDD) and 1.98% (VSS) at the top, against 2.4%; power 1,206 mW at TT on the workload.

@@ -71,5 +71,6 @@ TF24    lapis_dpu  ECO             +0.5      0          +5.1       --        0  
 TF25    lapis_dpu  ECO             +6.0      0          +4.5       --        0      14,859    top_11_flat_reference.rst (3186fde)
 TQ1     lapis_dpu  sign-off        +6.8      0          +4.7       --        --     --        top_11_flat_reference.rst (TF25, three checks)
 R3      both       release         +6.8      0          +4.7       --        0      14,859    release_1_2.rst (04f4d40, 24 of 24)
+TS7     lapis_dpu  sign-off        +6.8      0          +4.7       --        0      14,859    release_1_2.rst (R3's build, --record, SIGNOFF PASS)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

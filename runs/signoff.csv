@@ -15,16 +15,16 @@ lapis_dpu,bench_chirps,32
 lapis_dpu,bench_doppler_bins,32
 lapis_dpu,bench_frame_cycles,32887
 lapis_dpu,bench_lanes,4
-lapis_dpu,cell_area_um2,14806.8
+lapis_dpu,cell_area_um2,14859
 lapis_dpu,core_area_um2,465384
 lapis_dpu,die_area_um2,468725
 lapis_dpu,excepted_endpoints,18
 lapis_dpu,exceptions,6
 lapis_dpu,frame_time_ratio,1.00363
-lapis_dpu,hold_slack_ns,0.001909
+lapis_dpu,hold_slack_ns,0.004714
 lapis_dpu,period_ns,0.694
-lapis_dpu,power_mw,1206.38
-lapis_dpu,setup_slack_ns,0.003537
+lapis_dpu,power_mw,1205.61
+lapis_dpu,setup_slack_ns,0.006834
 lapis_dpu,synth_cells,77016
 lapis_dpu,timed_endpoints,78558
-lapis_dpu,wire_length_um,1.50548e+06
+lapis_dpu,wire_length_um,1.48828e+06

@@ -21,7 +21,8 @@ commit (run R3, [runs/release_1_2.rst](runs/release_1_2.rst)) rebuilt both level
 SIGNOFF PASS under the release bars at both levels, passed every own check on the routed netlists,
 flat timing across both levels and the slices' budgets in all eight placements included, and wrote and
 read back the hand-off views: 24 passed, 0 listed, 0 failed, in 1 hour 16 minutes. The slice's layout
-is that of S15; the top's is TF25, byte for byte.
+is that of S15; the top's is TF25, byte for byte. The recorded figures in [runs/signoff.csv](runs/signoff.csv)
+are those of S15 and of TS7, a sign-off run of the top with `--record` on R3's build (SIGNOFF PASS).
 
 Since release 1.1 (commit 5d29e14, run R2) the top's clock is one clock with the slices': its tree
 balances the top's registers against the slices' registers at their insertion measured on the slice's
