@@ -56,7 +56,6 @@ Both levels gave SIGNOFF PASS under the release bars (no open item may stand). T
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 18 s
    PASS  size         2 of 2 items passed, 25 s
@@ -96,7 +95,6 @@ The top:
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 33 s
    N/A   antenna      the kit has no antenna rules
    PASS  structure    7 of 7 items passed, 62 s
@@ -134,7 +132,8 @@ The top:
 Notes on the run:
 
 - The clone lay where the project's locked limits had no source to be compared with, so the sign-off
-  command's ``lock`` check was not applicable in this run (N/A at both levels). ``signoff lock`` in the
+  command's ``lock`` check was not applicable in this run (N/A at both levels; its line is left out of
+  the tables above). ``signoff lock`` in the
   working tree at the same commit compared both locked limits files and passed (0 of 2 missing or
   changed).
 - Mutants of the top: 28 of 30 caught over all modules and 17 of 20 in control logic (one proved
