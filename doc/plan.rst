@@ -310,17 +310,80 @@ kernel of the ordinary 128-point DFT.
 For each result X(r, k, d), a = \|re\| and b = \|im\| as 16-bit unsigned values (\|-32768\| = 32768).
 The magnitude is
 
-    mag = max(a, b) + (min(a, b) >> 2),
+    mag = (15 x (2 x max(a, b) + min(a, b)) + 16) >> 5,
 
-alpha-max-plus-beta-min with alpha = 1 and beta = 1/4. It is at most 40,960 and fits 16 bits. Its log2
-is a UQ4.8 value in 12 bits. It is 0 for mag = 0, and otherwise n x 256 + m, where n (0 to 15) is the
-position of the leading one and m holds the 8 bits below it, truncated:
+alpha-max-plus-beta-min with alpha = 15/16 and beta = 15/32, rounded to nearest. It lies between 6.25%
+below the true magnitude (on an axis) and 4.8% above it (near tan = 1/2), so a target's map value moves
+with its phase by about 0.16 in log2. It is at most 46,080 and fits 16 bits. The figures below hold
+exactly.
+
+==========  ==========  ========
+a           b           mag
+==========  ==========  ========
+0           0           0
+1           0           1
+2           0           2
+32,768      0           30,720
+32,768      32,768      46,080
+==========  ==========  ========
+
+Release 1.2 used alpha = 1 and beta = 1/4, mag = max(a, b) + (min(a, b) >> 2), at most 40,960. That
+estimate reads up to 11.6% low where a and b are close and up to 3.1% high near tan = 1/4, about 0.22
+in log2. Release 1.3 makes the change as an ECO (section 6.7.1).
+
+The log2 of mag is a UQ4.8 value in 12 bits (3,944 at most). It is 0 for mag = 0, and otherwise
+n x 256 + m, where n (0 to 15) is the position of the leading one and m holds the 8 bits below it,
+truncated:
 
     m = (mag >> (n - 8)) & 0xFF for n >= 8,
     m = (mag << (8 - n)) & 0xFF for n < 8.
 
-The map value sum(r, d) is the sum of the four receivers' log2 values, unsigned in 14 bits. The map
-word and its order on the stream are given in the Lapis-DPU interface, section 2.3.
+The map value sum(r, d) is the sum of the four receivers' log2 values, unsigned in 14 bits (15,776 at
+most). The map word and its order on the stream are given in the Lapis-DPU interface, section 2.3.
+
+6.7.1 Magnitude ECO
+~~~~~~~~~~~~~~~~~~~
+
+The new magnitude is made on release 1.2's routed databases. Its RTL change lies in stage 2 of the
+slice's map stage and reaches all eight placements through the hardened slice. Stage 2 compares a and b
+(16 bits), selects max and min, adds 2 x max + min (17 bits, at most 98,304), multiplies by 15 as
+16 x s - s with the 16 of the rounding added (21 bits, at most 1,474,576), and keeps bits 20 to 5. The
+map stage keeps its registers as they are: ``m2_mag`` stays 16 bits wide, no register is added, and the
+map latency and M_LAT = 12 are unchanged, because the whole path fits one cycle.
+
+The path runs from the ``m1_re`` and ``m1_im`` registers to ``m2_mag``. Its budget at SS follows from
+release 1.2's routed slice, in which the old path met with 32.0 ps to spare. The table gives the
+figures of that path and of the patched synthesis, which times the new logic on ideal wires.
+
+==============================================  =======================  ======================
+Item                                            Release 1.2, routed      Patched synthesis
+==============================================  =======================  ======================
+Launch clock at ``m1_*``                        287.5 ps                 ideal
+Clock to output of the launching register       120.2 ps (scan flop)     61.8 ps (plain flop)
+Logic and wires to ``m2_mag``                   484.1 ps                 464.0 ps, no wires
+Capture clock at ``m2_mag``, with pessimism     281.4 ps                 ideal
+Setup and uncertainty                           51.6 ps                  47.6 ps
+Slack                                           +32.0 ps                 +120.7 ps
+==============================================  =======================  ======================
+
+The capture register is clocked 45 ps before the launching one, and the clock tree is frozen, so the
+new logic and its wires have 484.1 + 32.0 = 516 ps at most. The patched synthesis takes 464 ps of
+logic for it, 9 ps more than for the old path on ideal wires, which leaves about 50 ps for wires and
+placement in the space that the old cones leave.
+
+The old cones hold 164 cells in the routed slice and the new ones 313 in the patched synthesis. The
+bounds of the change are set before its first run: at most 450 cells added (the new cones and their
+repair), at most 200 removed, none moved, and at most 1,500 nets rerouted (the cones' own 350 nets and
+the neighbours that the router takes up around them). Each level keeps the items below.
+
+=========  ===========================================================================================
+Level      Frozen from release 1.2
+=========  ===========================================================================================
+Slice      ports, pins, pin order, outline, clock tree and placement, except the cells of the removed
+           cones; every other cell keeps its place
+Top        netlist, placement, clock tree, ports, pins, pin order, outline, base layers and the wires
+           of every layer from M1 to M9; only its GDS is merged again with the new slice
+=========  ===========================================================================================
 
 7 Spine crossbar
 ================
