@@ -153,6 +153,10 @@ $(B_SLICE)/insertion.txt: $(B_SLICE)/insertion.hash | $(B_SLICE)/final.odb
 # with its scripts.
 -include flow/lapis_dpu/rules.mk
 
+# ---- ECO --------------------------------------------------------------------
+# The patched slice on release 1.2's databases, with its own build folder
+include eco/rules.mk
+
 # ---- Stage targets ----------------------------------------------------------
 synth:     $(BUILD)/$(LEVEL)/synth.v
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
@@ -204,6 +208,15 @@ define copy_file
 cp $(1) $@
 endef
 
+# With patches in eco/, the slice's views are the ECO'd slice's, and the
+# top's GDS is merged with it (release 1.3). HANDOFF_ECO= hands off release
+# 1.2's levels alone.
+HANDOFF_ECO ?= $(if $(ECO_PATCHES),1)
+HANDOFF_FROM_$(SLICE) = $(if $(HANDOFF_ECO),$(ECO_DIR),$(BUILD))
+HANDOFF_FROM_$(TOP)   = $(BUILD)
+HANDOFF_GDS_$(SLICE)  = $(HANDOFF_FROM_$(SLICE))/$(SLICE)
+HANDOFF_GDS_$(TOP)    = $(if $(HANDOFF_ECO),$(ECO_TOP),$(B_TOP))
+
 # The views of the top come from the same script as the slice's, and from
 # the ECO stage's database, so they follow that stage's stamp.
 $(eval $(call stamp,$(TOP),views,$(B_TOP)/eco.hash flow/common/handoff/views.tcl,))
@@ -213,22 +226,22 @@ $(B_TOP)/views.stamp: $(B_TOP)/views.hash | $(B_TOP)/final.odb
 # A hardened block that stayed an empty cell in a level's GDS fails the copy.
 # $(call handoff_rules,LEVEL)
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_GDS_$(1))/final.gds
 	$$(call copy_file,$$<)
-	@! grep -q '^gds: $(SLICE) has no layout' $(BUILD)/$(1)/logs/gds.log || \
+	@! grep -q '^gds: $(SLICE) has no layout' $(HANDOFF_GDS_$(1))/logs/gds.log || \
 	  { rm -f $$@; echo "handoff: $(SLICE) is not merged into $$<"; exit 1; }
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_FROM_$(1))/$(1)/final.v
 	$$(call copy_file,$$<)
-$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_FROM_$(1))/$(1)/final_%.spef
 	$$(call copy_file,$$<)
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
-	$$(call copy_file,$(BUILD)/$(1)/$(1).lef)
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
-	$$(call copy_file,$(BUILD)/$(1)/$(1)_$$*.lib)
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/$(1)/%.sdc flow/common/handoff/sdc.tcl
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_FROM_$(1))/$(1)/views.stamp
+	$$(call copy_file,$(HANDOFF_FROM_$(1))/$(1)/$(1).lef)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_FROM_$(1))/$(1)/views.stamp
+	$$(call copy_file,$(HANDOFF_FROM_$(1))/$(1)/$(1)_$$*.lib)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_FROM_$(1))/$(1)/final.odb flow/$(1)/%.sdc flow/common/handoff/sdc.tcl
 	@mkdir -p $$(@D)
-	$(STAGE_ENV) LEVEL=$(1) SDC_MODE=$$* SDC_OUT=$(abspath $$@) $(PNR_RUN) $(PNR_LOG) $(BUILD)/$(1)/logs/handoff_$$*.log \
-	  flow/common/handoff/sdc.tcl > /dev/null
+	BUILD_DIR=$(abspath $(HANDOFF_FROM_$(1))) FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) SDC_MODE=$$* SDC_OUT=$(abspath $$@) \
+	  $(PNR_RUN) $(PNR_LOG) $(HANDOFF_FROM_$(1))/$(1)/logs/handoff_$$*.log flow/common/handoff/sdc.tcl > /dev/null
 	@test -s $$@ || { echo "handoff: $$@ was not written"; exit 1; }
 endef
 $(eval $(call handoff_rules,$(SLICE)))
@@ -246,7 +259,8 @@ handoff-slice: $(call handoff_files,$(SLICE))
 
 handoff-top:
 	@test -f $(B_TOP)/final.odb || { echo "handoff: $(B_TOP)/final.odb is missing, so the top is not routed"; exit 1; }
-	@test -f $(B_SLICE)/final.gds || { echo "handoff: $(B_SLICE)/final.gds is missing"; exit 1; }
+	@test -f $(HANDOFF_GDS_$(SLICE))/final.gds || { echo "handoff: $(HANDOFF_GDS_$(SLICE))/final.gds is missing"; exit 1; }
+	@$(if $(HANDOFF_ECO),$(MAKE) --no-print-directory $(ECO_TOP)/final.gds,true)
 	@$(MAKE) --no-print-directory handoff-top-files
 
 handoff-top-files: $(call handoff_files,$(TOP))
@@ -286,7 +300,7 @@ OWN_SIGNOFF = own-reset-x own-reset-x-fault own-latency own-latency-fault own-sl
 OWN_HANDOFF = own-handoff own-handoff-fault
 
 signoff:
-	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(HANDOFF); fi
+	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(ECO_DIR) $(HANDOFF); fi
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
 	@$(SIGNOFF_STEP) build-$(SLICE) $(MAKE) --no-print-directory slice slice-route
@@ -297,6 +311,9 @@ signoff:
 	done
 	@for check in $(OWN_SIGNOFF); do \
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check $(OWN_FINAL); \
+	done
+	@for check in $(if $(SIGNOFF_ECO),$(ECO_OWN_CHECKS)); do \
+	  $(SIGNOFF_STEP) eco-$$check $(MAKE) --no-print-directory $$check $(ECO_OWN); \
 	done
 	@$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff
 	@for check in $(OWN_HANDOFF); do \

@@ -6,7 +6,7 @@
 HANDOFF_VIEWS    ?= $(BUILD)/handoff
 HANDOFF_CHECKS    = $(CHECKS)/handoff
 HANDOFF_TOP_DEF  ?= $(BUILD)/lapis_dpu/final.def
-HANDOFF_SLICE_DEF ?= $(BUILD)/dpu_slice/final.def
+HANDOFF_SLICE_DEF ?= $(HANDOFF_FROM_$(SLICE))/$(SLICE)/final.def
 # Largest difference between the slice's view and its netlist, in ps. It is
 # kept below the 8 ps hold uncertainty, so that an error of the view cannot
 # use up the hold margin of the design that places it.

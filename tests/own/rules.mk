@@ -25,6 +25,9 @@ OWN_SOURCE        ?= rtl
 OWN_TOP_NETLIST   ?= $(BUILD)/lapis_dpu/final.v
 OWN_SLICE_NETLIST ?= $(BUILD)/dpu_slice/final.v
 OWN_CASE          ?= tests/cases/frame_32x32
+# The RTL bench's file list and runs
+OWN_FILES         ?= tb/files.f
+OWN_DESIGN        ?= design.json
 
 MACRO_MODELS  = tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv
 CELL_MODELS   = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
@@ -154,17 +157,18 @@ own-slvt-fault:
 OWN_RANDOM_SEEDS ?= 1 2 3
 RANDOM_DIR        = $(CHECKS)/random_start
 RANDOM_BENCH      = $(RANDOM_DIR)/verilator/bench
-RANDOM_SOURCES    = $(filter-out +%,$(shell cat tb/files.f)) $(wildcard tb/top/*.svh)
+RANDOM_SOURCES    = $(filter-out +%,$(shell cat $(OWN_FILES))) \
+                    $(wildcard $(patsubst +incdir+%,%/tb/top/*.svh,$(filter +incdir+%,$(shell cat $(OWN_FILES)))))
 RANDOM_VERILATOR  = verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
                     -Wno-fatal -Wno-lint -Wno-style -j 4
 
-$(RANDOM_DIR)/runs.txt: design.json
+$(RANDOM_DIR)/runs.txt: $(OWN_DESIGN)
 	@mkdir -p $(@D)
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< > $@
 
 $(RANDOM_BENCH): $(RANDOM_SOURCES)
 	@mkdir -p $(@D)
-	@$(RANDOM_VERILATOR) --Mdir $(@D) --top-module lapis_dpu_tb -o bench -f tb/files.f > $(RANDOM_DIR)/verilator.log 2>&1 \
+	@$(RANDOM_VERILATOR) --Mdir $(@D) --top-module lapis_dpu_tb -o bench -f $(OWN_FILES) > $(RANDOM_DIR)/verilator.log 2>&1 \
 	  || { tail -20 $(RANDOM_DIR)/verilator.log; echo "Verilator build failed"; exit 1; }
 
 # $(call random_judge,LOG,LABEL) appends PASS or FAIL to the results: a run
@@ -178,7 +182,7 @@ own-random-start: $(RANDOM_DIR)/runs.txt $(RANDOM_BENCH)
 	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
 	  for seed in $(OWN_RANDOM_SEEDS); do \
 	    log=$(RANDOM_DIR)/sim_$${name}_$$seed.log; \
-	    $(SIM_RUN) -f tb/files.f $(SIM_TOP) lapis_dpu_tb $(call SIM_RANDOM_START,$$seed,lapis_dpu) $$run \
+	    $(SIM_RUN) -f $(OWN_FILES) $(SIM_TOP) lapis_dpu_tb $(call SIM_RANDOM_START,$$seed,lapis_dpu) $$run \
 	      > $$log 2>&1 < /dev/null; status=$$?; \
 	    $(call random_judge,$$log,simulator random $$seed $$name); \
 	  done; \
@@ -206,7 +210,7 @@ own-random-start-fault: $(RANDOM_BENCH)
 	@fired=0; missed=0; \
 	for seed in $(OWN_RANDOM_SEEDS); do \
 	  log=$(RANDOM_DIR)/fault_sim_$$seed.log; \
-	  $(SIM_RUN) -f tb/files.f $(SIM_TOP) lapis_dpu_tb $(call SIM_RANDOM_START,$$seed,lapis_dpu) \
+	  $(SIM_RUN) -f $(OWN_FILES) $(SIM_TOP) lapis_dpu_tb $(call SIM_RANDOM_START,$$seed,lapis_dpu) \
 	    +test=workload +assert_from_start > $$log 2>&1 < /dev/null; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -Eq '$(RANDOM_MESSAGES)' $$log; then \
 	    echo "simulator random $$seed: $$(grep -Eo '($(RANDOM_MESSAGES)).*' $$log | head -1)"; fired=$$((fired + 1)); \
