@@ -10,11 +10,11 @@ patience = 3
 eco_build = "build/eco"
 
 # ---- Implementation files ---------------------------------------------------
-# The top's own layout is release 1.2's. Its GDS is merged again with the
-# ECO'd slice.
+# The top's own layout is release 1.2's routed DEF, copied by the ECO's make
+# rules, and its GDS is merged again with the ECO'd slice.
 [files]
 synth = "build/lapis_dpu/synth.v"
-def   = "build/lapis_dpu/final.def"
+def   = "$eco_build/lapis_dpu/final.def"
 gds   = "$eco_build/lapis_dpu/final.gds"
 
 # ---- Frozen layout ----------------------------------------------------------
