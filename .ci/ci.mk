@@ -24,6 +24,7 @@ STEP      = .ci/step.sh $(RESULTS)
 #   slice checks         3        scan, floorplan, early sign-off
 #   top early            3        floorplan, early sign-off
 #   sources              4        RTL benches and random starts, about five minutes
+#   eco                  3        patched sources, then the ECO stage after the slice
 #
 # The flow keeps NUM_CORES at 8 because a layout repeats exactly only at the
 # thread count it was made with. Flat timing gives the same figures at any
@@ -34,7 +35,8 @@ STEP      = .ci/step.sh $(RESULTS)
 CI_FUNCTION_JOBS ?= 4
 CI_EARLY_JOBS    ?= 3
 CI_FLAT_THREADS  ?= 4
-CI_LANES          = 8
+CI_ECO_JOBS      ?= 3
+CI_LANES          = 10
 
 # A step's make runs one job at a time, so that only the lanes add up.
 CI_MAKE = $(MAKE) --no-print-directory -j1
@@ -83,6 +85,20 @@ test-function:
 	@$(STEP) model                 $(PYTHON) model/test_model.py
 	@$(STEP) slice-function        $(call ci_signoff,dpu_slice,$(CI_FUNCTION_JOBS),slice-function) --only lock,design,bench,coverage,mutants
 	@$(STEP) top-function          $(call ci_signoff,lapis_dpu,$(CI_FUNCTION_JOBS),top-function) --only lock,design,bench,coverage,mutants
+
+# ---- ECO ----------------------------------------------------------------------
+# The patched sources at both levels: the slice's mutants and coverage here,
+# the top's in make signoff, to keep CI within its time. The ECO stage then
+# edits the slice that the slice lane routed, and its frozen figures, goals
+# and timing are judged.
+test-eco:
+	@$(STEP) eco-sources           $(CI_MAKE) eco-src
+	@$(STEP) slice-eco-function    $(call ci_signoff,dpu_slice_eco,$(CI_ECO_JOBS),slice-eco-function) --only lock,design,bench,coverage,mutants
+	@$(STEP) top-eco-function      $(call ci_signoff,lapis_dpu_eco,$(CI_ECO_JOBS),top-eco-function) --only design,bench
+
+test-eco-stage: test-slice test-eco
+	@$(STEP) slice-eco-stage       $(CI_MAKE) eco-slice
+	@$(STEP) slice-eco-frozen      $(call ci_signoff,dpu_slice_eco,$(CI_ECO_JOBS),slice-eco-frozen) --only frozen,placement,goals,slack
 
 # ---- Sources and test cases -------------------------------------------------
 # The RTL benches share build/checks/rtl/top.f, so they stay in one lane.
@@ -167,9 +183,11 @@ CI_STEPS = lock model slice-function top-function \
            top-floorplan-check top-early slice-equiv top-equiv equiv-fault \
            reset-x reset-x-fault latency latency-fault reset-x-netlist latency-netlist \
            slvt slvt-fault random-start random-start-fault flat-timing flat-timing-fault \
-           slice-budgets slice-budgets-fault
+           slice-budgets slice-budgets-fault \
+           eco-sources slice-eco-function top-eco-function slice-eco-stage slice-eco-frozen
 
-test-lanes: test-function test-sources test-slice test-top test-slice-checks test-top-early test-netlists test-flat
+test-lanes: test-function test-sources test-slice test-top test-slice-checks test-top-early test-netlists test-flat \
+            test-eco test-eco-stage
 
 test:
 	@rm -rf $(CI_DIR)
@@ -179,5 +197,5 @@ test:
 	@echo; echo "Results"
 	@.ci/step.sh --summary $(RESULTS) $(CI_STEPS)
 
-.PHONY: test test-lanes test-function test-sources test-slice test-top test-slice-checks test-top-early
+.PHONY: test test-lanes test-function test-eco test-eco-stage test-sources test-slice test-top test-slice-checks test-top-early
 .PHONY: test-netlists test-flat ci-top-place flow-gate flow-gate-fault step-fault
