@@ -266,6 +266,18 @@ handoff-top:
 handoff-top-files: $(call handoff_files,$(TOP))
 	cd $(HANDOFF)/$(TOP) && sha256sum $(notdir $^) > SHA256SUMS
 
+# The views of release 1.3 against those of release 1.2, file by file: the
+# SoC takes again those that changed.
+HANDOFF_BASE = $(BUILD)/handoff_1_2
+handoff-changes: handoff
+	@$(MAKE) --no-print-directory handoff HANDOFF_ECO= HANDOFF=$(HANDOFF_BASE)
+	@for level in $(SLICE) $(TOP); do \
+	  for file in $$(cd $(HANDOFF)/$$level && ls | grep -v SHA256SUMS); do \
+	    if cmp -s $(HANDOFF)/$$level/$$file $(HANDOFF_BASE)/$$level/$$file; then echo "unchanged  $$level/$$file"; \
+	    else echo "changed    $$level/$$file"; fi; \
+	  done; \
+	done | tee $(HANDOFF)/changes.txt
+
 # ---- Sign-off ---------------------------------------------------------------
 # Every level from a clean build to GDS, the slice first, then each level's
 # sign-off run, the project's own checks on the routed netlists, and the
@@ -319,6 +331,7 @@ signoff:
 	@for check in $(OWN_HANDOFF); do \
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check; \
 	done
+	@$(if $(SIGNOFF_ECO),$(SIGNOFF_STEP) handoff-changes $(MAKE) --no-print-directory handoff-changes,true)
 	@echo; echo "Sign-off summary"
 	@.ci/step.sh --summary $(SIGNOFF_RESULTS)
 
@@ -333,7 +346,7 @@ signoff-level:
 	@tail -1 $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG).log | grep -q '^SIGNOFF PASS'
 
 .PHONY: synth floorplan place cts grt route slice-views slice slice-route top check-floorplan check-floorplan-fault clean-level FORCE
-.PHONY: handoff handoff-slice handoff-top handoff-top-files signoff signoff-level
+.PHONY: handoff handoff-slice handoff-top handoff-top-files handoff-changes signoff signoff-level
 FORCE:
 
 # ---- Pictures for the documents ---------------------------------------------

@@ -1,6 +1,14 @@
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,11 @@
+@@ -65,13 +65,18 @@
+       "tb/lapis_dpu_tb.sv"
+     ],
+     "inc": [
+-      "."
++      ".",
++      "tb"
+     ],
+     "data": [
        "tests/cases/frame_32x32",
        "tests/cases/frame_32x32_b",
        "tests/cases/frame_48x40",
@@ -13,7 +21,7 @@
      ],
      "seconds": 40,
      "timescale": "1ns/1ps",
-@@ -86,7 +90,8 @@
+@@ -86,7 +91,8 @@
        "+test=backpressure +seed=7",
        "+test=resync",
        "+test=held_reads +seed=8",
@@ -362,6 +370,15 @@
 +
  if __name__ == "__main__":
      unittest.main()
+--- a/tb/files.f
++++ b/tb/files.f
+@@ -1,5 +1,6 @@
+ +incdir+rtl
+ +incdir+.
+++incdir+tb
+ rtl/dpu_pkg.sv
+ rtl/dpu_slice_pkg.sv
+ rtl/dpu_cmul.sv
 --- a/tb/lapis_dpu_tb.sv
 +++ b/tb/lapis_dpu_tb.sv
 @@ -4,16 +4,27 @@
@@ -379,7 +396,8 @@
  
    localparam int CASE_BEATS = 32768;
  
-   `include "tb/top/lapis_dpu_tb_env.svh"
+-  `include "tb/top/lapis_dpu_tb_env.svh"
++  `include "top/lapis_dpu_tb_env.svh"
  
 -  localparam string FRAME   = "tests/cases/frame_32x32";
 -  localparam string FRAME_B = "tests/cases/frame_32x32_b";
@@ -517,6 +535,17 @@
    endfunction
  
    function automatic int log2_value(int mag);
+--- a/tb/top/lapis_dpu_full_tb.sv
++++ b/tb/top/lapis_dpu_full_tb.sv
+@@ -8,7 +8,7 @@
+ 
+   localparam int CASE_BEATS = 65536 + 4096;
+ 
+-  `include "tb/top/lapis_dpu_tb_env.svh"
++  `include "top/lapis_dpu_tb_env.svh"
+ 
+   initial begin
+     string       folder;
 --- a/tb/top/lapis_dpu_tb_env.svh
 +++ b/tb/top/lapis_dpu_tb_env.svh
 @@ -1062,8 +1062,16 @@
