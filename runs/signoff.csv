@@ -11,6 +11,18 @@ dpu_slice,setup_slack_ns,0.010022
 dpu_slice,synth_cells,32323
 dpu_slice,timed_endpoints,28637
 dpu_slice,wire_length_um,518051
+dpu_slice_eco,cell_area_um2,5508.86
+dpu_slice_eco,core_area_um2,44845.7
+dpu_slice_eco,die_area_um2,45853.5
+dpu_slice_eco,excepted_endpoints,0
+dpu_slice_eco,exceptions,3
+dpu_slice_eco,hold_slack_ns,0.006507
+dpu_slice_eco,period_ns,0.694
+dpu_slice_eco,power_mw,142.564
+dpu_slice_eco,setup_slack_ns,0.010689
+dpu_slice_eco,synth_cells,31939
+dpu_slice_eco,timed_endpoints,28637
+dpu_slice_eco,wire_length_um,519580
 lapis_dpu,bench_chirps,32
 lapis_dpu,bench_doppler_bins,32
 lapis_dpu,bench_frame_cycles,32887
@@ -28,3 +40,20 @@ lapis_dpu,setup_slack_ns,0.006834
 lapis_dpu,synth_cells,77016
 lapis_dpu,timed_endpoints,78558
 lapis_dpu,wire_length_um,1.48828e+06
+lapis_dpu_eco,bench_chirps,32
+lapis_dpu_eco,bench_doppler_bins,32
+lapis_dpu_eco,bench_frame_cycles,32887
+lapis_dpu_eco,bench_lanes,4
+lapis_dpu_eco,cell_area_um2,14859
+lapis_dpu_eco,core_area_um2,465384
+lapis_dpu_eco,die_area_um2,468725
+lapis_dpu_eco,excepted_endpoints,18
+lapis_dpu_eco,exceptions,6
+lapis_dpu_eco,frame_time_ratio,1.00363
+lapis_dpu_eco,hold_slack_ns,0.004714
+lapis_dpu_eco,period_ns,0.694
+lapis_dpu_eco,power_mw,1205.66
+lapis_dpu_eco,setup_slack_ns,0.006834
+lapis_dpu_eco,synth_cells,77016
+lapis_dpu_eco,timed_endpoints,78558
+lapis_dpu_eco,wire_length_um,1.48828e+06
