@@ -83,6 +83,31 @@ The limit on the slice view's difference is 5 ps. The top's netlist and SPEF tim
 views, as the sign-off command times them in run R3, give a worst setup slack of +6.8 ps at SS and a
 worst hold slack of +4.7 ps at FF, against +6.0 and +4.5 ps in the flow's own timing of run TF25.
 
+2.1 Release 1.3
+---------------
+
+Release 1.3 changes the map's magnitude (Lapis-DPU specification, section 6.7) by an ECO on release
+1.2's routed slice. The top's own layout is unchanged, and its GDS is merged again with the new slice.
+``make handoff`` writes release 1.3's views, and ``make handoff-changes`` writes release 1.2's beside
+them and compares the two file by file. The SoC must take again the views marked changed in the table
+below, which gives that comparison on the build of run E1.
+
+==========================  ==========================  ==================================================
+View                        ``dpu_slice``               ``lapis_dpu``
+==========================  ==========================  ==================================================
+GDS                         changed                     changed, since it holds the slice's cell
+Abstract (LEF)              unchanged                   unchanged
+Netlist                     changed                     unchanged
+Timing views, SS, TT, FF    changed                     unchanged
+Parasitics, SS, TT, FF      changed                     unchanged
+Constraints, func, shift    unchanged                   unchanged
+==========================  ==========================  ==================================================
+
+The pins, the outline and the port budgets follow from the abstracts and the constraints, so they are
+those of release 1.2. The slice's timing views are written again from the ECO'd layout, and the
+top's own views, netlist and parasitics are equal to release 1.2's byte for byte.
+``make handoff HANDOFF_ECO=`` hands off release 1.2's views alone.
+
 3 Outline and pins
 ==================
 

@@ -834,6 +834,9 @@ Run                          Checks
 ``+test=resync``             stray beats in IDLE before the frame's first beat, then the frame
 ``+test=held_reads``         detection reads offered in every state, credits and ordering
 ``+test=framing``            misplaced ``rfft_tlast`` and ``rfft_tuser`` set STATUS.framing_error only
+``+test=magnitude``          from release 1.3: four frames whose results lie on an axis, at a = b,
+                             where the rounding decides and at the largest values, against the
+                             model and against figures typed from section 6.7
 ===========================  ===================================================================
 
 The sign-off command runs, at each level, the testbench on RTL and netlists, coverage and mutants,

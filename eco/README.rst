@@ -1,0 +1,77 @@
+.. ============================================================================
+.. README.rst : ECOs on the released databases
+.. ============================================================================
+
+==================
+Lapis-DPU ECOs
+==================
+
+1 ECO 1, the map's magnitude
+============================
+
+Release 1.3 changes the map's magnitude to alpha = 15/16 and beta = 15/32, rounded to nearest
+(Lapis-DPU specification, section 6.7). The change is made on release 1.2's routed databases, which
+the project's sources, constraints and layout scripts still build exactly as run R3 did. It is kept
+here as two patches of the sources.
+
+==================================  ===============================================================
+Patch                               Changes
+==================================  ===============================================================
+``magnitude_1_rtl.patch``           stage 2 of ``dpu_map_stage``, the slice's only RTL change
+``magnitude_2_model_tb.patch``      the reference model, the vector generator and its magnitude
+                                    cases, the slice bench's reference, the top bench's
+                                    ``magnitude`` run and its check of typed figures, and the top
+                                    bench's case folder
+==================================  ===============================================================
+
+2 Build
+=======
+
+``make eco`` builds the ECO from release 1.2's databases, which it first brings up to date. The
+steps are listed below, each with its folder under build/eco/.
+
+===================  ==========================================================================
+Target               Step
+===================  ==========================================================================
+``eco-src``          copies rtl/, tb/, model/, tests/, designs/ and design.json to src/, applies
+                     the patches in name order, writes the test vectors again with the patched
+                     model, and writes the patched design descriptions and the bench's file list
+``eco-synth``        synthesizes the patched slice with func.sdc and eco_synth.sdc (dpu_slice/)
+``eco-slice``        runs flow/dpu_slice/eco.tcl on release 1.2's routed slice, then the slice's
+                     GDS and its views at each corner (dpu_slice/)
+``eco``              also writes the top's final DEF, release 1.2's with one comment line, and
+                     merges it with the new slice into the top's GDS (lapis_dpu/)
+``eco-own``          the project's own checks on the ECO'd slice and the patched sources
+===================  ==========================================================================
+
+The top's layout is not changed. Its DEF gets a comment because the sign-off command's frozen check
+stops on a final layout that equals its start byte for byte, and the DEF reader that it uses refuses
+a HISTORY statement.
+
+3 Directed cases
+================
+
+The four folders tests/cases/magnitude_* are read only by the patched top bench. Each is a 32 x 32
+frame with a chirp table of zeros, so that a column gives the same result in every Doppler bin, and
+the listed range bins give the results in the table below exactly. The .hex files were written by
+``python3 model/gen_vectors.py`` in a copy with both patches applied, and make writes them again in
+src/. Each folder's figures.txt was typed from the formula, with a, b, mag, its log2 and the sum of
+four receivers for each listed range bin, and the bench compares every map word of those bins with
+it as well as with the model.
+
+======================  ===================================================================
+Case                    Results
+======================  ===================================================================
+``magnitude_axis``      on an axis, 0 to 3 and full scale
+``magnitude_equal``     a = b, from 1 to 3 and at full scale
+``magnitude_rounding``  0 to 3 and other values where the rounding decides
+``magnitude_largest``   the largest magnitude, 46,080, and the largest map sum, 15,776
+======================  ===================================================================
+
+4 Sign-off
+==========
+
+signoff/dpu_slice_eco.toml and signoff/lapis_dpu_eco.toml sign off each level after the ECO, with
+the level's locked limits, a [frozen] table that starts from release 1.2's routed DEF, and the bounds
+of the change as goals (Lapis-DPU specification, section 6.7.1). ``make signoff`` runs them after
+release 1.2's levels, and the own checks once more on the ECO'd slice.
