@@ -116,13 +116,59 @@ random starts (84 runs) and the full 128 x 128 frame passed. Flat timing missed 
 ports at SS by -0.7 ps (release 1.2: +2.4 ps), on ``rfft_tdata[26]`` into ``u_frame_input``, and
 passed everywhere else.
 
-The ECO's new wires lie beside clock nets and raise their capacitance, the coupling being folded to
-ground: clknet_0_clk from 7.19 to 7.27 fF, clknet_4_5__f__08020_ from 13.86 to 14.39 fF (its pin access
-at a leaf buffer in the ECO's region also moved by 0.036 um) and clknet_leaf_70__08020_, which clocks
-the map stage's registers, from 4.09 to 5.44 fF. Every register of the slice is then clocked later, by
-0.09 ps at least, 1.44 to 1.53 ps under clknet_4_5__f and up to 2.3 ps on leaf 70, and 0.38 ps on
-average at SS. The top's port delays count from the register nearest the mean clock arrival of both
-levels, which lies between the top's registers and the slices'. The shift moved it from a slice's
-register (``u_slice_0/u_engine.g_lane[2].u_lane.u_cmul.re_out[0]``, 638.6 ps late) to a top register
-(``u_map_unit.fifo_data[2127]``, 641.6 ps late), and the ports lost 3.0 ps. The top's layout is
-frozen, so the miss is listed in signoff/pending with its cause.
+The ECO's new wires lie beside and across clock nets and raise their capacitance, the coupling being
+folded to ground: clknet_0_clk from 7.19 to 7.27 fF, clknet_4_5__f__08020_ from 13.86 to 14.39 fF (its
+pin access at a leaf buffer in the ECO's region also moved by 0.036 um) and clknet_leaf_70__08020_,
+which clocks the map stage's registers, from 4.09 to 5.44 fF. Every register of the slice is then
+clocked later, by 0.09 ps at least, 1.44 to 1.53 ps under clknet_4_5__f and up to 2.3 ps on leaf 70,
+and 0.38 ps on average at SS.
+
+The top's port delays count from the register nearest the mean clock arrival over the 65,285 registers
+of both levels. The 200 nearest lie within 0.03 ps of the mean, about two thirds of them in the slices,
+and a slice's register near the mean arrives about 3 ps later at the late edge (640.5 to 641.8 ps) than
+a top register near it (637.6 to 638.9 ps). Which register is chosen therefore turns on shifts far
+below 0.01 ps. In release 1.2 it was a top register (``u_map_unit.fifo_data[2127]``, 638.6 ps late,
+port slack +2.4 ps); with the ECO'd slice it is a slice's (``u_slice_0/u_engine.g_lane[2].u_lane.
+u_cmul.re_out[0]``, 641.7 ps late, -0.7 ps). The top's ECO stage repaired its ports with a guard of 2 ps
+against the flat reference (runs/top_11_flat_reference.rst), which does not cover the 3 ps between the
+two kinds of register.
+
+7. Attempts at the flat port miss
+=================================
+
+The top's layout is frozen, so three attempts were made in the slice's ECO stage to leave the slice's
+clock arrivals as they were. Each ran the ECO stage with 4 threads in a scratch folder, then the flat
+session at SS. Capacitance is in fF and times in ps.
+
+==================================  =========  =========  =========  =========  =========
+Figure                              1.2        E1         A1         A2         A3
+==================================  =========  =========  =========  =========  =========
+clknet_0_clk                        7.193      7.272      7.266      7.234      7.234
+clknet_4_5__f__08020_               13.859     14.387     14.053     14.128     14.011
+clknet_leaf_70__08020_              4.092      5.438      4.498      4.777      4.481
+Slice's mean register clock, SS     264.426    264.810    264.615    264.534    264.519
+Flat reference register             top        slice      slice      top        top
+Flat port setup, SS                 +2.4       -0.7       -0.1       +3.2       +2.5
+Stage 2's worst path, SS            +32.0      +29.1      +24.7      +14.2      +9.6
+Nets rerouted (stage's count)       --         439        449        474        480
+==================================  =========  =========  =========  =========  =========
+
+- A1 kept the new wires off the track beside each clock wire in the ECO's region, on M2 to M6, with
+  obstructions one track wide that were removed before the database was written (365 pieces, 226 um).
+  Wider ones made the router move the clock trunks and left 6 violations. Half of E1's shift remained.
+- A2 also kept the new wires off the layers above and below the long trunk wires on M5 and M6, since
+  the trunks' extra capacitance came mostly from wires crossing them. The reference moved back to a top
+  register and the ports passed, but the slice's registers were still clocked 0.11 ps later on average.
+- A3 added to A2 the start's wiring of every clock net that the router changed, given back after
+  routing, with only the conflicting signal nets routed again (up to 8 passes). Every clock net but
+  leaves 69 and 70 kept its start wiring. The ports passed, the shift fell to 0.09 ps, and stage 2's
+  slack fell from 29.1 to 9.6 ps.
+
+Every attempt added 367 cells, removed 164, moved and resized none and left no router violation. None
+restores release 1.2's clock arrivals exactly, and with any shift the reference register is as likely
+to be a slice's as a top register, so the ports' pass in A2 and A3 rests on the choice and not on their
+timing. Release 1.3 keeps E1, which has the most margin in the new logic, and the miss stays listed in
+signoff/pending with its cause; the attempts' changes to the ECO stage were not kept. The remedy lies
+at the top, whose ECO stage should guard its ports by the 3 ps between the two kinds of register, or
+take its port reference from the top's registers alone as the hand-off constraints do, at its next
+layout change.

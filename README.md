@@ -81,11 +81,14 @@ cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N listed, N failed`, where a listed step passed only on rows of signoff/pending, whose keys stand below it |
-| `make slice`, `make top-route` | the slice through routing and its views; the top through routing and GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, and the ECO's sources, the patched slice's function and the ECO stage with its frozen figures and timing, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N listed, N failed`, where a listed step passed only on rows of signoff/pending, whose keys stand below it |
+| `make slice`, `make top-route` | release 1.2's slice through routing and its views; its top through routing and GDS |
+| `make eco` | the patches of eco/ applied to a copy, the patched slice synthesized, the ECO stage on release 1.2's routed slice, its GDS and views, and the top's GDS with the new slice, in `build/eco/` ([eco/README.rst](eco/README.rst)) |
+| `make eco-own` | the own checks on the ECO'd slice and the patched sources |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/`, release 1.3's; `HANDOFF_ECO=` hands off release 1.2's |
+| `make handoff-changes` | release 1.2's views beside release 1.3's, and the files that differ |
 | `make own-handoff` | the hand-off views read back as the SoC team reads them ([tests/own/README.rst](tests/own/README.rst), section 7) |
-| `make signoff` | both levels rebuilt from clean, the sign-off command on each, the own checks, and the hand-off views written and read back, with the same step table in `build/signoff/results.txt`; `SIGNOFF_FLAGS=--release` applies the release bars, as in run R3 |
+| `make signoff` | both levels rebuilt from clean, the ECO made on them, the sign-off command on each level and on each ECO configuration, the own checks on release 1.2's netlists and on the ECO'd design, and the hand-off views written, read back and compared with release 1.2's, with the same step table in `build/signoff/results.txt`; `SIGNOFF_FLAGS=--release` applies the release bars, as in run R4 |
 | `make full-frame` | the 128 x 128 frame through the top bench |
 
 ## Contents
@@ -97,7 +100,8 @@ cache folder.
 | model/ | the bit-exact reference model and the vector generator |
 | tests/ | vectors (`cases/`) and the project's own checks (`own/`) |
 | flow/ | constraints by mode and the layout scripts of each level |
-| signoff/ | sign-off configurations, the specification's limits and the pending list |
+| signoff/ | sign-off configurations of both levels and of their ECOs, the specification's limits and the pending list |
+| eco/ | the ECO's patches, its make rules and notes |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | run table, run records and recorded sign-off figures |
 | tools/ | tool-specific scripts, options and versions |
