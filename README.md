@@ -61,7 +61,7 @@ column names another; the run column names the record in [runs/runs.rst](runs/ru
 | Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight, worst setup +3.6 ps (u_slice_7), hold +3.0 ps (u_slice_7, FF) | own-slice-budgets (R3) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | written by `make handoff` and read back by `make own-handoff` (PASS), keep-out open in the abstract | R3 |
 | Cells | about 310,000 | 325,238 synthesized at L = 4 | S1, T1 |
-| CI time | 30 minutes | 25.4 minutes (1,524 s) for the last landing's CI run; 11.9 minutes (714 s, 40 passed, 1 listed, 0 failed) for `.ci/run` from a fresh clone of commit 76c6b68 with an empty HOME on a 15-core machine of the project's kind | CI |
+| CI time | 30 minutes | 12.4 minutes (744 s) for the last landing's CI run, before the ECO's lane; 19.5 minutes (1,172 s, 45 passed, 1 listed, 0 failed) for `.ci/run` with the ECO's lane from a fresh clone of commit 90bea4b with an empty HOME, on a 15-core machine of the project's kind that was running release run R4 at the same time | CI |
 
 Open items, in short: placement's setup on ideal clocks (-24.1 ps at SS, listed in signoff/pending),
 which the clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair; the chirp table's clock arrival,
