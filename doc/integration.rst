@@ -21,7 +21,9 @@ worst setup slack of +6.0 ps at SS, a worst hold slack of +4.5 ps at FF and no r
 clock, crossing, skew and port reference figures (sections 4 and 5) are its own. Release 1.2 is commit
 04f4d40: its release run R3 (runs/release_1_2.rst) rebuilt both levels from clean, byte for byte the
 layouts of S15 and TF25, and both give SIGNOFF PASS under the release bars. Figures that name an earlier
-run were not taken again on TF25. Section 11 lists what is open.
+run were not taken again on TF25. Release 1.3 changes the map's magnitude by an ECO on release 1.2's
+routed slice and keeps the top's layout (section 2.1, runs/release_1_3.rst); the figures of these notes
+hold for it unless section 2.1 or 11 says otherwise. Section 11 lists what is open.
 
 2 Hand-off views
 ================
@@ -398,17 +400,26 @@ slice's power (130 mW of its 142.6 mW) and every IR figure of section 7.
 11 Open items
 =============
 
-The design is signed off: the release run R3, one ``make signoff`` with the release bars from a fresh
+Release 1.2 is signed off: the release run R3, one ``make signoff`` with the release bars from a fresh
 clone of commit 04f4d40, gave SIGNOFF PASS at both levels and passed every own check, flat timing and the
-slices' budgets included, with no listed row (24 steps, none failed). Every open item stands in signoff/pending with its figure and cause, and that file is
-the list that counts; none of its rows is an item of the sign-off command. At the time of writing it holds
-one row: setup at SS after placement, on ideal clocks (-24.1 ps on TF25), which the clock tree stage
-(+1.8 ps) and the ECO stage (+6.0 ps) repair.
+slices' budgets included, with no listed row (24 steps, none failed). Release 1.3 is signed off by run
+R5 (runs/release_1_3.rst) at both levels of release 1.2 and at both ECO configurations. Every open item
+stands in signoff/pending with its figure and cause, and that file is the list that counts; none of its
+rows is an item of the sign-off command. At the time of writing it holds two rows: setup at SS after
+placement, on ideal clocks (-24.1 ps on TF25), which the clock tree stage (+1.8 ps) and the ECO stage
+(+6.0 ps) repair, and the flat port miss of release 1.3 below.
 
 The items below are open beside that list.
 
+* Flat timing on the top's input ports with release 1.3's slice misses by -0.7 ps at SS. The port
+  delays of a flat session count from the register nearest the mean clock arrival of both levels, and
+  the registers nearest it belong to both levels, the slices' about 3 ps later at the late edge. The
+  ECO's wires clock the slice's registers 0.38 ps later on average, and the choice moves from a top
+  register (+2.4 ps at release 1.2) to a slice's. An SoC flat session with its own reference sees a
+  different figure; the hand-off constraints are not affected (section 5).
 * The chirp table's clock arrival is not checked by any stage of the flow (section 4.1; Lapis-DPU design
   review results, K5).
 * The hand-off constraints count the port budgets from the top's registers alone (section 5). A flat
   session of the SoC that counts the slices' registers takes a reference 3.5 ps later at SS; the top's
-  ECO stage repairs its ports against both references, and the flat run meets them (+2.4 ps at SS).
+  ECO stage repairs its ports against both references, with a guard of 2 ps, which is less than the
+  3 ps between the two levels' registers near the mean.

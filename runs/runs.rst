@@ -72,5 +72,13 @@ TF25    lapis_dpu  ECO             +6.0      0          +4.5       --        0  
 TQ1     lapis_dpu  sign-off        +6.8      0          +4.7       --        --     --        top_11_flat_reference.rst (TF25, three checks)
 R3      both       release         +6.8      0          +4.7       --        0      14,859    release_1_2.rst (04f4d40, 24 of 24)
 TS7     lapis_dpu  sign-off        +6.8      0          +4.7       --        0      14,859    release_1_2.rst (R3's build, --record, SIGNOFF PASS)
+E0      dpu_slice  ECO             +10.0     0          +9.5       --        0      --        eco_1_magnitude.rst (313 cells, 28 registers resized)
+E1      dpu_slice  ECO             +12.6     0          +9.5       --        0      5,509     eco_1_magnitude.rst (52bd7c6, 367 cells, none resized)
+ES1     dpu_slice  sign-off        +10.7     0          +6.5       --        0      5,509     eco_1_magnitude.rst (E1, --record, SIGNOFF PASS)
+ES2     lapis_dpu  sign-off        +6.8      0          +4.7       --        0      14,859    eco_1_magnitude.rst (E1's slice, --record, SIGNOFF PASS)
+A1      dpu_slice  ECO             +11.5     0          +9.5       --        0      --        eco_1_magnitude.rst (flat port -0.1, not kept)
+A2      dpu_slice  ECO             +11.5     0          +9.5       --        0      --        eco_1_magnitude.rst (flat port +3.2, not kept)
+A3      dpu_slice  ECO             +9.6      0          +9.5       --        0      --        eco_1_magnitude.rst (flat port +2.5, not kept)
+R4      both       release         --        --         --         --        --     --        release_1_3.rst (b22d987, stopped: memory)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 
