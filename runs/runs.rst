@@ -80,5 +80,6 @@ A1      dpu_slice  ECO             +11.5     0          +9.5       --        0  
 A2      dpu_slice  ECO             +11.5     0          +9.5       --        0      --        eco_1_magnitude.rst (flat port +3.2, not kept)
 A3      dpu_slice  ECO             +9.6      0          +9.5       --        0      --        eco_1_magnitude.rst (flat port +2.5, not kept)
 R4      both       release         --        --         --         --        --     --        release_1_3.rst (b22d987, stopped: memory)
+R5      both       release         +6.8      0          +4.7       --        0      14,859    release_1_3.rst (e5253f1, 36 of 37, 1 listed)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
 

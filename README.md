@@ -16,61 +16,76 @@ temperature monitor (dark square) between the first and second pairs, and the ch
 
 ## Status
 
-Release 1.2 is commit 04f4d40. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that
-commit (run R3, [runs/release_1_2.rst](runs/release_1_2.rst)) rebuilt both levels from clean, gave
-SIGNOFF PASS under the release bars at both levels, passed every own check on the routed netlists,
-flat timing across both levels and the slices' budgets in all eight placements included, and wrote and
-read back the hand-off views: 24 passed, 0 listed, 0 failed, in 1 hour 16 minutes. The slice's layout
-is that of S15; the top's is TF25, byte for byte. The recorded figures in [runs/signoff.csv](runs/signoff.csv)
-are those of S15 and of TS7, a sign-off run of the top with `--record` on R3's build (SIGNOFF PASS).
+Release 1.3 is commit e5253f1: release 1.2 with ECO 1, the map's magnitude at alpha = 15/16 and
+beta = 15/32 (specification, section 6.7), made on release 1.2's routed databases. One
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit, in a folder where the sign-off
+command finds the locked limits so that its lock check was judged (run R5,
+[runs/release_1_3.rst](runs/release_1_3.rst)), rebuilt release 1.2's levels from clean, byte for byte
+those of run R3, made the ECO on them, gave SIGNOFF PASS under the release bars for both levels of
+release 1.2 and both ECO configurations, ran the own checks on release 1.2's netlists and again on the
+ECO'd design, and wrote, read back and compared the hand-off views: 36 passed, 1 listed (the flat port miss below), 0 failed, in 2 hours 15 minutes.
 
-Since release 1.1 (commit 5d29e14, run R2) the top's clock is one clock with the slices': its tree
-balances the top's registers against the slices' registers at their insertion measured on the slice's
-extraction, every stage estimates wires from the extraction rules (each sink group's estimate within
-8.6 ps of its extracted arrival, against 67 to 107 ps before), `lite_clk`'s entry is built in the same
-tree call as `clk`'s and the ECO stage fails when it lies more than 10 ps from its `clk` registers, and
-the ECO stage repairs the top against the slices' port budgets and against the port reference that
-flat timing takes. The top's abstract leaves the keep-out open on M1 to M7 and shows the supply straps
-as pins. The records are [runs/top_10_clock_balance.rst](runs/top_10_clock_balance.rst) and
-[runs/top_11_flat_reference.rst](runs/top_11_flat_reference.rst); the clock plan's review findings are
-rows K1 to K5 of [doc/design_review.rst](doc/design_review.rst).
+The ECO ([eco/README.rst](eco/README.rst), record [runs/eco_1_magnitude.rst](runs/eco_1_magnitude.rst))
+keeps the RTL, constraints and layout scripts of release 1.2 as they are and holds the change as two
+patches. The ECO stage replaced the 164 cells of the map stage's old magnitude cones in the routed slice
+with 367 new ones, moved no cell, rerouted 625 nets by the sign-off command's count, and left the
+slice's ports, pins, outline, clock tree and every other cell's place unchanged. The top's layout is
+release 1.2's on every layer; only its GDS is merged again with the new slice. The SoC takes again the
+slice's GDS, netlist, SPEF and Liberty and the top's GDS; both abstracts, the constraints, the pins and
+the budgets are unchanged ([doc/integration.rst](doc/integration.rst), section 2.1).
 
-The RTL is frozen at commit d2b416a; a later RTL change needs a reason from a report, a review or a
-failing test. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
+One item is open on the ECO'd design: flat timing on the top's input ports misses by -0.7 ps at SS
+(release 1.2: +2.4 ps). The port delays count from the register nearest the mean clock arrival of both
+levels, and the registers nearest it are the top's and the slices' alike, the slices' about 3 ps later at
+the late edge. The ECO's wires load the slice's clock nets, its registers are clocked 0.38 ps later on
+average, and the choice moves from a top register to a slice's. The top's layout is frozen; three
+attempts in the slice's ECO either kept the miss or passed only by the choice. It is listed in
+[signoff/pending](signoff/pending) with its cause, and the record gives the attempts and the remedy at
+the top.
 
-The figures below come from commit 04f4d40 (release run R3 on layouts S15 and TF25) unless the run
-column names another; the run column names the record in [runs/runs.rst](runs/runs.rst).
+Release 1.2 alone is built by `make slice slice-route top-route` and handed off by
+`make handoff HANDOFF_ECO=`; commit 04f4d40 is release 1.2 itself, and its record is
+[runs/release_1_2.rst](runs/release_1_2.rst).
+
+The RTL of both levels is frozen at commit d2b416a, and release 1.3's change is held as a patch in
+eco/. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
+
+The figures below come from release run R5 at commit e5253f1 unless the run column names another; the
+run column names the record in [runs/runs.rst](runs/runs.rst). Release 1.2's figures are those of run
+R3, which R5 rebuilt byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.0 ps (sign-off); top +6.0 ps (flow), +6.8 ps (sign-off); flat +22.9 ps between registers, +2.4 ps on port paths | R3, TF25 |
-| Hold at FF | slack >= 0 | slice +6.3 ps (sign-off); top +4.5 ps (flow), +4.7 ps (sign-off); flat +8.9 ps between registers, +5.9 ps on port paths | R3, TF25 |
-| Clock balance between the levels | slices' and top's registers within 5 ps | +4.8 ps at SS, +3.1 ps at FF (598.7 against 593.9 ps, 383.1 against 380.0 ps) | TF25 |
+| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.7 ps after the ECO (+10.0 ps at release 1.2); top +6.8 ps (sign-off, with either slice), +6.0 ps (flow); flat +22.9 ps between registers; port paths +2.4 ps at release 1.2 and -0.7 ps with the ECO'd slice (listed) | R5, ES1, TF25, eco-own |
+| Hold at FF | slack >= 0 | slice +6.5 ps after the ECO (+6.3 ps); top +4.7 ps (sign-off), +4.5 ps (flow); flat +8.9 ps between registers, +5.9 ps on port paths | R5, ES1, TF25 |
+| Map stage's new path | 694 ps at SS, in one cycle | +39.7 ps through the new logic at sign-off's extraction, +29.1 ps at the ECO stage's | ES1, E1 |
+| ECO bounds | added <= 450, removed <= 200, moved 0, rerouted <= 1,500 (specification, section 6.7.1) | slice 367, 164, 0 and 625; top 0 on every figure and no change on any layer | R5, ES1, ES2 |
+| Clock balance between the levels | slices' and top's registers within 5 ps | +4.8 ps at SS, +3.1 ps at FF at release 1.2; the ECO'd slice's registers are clocked 0.38 ps later on average at SS | TF25, E1 |
 | `lite_clk` against its `clk` registers | within 10 ps | +1.6 ps at SS, +9.1 ps at FF; the SoC may bring `lite_clk` to its pin up to 48.6 ps after `clk` and 66.6 ps before | TF25 |
-| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | R3 |
-| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints, met by the top alone at sign-off and by flat timing | R3 |
-| Utilization in the slice | 63% | 63.1% | R3 |
-| Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 and 468,725 um2 (goals check) | R3 |
+| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | R5 |
+| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints, met by the top alone at sign-off; flat timing as above | R5 |
+| Utilization in the slice | 63% | 63.2% after the ECO (63.1%) | ES1 |
+| Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 and 468,725 um2 (goals check) | R5 |
 | Channels between slices | at most 12 um | 10.2 um | TF25 |
-| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | R3 |
-| SLVT share | at most 32% of cells | slice 14.1%; 16.2% over the whole design, the slice counted in all eight placements | own-slvt (R3) |
-| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS | R3 |
-| DRC | no rule beyond a stock block's | none at either level | R3 |
+| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | R5 |
+| SLVT share | at most 32% of cells | slice 14.6%; 16.7% over the whole design, the slice counted in all eight placements, after the ECO | eco-own-slvt |
+| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS | R5 |
+| DRC | no rule beyond a stock block's | none at either level, before and after the ECO | R5 |
 | Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | R3 |
-| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists | own-latency (R3) |
-| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight, worst setup +3.6 ps (u_slice_7), hold +3.0 ps (u_slice_7, FF) | own-slice-budgets (R3) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | written by `make handoff` and read back by `make own-handoff` (PASS), keep-out open in the abstract | R3 |
+| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists, before and after the ECO | own-latency |
+| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight before and after the ECO | own-slice-budgets |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | release 1.3's written by `make handoff`, read back by `make own-handoff` (PASS) and compared with release 1.2's | R5 |
 | Cells | about 310,000 | 325,238 synthesized at L = 4 | S1, T1 |
 | CI time | 30 minutes | 12.4 minutes (744 s) for the last landing's CI run, before the ECO's lane; 19.5 minutes (1,172 s, 45 passed, 1 listed, 0 failed) for `.ci/run` with the ECO's lane from a fresh clone of commit 90bea4b with an empty HOME, on a 15-core machine of the project's kind that was running release run R4 at the same time | CI |
 
-Open items, in short: placement's setup on ideal clocks (-24.1 ps at SS, listed in signoff/pending),
-which the clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair; the chirp table's clock arrival,
-which no stage of the flow checks (+17.0 ps at SS against the registers that it exchanges data with,
-design review K5); the slices' trims after the tree, which leave three slices 7.7 to 14.7 ps late at the
-tree's estimate and the balance 0.2 ps inside its 5 ps; and mutant 22 of the top, which only an
-assertion inside the slice could catch and which stays a survivor with its reason in
-[tb/README.rst](tb/README.rst). The hand-off constraints count the port budgets from the top's
-registers alone ([doc/integration.rst](doc/integration.rst), section 5).
+Open items, in short: flat timing on the top's input ports with the ECO'd slice (-0.7 ps, above);
+placement's setup on ideal clocks (-24.1 ps at SS), which the clock tree stage (+1.8 ps) and the ECO
+stage (+6.0 ps) repair; the chirp table's clock arrival, which no stage of the flow checks (+17.0 ps at
+SS against the registers that it exchanges data with, design review K5); the slices' trims after the
+tree, which leave three slices 7.7 to 14.7 ps late at the tree's estimate and the balance 0.2 ps inside
+its 5 ps; and mutant 22 of the top, which only an assertion inside the slice could catch and which stays
+a survivor with its reason in [tb/README.rst](tb/README.rst). The hand-off constraints count the port
+budgets from the top's registers alone ([doc/integration.rst](doc/integration.rst), section 5).
 
 ## Use
 
