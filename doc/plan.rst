@@ -385,6 +385,99 @@ Top        netlist, placement, clock tree, ports, pins, pin order, outline, base
            of every layer from M1 to M9; only its GDS is merged again with the new slice
 =========  ===========================================================================================
 
+6.7.2 Clock and port ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is made on release 1.3's routed top, with release 1.3's slice unchanged. It settles the
+reference from which the top's port budgets count, brings the slices' registers back within the balance
+target of section 11.1, and clocks the chirp table by that section's rule for memories. The RTL, the
+constraints and the layout scripts of releases 1.2 and 1.3 stay as they are.
+
+**Port reference.** The budgets of section 7.2 count from a reference register at each corner, and two
+are defined:
+
+- the top reference, the register nearest the mean clock arrival at the top's own registers;
+- the both-levels reference, the register nearest the mean over the registers of both levels.
+
+The top's constraints, the hand-off SDC and the top's sign-off count from the top reference. A tool that
+reads the hand-off views sees the slices by their Liberty, so the top's registers are the only sinks that
+it can balance against. The SoC's clock tree may instead be balanced to every register of the block, from
+a flat netlist. Each port path must therefore meet its budget against both references at each corner:
+
+- an input, for setup against the later reference and for hold against the earlier one;
+- an output, for setup against the earlier reference and for hold against the later one, since a later
+  capture gives the data more time to arrive and less time to stay.
+
+``lite_clk`` has registers at the top only, so its two references are the same register. The table gives
+the two references of ``clk`` on release 1.3, from flat timing (run C0).
+
+======  ===========  ==============================================================  =======  =======
+Corner  Reference    Register (clock pin)                                            Early    Late
+======  ===========  ==============================================================  =======  =======
+SS      top          ``u_map_unit.fifo_data[1834]``                                  553.1    634.7
+SS      both levels  ``u_slice_0/u_engine.g_lane[2].u_lane.u_cmul.re_out[0]``        553.2    641.7
+FF      top          ``u_map_unit.fifo_data[4045]``                                  354.9    405.2
+FF      both levels  ``u_slice_7/u_engine.g_lane[3].u_lane.u_cmul.rr_part[2][0]``    355.3    407.4
+======  ===========  ==============================================================  =======  =======
+
+The both-levels reference is the later one at both corners: by 7.0 ps (late) and 0.1 ps (early) at SS,
+and by 2.3 ps and 0.4 ps at FF. A slice's register that lies at the mean has a longer clock path than a
+top register at the mean, so the 5% derates put its late arrival further out. The ECO stage times the
+ports against the top reference and repairs every port check to a guard no smaller than the spread:
+8 ps for setup and 3 ps for hold, at both corners. Each is the largest spread rounded up, with at least
+1 ps for the difference between the stage's extraction and sign-off's. Flat timing judges every port
+path against each reference, each with its own figure. A reference picked as the register nearest a
+mean is not relied on alone: the guard covers either level's register.
+
+**Balance.** The mean clock arrival at the slices' registers must lie within 5 ps of that at the top's
+``clk`` registers at SS and at FF. The ECO stage counts a slice's registers at the arrival at its pin
+plus the slice's insertion for the pin's slew, and flat timing counts every register. The table gives
+both figures on release 1.3 (run C0).
+
+======  =================  ===================
+Corner  ECO stage (ps)     Flat timing (ps)
+======  =================  ===================
+SS      +5.2               +4.9
+FF      +3.3               +1.9
+======  =================  ===================
+
+The ECO sizes the cells that drive the slice pins, to a cell no wider than their own so that no
+neighbour moves. Each round takes the one change that brings the worse corner nearest 0, until both
+corners lie within 4 ps. On release 1.3's wires the first round sizes ``u_slice_1_clock_drive`` from
+``BUFx8`` to ``BUFx6f``, which moves slice 1's registers from +8.3 to -2.0 ps at SS and predicts a balance
+of +3.9 ps (SS) and +2.5 ps (FF). ``lite_clk`` must stay within 10 ps of its ``clk`` registers at both
+corners (section 11.4). No cell of its tree is changed.
+
+**Chirp table.** The table must be clocked within 10 ps of the mean arrival at the 283 ``clk`` registers
+that it exchanges data with, at SS and at FF. Section 11.1's 10 ps bounds a late table clock, which the
+read paths pay for. An early one costs the write paths' setup and the read paths' hold as much, so the
+same bound holds on both sides. On release 1.3 the table takes the leaf net ``clknet_leaf_597_clk_spine``
+and is clocked +17.0 ps (SS) and +7.6 ps (FF) after its registers. The ECO takes its pin off that net
+and drives it from a tap buffer, ``chirp_table_clock_tap``, beside the driver of the lowest tree net at
+which one buffer brings it within 5 ps on the tree's wires. That is ``clknet_9_11_0_clk_spine``, two
+levels up, about 25 um from the pin. One level up, no buffer came within 5 ps. Once the wires are final
+the tap is sized again on them, and a drive buffer, ``chirp_table_clock_drive``, may be added where the
+leaf buffer stands beside the pin. The pair that brings the worse corner nearest 0 is kept.
+
+**Bounds.** The bounds of the change are set before the ECO's first recorded run. Cells of both clock
+trees change only as listed below. Every other cell keeps its place, and the legalizer moves only new and
+resized cells.
+
+==================  ======  =================================================================
+Figure              Bound   Cells
+==================  ======  =================================================================
+Cells added         40      the tap and the drive, and the port repair's buffers
+Cells removed       0
+Cells resized       60      ``u_slice_1_clock_drive``, the tap, and the port repair's cells
+Cells moved         0
+Nets rerouted       400     the nets of those cells and the tree nets that they join
+==================  ======  =================================================================
+
+The top keeps the ports, pins, pin order, outline, clock tree and placement of release 1.3, except
+``u_slice_1_clock_drive``, the chirp table and its two buffers. The stage fails the layout when the
+balance lies beyond 5 ps or ``lite_clk`` beyond 10 ps at either corner, when the chirp table lies beyond
+10 ps, when a port check misses its guard, or when the router leaves a violation.
+
 7 Spine crossbar
 ================
 
