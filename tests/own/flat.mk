@@ -15,6 +15,10 @@ FLAT_SCRIPT     = $(OWN)/flat_timing.tcl
 FLAT_INPUTS     = $(FLAT_DIR)/inputs
 # Seconds to wait for a level whose route is still writing its files
 FLAT_WAIT      ?= 1800
+# Clock balance limits (ps)
+FLAT_BALANCE_LIMIT ?= 5
+FLAT_LITE_LIMIT    ?= 10
+FLAT_CHIRP_LIMIT   ?= 10
 
 # ---- Inputs -----------------------------------------------------------------
 # A level is complete once its netlist ends, and each SPEF, written after the
@@ -62,6 +66,7 @@ endef
 flat_session = run=$(7); case $$run in /*) ;; *) run=$$PWD/$$run;; esac; \
   rm -rf $$run; mkdir -p $$run; start=$$(date +%s); \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS="$(3)" FLAT_SDC=$(4) FLAT_BUDGETS=$(5) FLAT_PENDING=$(6) FLAT_OUT=$$run \
+  FLAT_BALANCE_LIMIT=$(FLAT_BALANCE_LIMIT) FLAT_LITE_LIMIT=$(FLAT_LITE_LIMIT) FLAT_CHIRP_LIMIT=$(FLAT_CHIRP_LIMIT) \
   FLAT_TOP_NETLIST=$(FLAT_INPUTS)/top/final.v FLAT_SLICE_NETLIST=$(FLAT_INPUTS)/slice/final.v \
   FLAT_TOP_SPEF=$(FLAT_INPUTS)/top/final_$(2).spef FLAT_SLICE_SPEF=$(FLAT_INPUTS)/slice/final_$(2).spef \
   $(PNR_RUN) $(PNR_LOG) $$run/session.log $(FLAT_SCRIPT) > $$run/session.out 2>&1 \
@@ -95,7 +100,8 @@ own-flat-timing:
 	$(call flat_verdict,$(FLAT_TIMING_RUNS),FLAT-TIMING)
 
 # The clock cut from 694 to 500 ps, read with no pending list: setup must
-# fail at SS.
+# fail at SS. Then the range-FFT inputs 60 ps later (340 ps), which the
+# ports against the top's own reference register must fail.
 FLAT_FAULT_DIR = $(FLAT_DIR)/fault
 
 own-flat-timing-fault:
@@ -110,33 +116,57 @@ own-flat-timing-fault:
 	else \
 	  echo "flat timing did not fail with the clock at 500 ps (see $$result)"; exit 1; \
 	fi
-
-# ============================================================================
-# Slice budgets in every placement
-# ============================================================================
-
-FLAT_BUDGET_RUNS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/budgets_$(corner))
-
-own-slice-budgets:
-	$(flat_copy_inputs)
-	@for corner in $(FLAT_CORNERS); do \
-	  $(call flat_session,func,$$corner,budgets,flow/lapis_dpu/func.sdc,$(FLAT_BUDGETS),$(FLAT_PENDING),$(FLAT_DIR)/budgets_$$corner); \
-	done
-	@cat $(addsuffix /figures.txt,$(FLAT_BUDGET_RUNS)) > $(FLAT_DIR)/budget_figures.txt 2>/dev/null || true
-	$(call flat_verdict,$(FLAT_BUDGET_RUNS),SLICE-BUDGETS)
-
-# A budget list with a 100 ps outside share, read with no pending list: the
-# setup margin of every placement must fail.
-own-slice-budgets-fault:
-	$(flat_copy_inputs)
-	@$(call flat_session,func,SS,budgets,flow/lapis_dpu/func.sdc,tests/cases/flat/slice_budgets_100ps.sdc,,$(FLAT_FAULT_DIR)/budgets_SS)
-	@result=$(FLAT_FAULT_DIR)/budgets_SS/result.txt; \
-	slices=$$(grep -c 'own-slice-budgets\.[^ ]*\.setup_SS ' $$result); \
-	failed=$$(grep -c '^FAIL   own-slice-budgets\.[^ ]*\.setup_SS ' $$result); \
-	if [ "$$slices" -gt 0 ] && [ "$$failed" -eq "$$slices" ] && grep -q '^SLICE-BUDGETS FAIL' $$result; then \
-	  echo "slice budgets failed in all $$slices placements at a 100 ps share, as they must"; \
+	sed 's/^\(set_input_delay .* -max \)280\( \[get_ports {rfft_\)/\1340\2/' flow/lapis_dpu/func.sdc > $(FLAT_FAULT_DIR)/func_rfft_340ps.sdc
+	@grep -q -- '-max 340 \[get_ports {rfft_' $(FLAT_FAULT_DIR)/func_rfft_340ps.sdc || { echo "flat: no 280 ps range-FFT input delay in flow/lapis_dpu/func.sdc"; exit 1; }
+	@$(call flat_session,func,SS,timing,$(FLAT_FAULT_DIR)/func_rfft_340ps.sdc,,,$(FLAT_FAULT_DIR)/ports_SS)
+	@result=$(FLAT_FAULT_DIR)/ports_SS/result.txt; \
+	if grep -q '^FAIL   own-flat-timing.ports_top_setup_SS ' $$result && grep -q '^FLAT-TIMING FAIL' $$result; then \
+	  echo "flat port timing against the top's reference failed with the range-FFT inputs at 340 ps, as it must"; \
 	else \
-	  echo "slice budgets failed in $$failed of $$slices placements at a 100 ps share (see $$result)"; exit 1; \
+	  echo "flat port timing against the top's reference did not fail with the range-FFT inputs at 340 ps (see $$result)"; exit 1; \
 	fi
 
-.PHONY: own-flat-timing own-flat-timing-fault own-slice-budgets own-slice-budgets-fault
+# ============================================================================
+# Clock balance
+# ============================================================================
+
+FLAT_CLOCK_RUNS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/clocks_$(corner))
+
+own-flat-clocks:
+	$(flat_copy_inputs)
+	@for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,func,$$corner,clocks,flow/lapis_dpu/func.sdc,,$(FLAT_PENDING),$(FLAT_DIR)/clocks_$$corner); \
+	done
+	@cat $(addsuffix /figures.txt,$(FLAT_CLOCK_RUNS)) > $(FLAT_DIR)/clock_figures.txt 2>/dev/null || true
+	$(call flat_verdict,$(FLAT_CLOCK_RUNS),FLAT-CLOCKS)
+
+# Release 1.3's top with its ECO'd slice, read with no pending list: the
+# chirp table, clocked 17 ps after its registers at SS, must fail. Its
+# balance (4.9 ps) is within the limit, so the balance must fail on the same
+# layout with the slices' cells derated 10% slower.
+FLAT_CLOCKS_FAULT_TOP   ?= $(BUILD)/lapis_dpu
+FLAT_CLOCKS_FAULT_SLICE ?= $(BUILD)/eco/dpu_slice
+
+own-flat-clocks-fault: override FLAT_TOP_DIR   = $(FLAT_CLOCKS_FAULT_TOP)
+own-flat-clocks-fault: override FLAT_SLICE_DIR = $(FLAT_CLOCKS_FAULT_SLICE)
+own-flat-clocks-fault: override FLAT_INPUTS    = $(FLAT_FAULT_DIR)/release_1_3
+own-flat-clocks-fault:
+	$(flat_copy_inputs)
+	@mkdir -p $(FLAT_FAULT_DIR)
+	@$(call flat_session,func,SS,clocks,flow/lapis_dpu/func.sdc,,,$(FLAT_FAULT_DIR)/clocks_SS)
+	@result=$(FLAT_FAULT_DIR)/clocks_SS/result.txt; \
+	if grep -q '^FAIL   own-flat-clocks.chirp_table_SS ' $$result && grep -q '^FLAT-CLOCKS FAIL' $$result; then \
+	  echo "flat clocks failed on release 1.3's chirp table, as they must"; \
+	else \
+	  echo "flat clocks did not fail on release 1.3's chirp table (see $$result)"; exit 1; \
+	fi
+	cat flow/lapis_dpu/func.sdc tests/cases/flat/slices_clock_late.sdc > $(FLAT_FAULT_DIR)/func_slices_late.sdc
+	@$(call flat_session,func,SS,clocks,$(FLAT_FAULT_DIR)/func_slices_late.sdc,,,$(FLAT_FAULT_DIR)/clocks_late_SS)
+	@result=$(FLAT_FAULT_DIR)/clocks_late_SS/result.txt; \
+	if grep -q '^FAIL   own-flat-clocks.balance_SS ' $$result && grep -q '^FLAT-CLOCKS FAIL' $$result; then \
+	  echo "flat clocks failed with the slices 10% slower, as they must"; \
+	else \
+	  echo "flat clocks did not fail with the slices 10% slower (see $$result)"; exit 1; \
+	fi
+
+.PHONY: own-flat-timing own-flat-timing-fault own-flat-clocks own-flat-clocks-fault own-slice-budgets own-slice-budgets-fault

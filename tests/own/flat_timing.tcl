@@ -80,6 +80,84 @@ proc outer_loads {pin} {
   return $loads
 }
 
+# Early and late rising arrival at a pin, from the clock's rising edge, as
+# {early late midway}. Parsed from report_arrival, as the constraints'
+# at_mean_arrival reads it; a pin without that arrival is an error.
+proc rise_arrival {pin clock} {
+  set scene [lindex [sta::scenes] 0]
+  with_output_to_variable text [list report_arrival -scene [$scene name] -digits 6 $pin]
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "flat: no rising $clock arrival at [get_full_name $pin]"
+  }
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  list [expr {$early - $rise}] [expr {$late - $rise}] [expr {($early + $late) / 2 - $rise}]
+}
+
+# Clock pins of the clock's rising-edge registers, as the constraints count
+# them (macros and clock gates left out), each name with {pin early late
+# midway}. Measured once for each clock and kept.
+proc clock_sinks {clock} {
+  global sinks_measured
+  if {[info exists sinks_measured($clock)]} { return $sinks_measured($clock) }
+  if {[llength [sta::scenes]] != 1} { error "flat: the session has [llength [sta::scenes]] scenes, not one" }
+  set found [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    dict set found [get_full_name $pin] [list $pin {*}[rise_arrival $pin $clock]]
+  }
+  if {![dict size $found]} { error "flat: $clock reaches no rising-edge register" }
+  set sinks_measured($clock) $found
+  return $found
+}
+
+# The part of a sink list in the slices or in the top
+proc sinks_of {sinks level} {
+  dict filter $sinks script {name sink} {
+    expr {[string match u_slice_*/* $name] == ($level eq "slices")}
+  }
+}
+
+proc mean_midway {sinks} {
+  set sum 0.0
+  dict for {name sink} $sinks { set sum [expr {$sum + [lindex $sink 3]}] }
+  expr {$sum / [dict size $sinks]}
+}
+
+# The register nearest the mean midway arrival, ties to the first name, as
+# at_mean_arrival ranks them. Returns {name pin early late midway mean}.
+proc nearest_mean {sinks} {
+  set mean [mean_midway $sinks]
+  set ranked {}
+  dict for {name sink} $sinks { lappend ranked [list [expr {abs([lindex $sink 3] - $mean)}] $name] }
+  set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  list $name {*}[dict get $sinks $name] $mean
+}
+
+# The clock registers that take data from the cells given or send data to
+# them, by instance
+proc data_partners {cells sinks {skip {}}} {
+  set by_cell [dict create]
+  dict for {name sink} $sinks { dict set by_cell [get_full_name [[lindex $sink 0] instance]] $name }
+  set outputs [get_pins -of_objects $cells -filter "direction == output"]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {[get_full_name $pin] ni $skip} { lappend inputs $pin }
+  }
+  set partners [dict create]
+  foreach pin [concat [get_fanout -from $outputs -endpoints_only] [get_fanin -to $inputs -startpoints_only]] {
+    set cell [get_full_name [$pin instance]]
+    if {[dict exists $by_cell $cell]} {
+      set name [dict get $by_cell $cell]
+      dict set partners $name [dict get $sinks $name]
+    }
+  }
+  return $partners
+}
+
 # ---- Libraries --------------------------------------------------------------
 # The memories have a typical view only, read at every corner.
 set memories {}
@@ -254,13 +332,27 @@ foreach slice $slices {
   note $line
 }
 
-note ""
-note "[expr {$misses ? "FLAT-TIMING FAIL" : "FLAT-TIMING PASS"}] $mode $corner"
-puts $results "[expr {$misses ? "FLAT-TIMING FAIL" : "FLAT-TIMING PASS"}] $mode $corner"
+set timing_misses $misses
+set timing_crpr $sta_crpr_enabled
+}
+
+if {"clocks" in $checks} {
+  source [file join [file dirname [info script]] flat_clocks.tcl]
 }
 
 if {"budgets" in $checks} {
   source [file join [file dirname [info script]] budgets.tcl]
+}
+
+# The port delays are read again last, so that no other figure sees them.
+if {"timing" in $checks} {
+  set misses $timing_misses
+  set sta_crpr_enabled $timing_crpr
+  source [file join [file dirname [info script]] flat_ports.tcl]
+
+  note ""
+  note "[expr {$misses ? "FLAT-TIMING FAIL" : "FLAT-TIMING PASS"}] $mode $corner"
+  puts $results "[expr {$misses ? "FLAT-TIMING FAIL" : "FLAT-TIMING PASS"}] $mode $corner"
 }
 
 close $results
