@@ -9,7 +9,8 @@ the plan. Rows C1 to C6 come from a second review of the revised plan, with the 
 Rows F1 to F4 are faults that the project's own runs found later in the design and its flow, each with
 the fix taken. Rows K1 to K5 come from a review of the top's clock plan (plan, section 11, and the clock
 tree, global route and ECO stages as built), made by working a far pair against the east end, ``lite_clk``
-against ``clk`` and the keep-out detour through it at SS and FF; K5 is a weakness that stays. Runs named ``+test=NAME`` are runs of the top testbench unless the slice bench is named,
+against ``clk`` and the keep-out detour through it at SS and FF; release 1.4 closes K5. Rows P1 to P7 come
+from a review of the plan of release 1.4's clock and port ECO (plan, section 6.7.2). Runs named ``+test=NAME`` are runs of the top testbench unless the slice bench is named,
 runs with numbers (S5, P4, TF12) have records in runs/, and sign-off checks are named as the sign-off
 command names them.
 
@@ -210,4 +211,57 @@ command names them.
 |     | layout TF25 it is clocked 17.0 ps (SS) and |          |                                        |                              |
 |     | 7.6 ps (FF) after the mean of the 283      |          |                                        |                              |
 |     | registers that it exchanges data with.     |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| P1  | The hand-off SDC of release 1.3's top was  | high     | Release 1.4 writes the top's hand-off  | Hand-off step of the release |
+|     | written on the routed database without its |          | SDC with its SPEF read at SS and FF (f | run                          |
+|     | parasitics, so its reference,              |          | low/common/handoff/sdc_extracted.tcl), |                              |
+|     | u_hub.rd_rsp_data[34], lies 9.0 ps (SS)    |          | which logs the reference and its       |                              |
+|     | and 10.3 ps (FF) before the mean clock     |          | arrivals. Release 1.3's views are not  |                              |
+|     | arrival. Timed with the shipped SPEF,      |          | changed.                               |                              |
+|     | input hold at FF into                      |          |                                        |                              |
+|     | u_read_port.det_rsp_data[15] reads -4.8 ps |          |                                        |                              |
+|     | against +4.4 ps with the constraints.      |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| P2  | Output hold counts from the later          | medium   | Guards by the arrival that a check     | ECO stage gates              |
+|     | reference's late arrival, but the plan's 3 |          | counts from: 8 ps for input setup and  | (eco2-gates), own-flat-      |
+|     | ps hold guard came from the early spreads  |          | output hold (late spread 7.0 ps), 3 ps | timing keys ports_* and      |
+|     | (0.1 and 0.4 ps). An output with hold      |          | for input hold and output setup (early | ports_top_*                  |
+|     | between +3 and +7 ps against the top       |          | spread 0.4 ps).                        |                              |
+|     | reference at SS passes the stage and       |          |                                        |                              |
+|     | misses against the both-levels reference   |          |                                        |                              |
+|     | by up to 4 ps.                             |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| P3  | The stage gated only clocks, ports and the | medium   | The stage also fails on any register   | ECO stage gates, own-flat-   |
+|     | router, while the ECO moves register       |          | path with negative slack at SS or FF.  | timing, own-slice-budgets    |
+|     | clocks: the table's pin takes 25 fF off    |          | The release's own checks time the flat |                              |
+|     | its leaf net, whose 24 registers come      |          | design and the slices' budgets in all  |                              |
+|     | about 17 ps earlier at SS, and slice 1's   |          | eight placements.                      |                              |
+|     | registers come 10 ps earlier on all its    |          |                                        |                              |
+|     | crossbar hops.                             |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| P4  | The plan bounded the chirp table 10 ps     | medium   | The table is held no later than 10 ps  | ECO stage gate, own-flat-    |
+|     | either way at SS and FF, against section   |          | after its registers at SS and FF, as   | clocks key chirp_table       |
+|     | 11.1's one-sided rule at SS, which the     |          | section 11.1 holds memories; its early |                              |
+|     | slice's memories (up to 35 ps early, run   |          | side is left to sign-off's timing of   |                              |
+|     | S11) would break. A BUFx3 tap chosen at    |          | its paths. The first choice of tap is  |                              |
+|     | +0.3 and -1.4 ps on the tree's wires read  |          | an estimate, and the tap is sized      |                              |
+|     | -6.2 and -10.0 ps on its routed wires.     |          | again on its routed wires, with an     |                              |
+|     |                                            |          | optional drive buffer.                 |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| P5  | The plan tabled a reference register for   | low      | The plan names both choices and the    | Plan, section 6.7.2          |
+|     | each corner, while the ECO stage loads     |          | spreads against the stage's register   |                              |
+|     | both corners and takes one register for    |          | (6.8 and 0.3 ps at SS, 2.2 and 0.6 ps  |                              |
+|     | both (u_map_unit.fifo_data[933] on release |          | at FF), within the guards.             |                              |
+|     | 1.3).                                      |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| P6  | Two balance figures disagree across the    | low      | Flat timing is the figure held to the  | own-flat-clocks key balance  |
+|     | limit on release 1.3: the stage's estimate |          | limit, and the stage holds its         |                              |
+|     | reads +5.2 ps at SS and flat timing +4.9   |          | estimate, which reads higher, to the   |                              |
+|     | ps.                                        |          | same limit.                            |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| P7  | The bounds said that nothing moves while   | low      | No cell of release 1.3 moves and       | Sign-off frozen and goals of |
+|     | the legalizer may move resized cells, the  |          | resized cells stay in place, fill is   | lapis_dpu_eco2               |
+|     | stage takes out and places fill again, and |          | not counted, and the frozen list names |                              |
+|     | the frozen list named one slice driver     |          | the drivers that the run sized.        |                              |
+|     | while the trims may size any.              |          |                                        |                              |
 +-----+--------------------------------------------+----------+----------------------------------------+------------------------------+

@@ -422,12 +422,25 @@ FF      both levels  ``u_slice_7/u_engine.g_lane[3].u_lane.u_cmul.rr_part[2][0]`
 
 The both-levels reference is the later one at both corners: by 7.0 ps (late) and 0.1 ps (early) at SS,
 and by 2.3 ps and 0.4 ps at FF. A slice's register that lies at the mean has a longer clock path than a
-top register at the mean, so the 5% derates put its late arrival further out. The ECO stage times the
-ports against the top reference and repairs every port check to a guard no smaller than the spread:
-8 ps for setup and 3 ps for hold, at both corners. Each is the largest spread rounded up, with at least
-1 ps for the difference between the stage's extraction and sign-off's. Flat timing judges every port
-path against each reference, each with its own figure. A reference picked as the register nearest a
-mean is not relied on alone: the guard covers either level's register.
+top register at the mean, so the 5% derates put its late arrival further out. Sign-off and flat timing
+load one corner in a session and pick a register for each corner, as in the table. The ECO stage loads
+both corners and picks one register for both, ``u_map_unit.fifo_data[933]`` on release 1.3, against
+which the spreads are 6.8 and 0.3 ps at SS and 2.2 and 0.6 ps at FF.
+
+A check that counts from the reference's late arrival (input setup, output hold) depends on the late
+spread, and one that counts from its early arrival (input hold, output setup) on the early spread. The
+ECO stage times the ports against the top reference and repairs every port check to a guard no smaller
+than its spread: 8 ps for the late checks and 3 ps for the early ones, at both corners. Each is the
+largest spread rounded up, with at least 1 ps for the difference between the stage's extraction and
+sign-off's. Flat timing judges every port path against each reference, each with its own figure. A
+reference picked as the register nearest a mean is not relied on alone: the guard covers either level's
+register.
+
+The hand-off SDC must name the same reference as sign-off. Release 1.3's was written on the routed
+database without its parasitics, and its reference, ``u_hub.rd_rsp_data[34]``, lies 9.2 ps before the
+sign-off reference's early arrival at FF, so an SoC that times the ports with it sees input hold at FF
+4.8 ps short on ``det_rsp_ready``. Release 1.4 writes the top's hand-off SDC with its SPEF read at SS
+and FF.
 
 **Balance.** The mean clock arrival at the slices' registers must lie within 5 ps of that at the top's
 ``clk`` registers at SS and at FF. The ECO stage counts a slice's registers at the arrival at its pin
@@ -441,27 +454,36 @@ SS      +5.2               +4.9
 FF      +3.3               +1.9
 ======  =================  ===================
 
-The ECO sizes the cells that drive the slice pins, to a cell no wider than their own so that no
+Flat timing, which counts every register, is the figure held to the limit. The stage's figure is an
+estimate that lies 0.3 ps (SS) and 1.4 ps (FF) above it on release 1.3, and the stage holds it to the
+same limit. The ECO sizes the cells that drive the slice pins, to a cell no wider than their own so that no
 neighbour moves. Each round takes the one change that brings the worse corner nearest 0, until both
 corners lie within 4 ps. On release 1.3's wires the first round sizes ``u_slice_1_clock_drive`` from
 ``BUFx8`` to ``BUFx6f``, which moves slice 1's registers from +8.3 to -2.0 ps at SS and predicts a balance
 of +3.9 ps (SS) and +2.5 ps (FF). ``lite_clk`` must stay within 10 ps of its ``clk`` registers at both
 corners (section 11.4). No cell of its tree is changed.
 
-**Chirp table.** The table must be clocked within 10 ps of the mean arrival at the 283 ``clk`` registers
-that it exchanges data with, at SS and at FF. Section 11.1's 10 ps bounds a late table clock, which the
-read paths pay for. An early one costs the write paths' setup and the read paths' hold as much, so the
-same bound holds on both sides. On release 1.3 the table takes the leaf net ``clknet_leaf_597_clk_spine``
-and is clocked +17.0 ps (SS) and +7.6 ps (FF) after its registers. The ECO takes its pin off that net
+**Chirp table.** Section 11.1's rule for memories holds for the chirp table: it must be clocked no later
+than 10 ps after the mean arrival at the ``clk`` registers that it exchanges data with (283 in the stage's
+count, 282 in flat timing's, which leaves out the table's own clock pin). A late table clock is paid for by
+the read paths' setup and the write paths' hold. The rule is held at SS and, for this table, at FF as
+well. An early table clock is bounded by sign-off's timing of its paths alone, as in the slice, whose
+memories are clocked up to 35 ps before their registers (run S11). On release 1.3 the table takes the
+leaf net ``clknet_leaf_597_clk_spine`` and is clocked +17.0 ps (SS) and +7.6 ps (FF) after its registers.
+The ECO takes its pin off that net
 and drives it from a tap buffer, ``chirp_table_clock_tap``, beside the driver of the lowest tree net at
-which one buffer brings it within 5 ps on the tree's wires. That is ``clknet_9_11_0_clk_spine``, two
+which one buffer brings it within 5 ps of the registers' mean, either way, on the tree's wires. That is ``clknet_9_11_0_clk_spine``, two
 levels up, about 25 um from the pin. One level up, no buffer came within 5 ps. Once the wires are final
 the tap is sized again on them, and a drive buffer, ``chirp_table_clock_drive``, may be added where the
-leaf buffer stands beside the pin. The pair that brings the worse corner nearest 0 is kept.
+leaf buffer stands beside the pin. The pair that brings the worse corner nearest 0 is kept. The first
+selection is an estimate only: on release 1.3 a ``BUFx3`` tap read +0.3 and -1.4 ps on the tree's wires
+and -6.2 and -10.0 ps on its routed wires. The table's pin also leaves 25 fF on its old leaf net, whose 24
+registers are then clocked earlier, so the stage holds every register path as well as the ports.
 
-**Bounds.** The bounds of the change are set before the ECO's first recorded run. Cells of both clock
-trees change only as listed below. Every other cell keeps its place, and the legalizer moves only new and
-resized cells.
+**Bounds.** The bounds of the change are set before the ECO's first recorded run, and after the trials
+of section 6 of the run record. Cells of both clock trees change only as listed below. No cell of release
+1.3 moves: the legalizer places only new cells and keeps resized ones where they stand. Fill cells are
+taken out round the new cells and placed again, and are not counted.
 
 ==================  ======  =================================================================
 Figure              Bound   Cells
@@ -474,9 +496,10 @@ Nets rerouted       400     the nets of those cells and the tree nets that they 
 ==================  ======  =================================================================
 
 The top keeps the ports, pins, pin order, outline, clock tree and placement of release 1.3, except
-``u_slice_1_clock_drive``, the chirp table and its two buffers. The stage fails the layout when the
-balance lies beyond 5 ps or ``lite_clk`` beyond 10 ps at either corner, when the chirp table lies beyond
-10 ps, when a port check misses its guard, or when the router leaves a violation.
+the drivers of the slice pins that the trims size (``u_slice_1_clock_drive``), the chirp table and its
+two buffers. The stage fails the layout when the balance lies beyond 5 ps or ``lite_clk`` beyond 10 ps at
+either corner, when the chirp table is clocked more than 10 ps after its registers, when a port check
+misses its guard, when a register path misses, or when the router leaves a violation.
 
 7 Spine crossbar
 ================
