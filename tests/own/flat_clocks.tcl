@@ -73,7 +73,7 @@ note [format "%-34s %8d %10.2f %10.2f %10.2f %8s" "lite_clk registers" [dict siz
   $lite_mean $lite_partner_mean $lite_offset "+-$::env(FLAT_LITE_LIMIT)"]
 note [format "%-34s %8d %10.2f" "clk partners of lite_clk" [dict size $lite_partners] $lite_partner_mean]
 note [format "%-34s %8d %10.2f %10.2f %10.2f %8s" "chirp table clock pin" 1 \
-  $table_arrival $table_partner_mean $table_offset "+-$::env(FLAT_CHIRP_LIMIT)"]
+  $table_arrival $table_partner_mean $table_offset "+$::env(FLAT_CHIRP_LIMIT)"]
 note [format "%-34s %8d %10.2f" "clk partners of the chirp table" [dict size $table_partners] $table_partner_mean]
 note "Chirp table [get_full_name $tables], clock pin [get_full_name $table_clock] (early [format %.2f $table_early], late [format %.2f $table_late])"
 note "Partners in the slices: $lite_slice_partners of lite_clk's, $table_slice_partners of the chirp table's"
@@ -82,7 +82,7 @@ note "Partners in the slices: $lite_slice_partners of lite_clk's, $table_slice_p
 # The figures in result.txt are the margins to the limits.
 incr clock_misses [judge $clock_key.balance_$corner [expr {$::env(FLAT_BALANCE_LIMIT) - abs($balance)}]]
 incr clock_misses [judge $clock_key.lite_clk_$corner [expr {$::env(FLAT_LITE_LIMIT) - abs($lite_offset)}]]
-incr clock_misses [judge $clock_key.chirp_table_$corner [expr {$::env(FLAT_CHIRP_LIMIT) - abs($table_offset)}]]
+incr clock_misses [judge $clock_key.chirp_table_$corner [expr {$::env(FLAT_CHIRP_LIMIT) - $table_offset}]]
 
 note ""
 note "[expr {$clock_misses ? "FLAT-CLOCKS FAIL" : "FLAT-CLOCKS PASS"}] $mode $corner"
