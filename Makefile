@@ -156,6 +156,7 @@ $(B_SLICE)/insertion.txt: $(B_SLICE)/insertion.hash | $(B_SLICE)/final.odb
 # ---- ECO --------------------------------------------------------------------
 # The patched slice on release 1.2's databases, with its own build folder
 include eco/rules.mk
+include eco/clocks.mk
 
 # ---- Stage targets ----------------------------------------------------------
 synth:     $(BUILD)/$(LEVEL)/synth.v
@@ -208,14 +209,21 @@ define copy_file
 cp $(1) $@
 endef
 
-# With patches in eco/, the slice's views are the ECO'd slice's, and the
-# top's GDS is merged with it (release 1.3). HANDOFF_ECO= hands off release
-# 1.2's levels alone.
-HANDOFF_ECO ?= $(if $(ECO_PATCHES),1)
+# Release 1.4 is handed off: the slice's views are the ECO'd slice's of
+# release 1.3, and the top's are those of its own ECO stage. HANDOFF_ECO2=
+# hands off release 1.3, whose top is release 1.2's layout merged with the
+# ECO'd slice, and HANDOFF_ECO= release 1.2's levels alone.
+HANDOFF_ECO  ?= $(if $(ECO_PATCHES),1)
+HANDOFF_ECO2 ?= $(if $(HANDOFF_ECO),$(wildcard flow/$(TOP)/eco_clocks.tcl))
 HANDOFF_FROM_$(SLICE) = $(if $(HANDOFF_ECO),$(ECO_DIR),$(BUILD))
-HANDOFF_FROM_$(TOP)   = $(BUILD)
+HANDOFF_FROM_$(TOP)   = $(if $(HANDOFF_ECO2),$(ECO2_DIR),$(BUILD))
 HANDOFF_GDS_$(SLICE)  = $(HANDOFF_FROM_$(SLICE))/$(SLICE)
-HANDOFF_GDS_$(TOP)    = $(if $(HANDOFF_ECO),$(ECO_TOP),$(B_TOP))
+HANDOFF_GDS_$(TOP)    = $(if $(HANDOFF_ECO2),$(ECO2_TOP),$(if $(HANDOFF_ECO),$(ECO_TOP),$(B_TOP)))
+HANDOFF_TOP_DEF       = $(HANDOFF_FROM_$(TOP))/$(TOP)/final.def
+# Release 1.4's top writes its constraints on its extracted wires, so that
+# the port delays count from the same register as in sign-off.
+HANDOFF_SDC_$(SLICE)  = flow/common/handoff/sdc.tcl
+HANDOFF_SDC_$(TOP)    = $(if $(HANDOFF_ECO2),flow/common/handoff/sdc_extracted.tcl,flow/common/handoff/sdc.tcl)
 
 # The views of the top come from the same script as the slice's, and from
 # the ECO stage's database, so they follow that stage's stamp.
@@ -238,10 +246,10 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_FROM_$(1))/$(1)/views.stamp
 	$$(call copy_file,$(HANDOFF_FROM_$(1))/$(1)/$(1).lef)
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_FROM_$(1))/$(1)/views.stamp
 	$$(call copy_file,$(HANDOFF_FROM_$(1))/$(1)/$(1)_$$*.lib)
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_FROM_$(1))/$(1)/final.odb flow/$(1)/%.sdc flow/common/handoff/sdc.tcl
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_FROM_$(1))/$(1)/final.odb flow/$(1)/%.sdc $(HANDOFF_SDC_$(1))
 	@mkdir -p $$(@D)
 	BUILD_DIR=$(abspath $(HANDOFF_FROM_$(1))) FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) SDC_MODE=$$* SDC_OUT=$(abspath $$@) \
-	  $(PNR_RUN) $(PNR_LOG) $(HANDOFF_FROM_$(1))/$(1)/logs/handoff_$$*.log flow/common/handoff/sdc.tcl > /dev/null
+	  $(PNR_RUN) $(PNR_LOG) $(HANDOFF_FROM_$(1))/$(1)/logs/handoff_$$*.log $(HANDOFF_SDC_$(1)) > /dev/null
 	@test -s $$@ || { echo "handoff: $$@ was not written"; exit 1; }
 endef
 $(eval $(call handoff_rules,$(SLICE)))
@@ -260,17 +268,18 @@ handoff-slice: $(call handoff_files,$(SLICE))
 handoff-top:
 	@test -f $(B_TOP)/final.odb || { echo "handoff: $(B_TOP)/final.odb is missing, so the top is not routed"; exit 1; }
 	@test -f $(HANDOFF_GDS_$(SLICE))/final.gds || { echo "handoff: $(HANDOFF_GDS_$(SLICE))/final.gds is missing"; exit 1; }
-	@$(if $(HANDOFF_ECO),$(MAKE) --no-print-directory $(ECO_TOP)/final.gds,true)
+	@$(if $(HANDOFF_ECO2),$(MAKE) --no-print-directory $(ECO2_TOP)/final.gds $(ECO2_TOP)/views.stamp,\
+	  $(if $(HANDOFF_ECO),$(MAKE) --no-print-directory $(ECO_TOP)/final.gds,true))
 	@$(MAKE) --no-print-directory handoff-top-files
 
 handoff-top-files: $(call handoff_files,$(TOP))
 	cd $(HANDOFF)/$(TOP) && sha256sum $(notdir $^) > SHA256SUMS
 
-# The views of release 1.3 against those of release 1.2, file by file: the
+# The views of release 1.4 against those of release 1.3, file by file: the
 # SoC takes again those that changed.
-HANDOFF_BASE = $(BUILD)/handoff_1_2
+HANDOFF_BASE = $(BUILD)/handoff_1_3
 handoff-changes: handoff
-	@$(MAKE) --no-print-directory handoff HANDOFF_ECO= HANDOFF=$(HANDOFF_BASE)
+	@$(MAKE) --no-print-directory handoff HANDOFF_ECO2= HANDOFF=$(HANDOFF_BASE)
 	@for level in $(SLICE) $(TOP); do \
 	  for file in $$(cd $(HANDOFF)/$$level && ls | grep -v SHA256SUMS); do \
 	    if cmp -s $(HANDOFF)/$$level/$$file $(HANDOFF_BASE)/$$level/$$file; then echo "unchanged  $$level/$$file"; \
@@ -296,11 +305,14 @@ SIGNOFF_FLAGS  ?=
 SIGNOFF_CLEAN  ?= 1
 SIGNOFF_LEVELS  = $(SLICE) $(TOP)
 
-# ECO stages, when the project has them: eco/ holds the patches, the target
-# eco builds them on the frozen databases, and each signoff/*_eco*.toml is
-# signed off after the levels.
-SIGNOFF_ECO     = $(if $(wildcard eco/*),eco)
-SIGNOFF_CONFIGS = $(SIGNOFF_LEVELS) $(basename $(notdir $(sort $(wildcard signoff/*_eco*.toml))))
+# ECO stages: eco2 builds release 1.4 on release 1.3, which eco builds on
+# the levels of release 1.2. Release 1.4 is signed off with the releases
+# that it is built on: both levels of release 1.2 and release 1.3's slice.
+# Release 1.3's top, release 1.2's layout merged with the ECO'd slice, is
+# not signed off again: release 1.4's top replaces it, and
+# signoff/lapis_dpu_eco.toml stays for a build at release 1.3's commit.
+SIGNOFF_ECO     = eco
+SIGNOFF_CONFIGS = $(SIGNOFF_LEVELS) $(SLICE)_eco $(TOP)_eco2
 
 OWN_FINAL   = OWN_SOURCE=netlist OWN_TOP_NETLIST=$(B_TOP)/final.v OWN_SLICE_NETLIST=$(B_SLICE)/final.v \
               SCAN_NETLIST=$(B_SLICE)/final.v SCAN_TOP_NETLIST=$(B_TOP)/final.v
@@ -312,26 +324,30 @@ OWN_SIGNOFF = own-reset-x own-reset-x-fault own-latency own-latency-fault own-sl
 OWN_HANDOFF = own-handoff own-handoff-fault
 
 signoff:
-	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(ECO_DIR) $(HANDOFF); fi
+	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(ECO_DIR) $(ECO2_DIR) $(HANDOFF) $(HANDOFF_BASE); fi
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
 	@$(SIGNOFF_STEP) build-$(SLICE) $(MAKE) --no-print-directory slice slice-route
 	@$(SIGNOFF_STEP) build-$(TOP)   $(MAKE) --no-print-directory top-route
-	@$(if $(SIGNOFF_ECO),$(SIGNOFF_STEP) build-eco $(MAKE) --no-print-directory eco,true)
+	@$(SIGNOFF_STEP) build-eco $(MAKE) --no-print-directory eco
+	@$(SIGNOFF_STEP) build-eco2 $(MAKE) --no-print-directory eco2
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF_STEP) signoff-$$config $(MAKE) --no-print-directory signoff-level SIGNOFF_CONFIG=$$config; \
 	done
 	@for check in $(OWN_SIGNOFF); do \
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check $(OWN_FINAL); \
 	done
-	@for check in $(if $(SIGNOFF_ECO),$(ECO_OWN_CHECKS)); do \
-	  $(SIGNOFF_STEP) eco-$$check $(MAKE) --no-print-directory $$check $(ECO_OWN); \
+	@for check in $(ECO2_OWN_CHECKS); do \
+	  $(SIGNOFF_STEP) eco2-$$check $(MAKE) --no-print-directory $$check $(ECO2_OWN); \
+	done
+	@for check in own-flat-clocks-fault eco2-gates eco2-gates-fault; do \
+	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check; \
 	done
 	@$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff
 	@for check in $(OWN_HANDOFF); do \
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check; \
 	done
-	@$(if $(SIGNOFF_ECO),$(SIGNOFF_STEP) handoff-changes $(MAKE) --no-print-directory handoff-changes,true)
+	@$(SIGNOFF_STEP) handoff-changes $(MAKE) --no-print-directory handoff-changes
 	@echo; echo "Sign-off summary"
 	@.ci/step.sh --summary $(SIGNOFF_RESULTS)
 

@@ -25,6 +25,7 @@ STEP      = .ci/step.sh $(RESULTS)
 #   top early            3        floorplan, early sign-off
 #   sources              4        RTL benches and random starts, about five minutes
 #   eco                  3        patched sources, then the ECO stage after the slice
+#   eco2                 8        the top's ECO stage once the top and the slice's ECO are done
 #
 # The flow keeps NUM_CORES at 8 because a layout repeats exactly only at the
 # thread count it was made with. Flat timing gives the same figures at any
@@ -36,7 +37,7 @@ CI_FUNCTION_JOBS ?= 4
 CI_EARLY_JOBS    ?= 3
 CI_FLAT_THREADS  ?= 4
 CI_ECO_JOBS      ?= 3
-CI_LANES          = 10
+CI_LANES          = 11
 
 # A step's make runs one job at a time, so that only the lanes add up.
 CI_MAKE = $(MAKE) --no-print-directory -j1
@@ -94,11 +95,18 @@ test-function:
 test-eco:
 	@$(STEP) eco-sources           $(CI_MAKE) eco-src
 	@$(STEP) slice-eco-function    $(call ci_signoff,dpu_slice_eco,$(CI_ECO_JOBS),slice-eco-function) --only lock,design,bench,coverage,mutants
-	@$(STEP) top-eco-function      $(call ci_signoff,lapis_dpu_eco,$(CI_ECO_JOBS),top-eco-function) --only design,bench
+	@$(STEP) top-eco-function      $(call ci_signoff,lapis_dpu_eco2,$(CI_ECO_JOBS),top-eco-function) --only design,bench
 
 test-eco-stage: test-slice test-eco
 	@$(STEP) slice-eco-stage       $(CI_MAKE) eco-slice
 	@$(STEP) slice-eco-frozen      $(call ci_signoff,dpu_slice_eco,$(CI_ECO_JOBS),slice-eco-frozen) --only frozen,placement,goals,slack
+
+# The top's clock and port ECO on the routed top and the ECO'd slice, with
+# its gates on release 1.4's top and on release 1.3's
+test-eco2: test-top test-eco-stage
+	@$(STEP) top-eco2-stage        $(CI_MAKE) eco2-stage
+	@$(STEP) top-eco2-gates        $(CI_MAKE) eco2-gates
+	@$(STEP) top-eco2-gates-fault  $(CI_MAKE) eco2-gates-fault
 
 # ---- Sources and test cases -------------------------------------------------
 # The RTL benches share build/checks/rtl/top.f, so they stay in one lane.
@@ -184,10 +192,11 @@ CI_STEPS = lock model slice-function top-function \
            reset-x reset-x-fault latency latency-fault reset-x-netlist latency-netlist \
            slvt slvt-fault random-start random-start-fault flat-timing flat-timing-fault \
            slice-budgets slice-budgets-fault \
-           eco-sources slice-eco-function top-eco-function slice-eco-stage slice-eco-frozen
+           eco-sources slice-eco-function top-eco-function slice-eco-stage slice-eco-frozen \
+           top-eco2-stage top-eco2-gates top-eco2-gates-fault
 
 test-lanes: test-function test-sources test-slice test-top test-slice-checks test-top-early test-netlists test-flat \
-            test-eco test-eco-stage
+            test-eco test-eco-stage test-eco2
 
 test:
 	@rm -rf $(CI_DIR)
@@ -197,5 +206,5 @@ test:
 	@echo; echo "Results"
 	@.ci/step.sh --summary $(RESULTS) $(CI_STEPS)
 
-.PHONY: test test-lanes test-function test-eco test-eco-stage test-sources test-slice test-top test-slice-checks test-top-early
+.PHONY: test test-lanes test-function test-eco test-eco-stage test-eco2 test-sources test-slice test-top test-slice-checks test-top-early
 .PHONY: test-netlists test-flat ci-top-place flow-gate flow-gate-fault step-fault
