@@ -31,8 +31,12 @@ read_db $::env(ECO_START_DB)
 foreach corner $corners {
   read_spef -corner $corner [file join $::env(ECO_START_DIR) final_$corner.spef]
 }
+# ECO_SDC replaces the constraints of the start state, for the gates' own
+# test only.
 set ::clock_tree_built 1
-read_sdc [file join $level_dir func.sdc]
+set start_sdc [file join $level_dir func.sdc]
+if {[info exists ::env(ECO_SDC)]} { set start_sdc $::env(ECO_SDC) }
+read_sdc $start_sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

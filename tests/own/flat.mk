@@ -143,7 +143,8 @@ own-flat-clocks:
 # Release 1.3's top with its ECO'd slice, read with no pending list: the
 # chirp table, clocked 17 ps after its registers at SS, must fail. Its
 # balance (4.9 ps) is within the limit, so the balance must fail on the same
-# layout with the slices' cells derated 10% slower.
+# layout with the slices' cells derated 10% slower, and lite_clk (9.1 ps at
+# FF) at a limit of 5 ps.
 FLAT_CLOCKS_FAULT_TOP   ?= $(BUILD)/lapis_dpu
 FLAT_CLOCKS_FAULT_SLICE ?= $(BUILD)/eco/dpu_slice
 
@@ -167,6 +168,13 @@ own-flat-clocks-fault:
 	  echo "flat clocks failed with the slices 10% slower, as they must"; \
 	else \
 	  echo "flat clocks did not fail with the slices 10% slower (see $$result)"; exit 1; \
+	fi
+	@$(subst FLAT_LITE_LIMIT=$(FLAT_LITE_LIMIT) ,FLAT_LITE_LIMIT=5 ,$(call flat_session,func,FF,clocks,flow/lapis_dpu/func.sdc,,,$(FLAT_FAULT_DIR)/clocks_lite_FF))
+	@result=$(FLAT_FAULT_DIR)/clocks_lite_FF/result.txt; \
+	if grep -q '^FAIL   own-flat-clocks.lite_clk_FF ' $$result && grep -q '^FLAT-CLOCKS FAIL' $$result; then \
+	  echo "flat clocks failed on release 1.3's lite_clk at a 5 ps limit, as they must"; \
+	else \
+	  echo "flat clocks did not fail on release 1.3's lite_clk at a 5 ps limit (see $$result)"; exit 1; \
 	fi
 
 .PHONY: own-flat-timing own-flat-timing-fault own-flat-clocks own-flat-clocks-fault own-slice-budgets own-slice-budgets-fault
