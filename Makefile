@@ -366,12 +366,15 @@ signoff-level:
 FORCE:
 
 # ---- Pictures for the documents ---------------------------------------------
-# The routed layouts as the README and the run records show them; the top's
-# picture script serves both levels.
-doc-pictures: $(B_SLICE)/final.def $(B_TOP)/final.def
-	PICTURE_DEF=$(B_SLICE)/final.def PICTURE_WIDTH=600 PICTURE_OUT=doc/images/dpu_slice.png \
+# The routed layouts as the README and the run records show them, those of
+# release 1.4: ECO 1's slice and ECO 2's top. The top's picture script serves
+# both levels.
+DOC_SLICE_DEF = $(ECO_SLICE)/final.def
+DOC_TOP_DEF   = $(ECO2_TOP)/final.def
+doc-pictures: $(DOC_SLICE_DEF) $(DOC_TOP_DEF)
+	PICTURE_DEF=$(DOC_SLICE_DEF) PICTURE_WIDTH=600 PICTURE_OUT=doc/images/dpu_slice.png \
 	  $(STAGE_ENV) $(VIEWER_RUN) flow/$(TOP)/picture.tcl > $(BUILD)/doc_pictures.log 2>&1
-	PICTURE_DEF=$(B_TOP)/final.def PICTURE_WIDTH=800 PICTURE_OUT=doc/images/lapis_dpu.png \
+	PICTURE_DEF=$(DOC_TOP_DEF) PICTURE_WIDTH=800 PICTURE_OUT=doc/images/lapis_dpu.png \
 	  $(STAGE_ENV) $(VIEWER_RUN) flow/$(TOP)/picture.tcl >> $(BUILD)/doc_pictures.log 2>&1
 
 # The top's pin table in the integration notes, from the routed DEF

@@ -23,7 +23,10 @@ clock, crossing, skew and port reference figures (sections 4 and 5) are its own.
 layouts of S15 and TF25, and both give SIGNOFF PASS under the release bars. Figures that name an earlier
 run were not taken again on TF25. Release 1.3 changes the map's magnitude by an ECO on release 1.2's
 routed slice and keeps the top's layout (section 2.1, runs/release_1_3.rst); the figures of these notes
-hold for it unless section 2.1 or 11 says otherwise. Section 11 lists what is open.
+hold for it unless section 2.1 or 11 says otherwise. Release 1.4 keeps release 1.3's slice and makes
+an ECO on its routed top for the clock balance, the chirp table's clock and the port reference (section
+2.2, runs/eco_2_clocks.rst); where its figures differ from TF25's, sections 2.2, 4.1 and 5 give them.
+Section 11 lists what is open.
 
 2 Hand-off views
 ================
@@ -109,6 +112,29 @@ The pins, the outline and the port budgets follow from the abstracts and the con
 those of release 1.2. The slice's timing views are written again from the ECO'd layout, and the
 top's own views, netlist and parasitics are equal to release 1.2's byte for byte.
 ``make handoff HANDOFF_ECO=`` hands off release 1.2's views alone.
+
+2.2 Release 1.4
+---------------
+
+Release 1.4 makes an ECO on release 1.3's routed top (Lapis-DPU specification, section 6.7.2) and keeps
+release 1.3's slice. ``make handoff`` writes release 1.4's views, and ``make handoff-changes`` writes
+release 1.3's beside them (``make handoff HANDOFF_ECO2=``) and compares the two file by file. The SoC
+must take again the views marked changed in the table below, which gives that comparison on the build of
+run C1.
+
+==========================  ==========================  ==================================================
+View                        ``dpu_slice``               ``lapis_dpu``
+==========================  ==========================  ==================================================
+GDS                         unchanged                   changed
+Abstract (LEF)              unchanged                   unchanged
+Netlist                     unchanged                   changed
+Timing views, SS, TT, FF    unchanged                   changed
+Parasitics, SS, TT, FF      unchanged                   changed
+Constraints, func, shift    unchanged                   changed, written on the extracted wires
+==========================  ==========================  ==================================================
+
+The pins, the outline and the budgets are release 1.3's. The top's constraints name a new reference
+register for the port delays (section 5).
 
 3 Outline and pins
 ==================
@@ -211,9 +237,23 @@ and 28.5 ps of common path credit (eco_skew.txt, with the 5% derate), and the sl
 up. That of ``lite_clk`` is 40.1 ps. The chirp table's clock pin hangs on the leaf net of the nearest
 ``clk`` register and is clocked 17.0 ps (SS) and 7.6 ps (FF) after the mean of the 283 registers that it
 exchanges data with; its paths are timed at sign-off, and no stage of the flow checks that arrival
-(Lapis-DPU design review results, K5). The timing views carry the insertion as clock tree paths on the
+(Lapis-DPU design review results, K5). Release 1.4 closes that item, as described below. The timing views carry the insertion as clock tree paths on the
 ``clk`` and ``lite_clk`` pins (at SS and no input transition, 507.6 to 615.4 ps for ``clk`` and 562.2 to
 581.6 ps for ``lite_clk``, views of TF25), so a clock tree tool of the SoC can balance against them.
+
+Release 1.4's ECO sizes the driver of slice 1's clock pin (``u_slice_1_clock_drive``, ``BUFx8`` to
+``BUFx6f``) and clocks the chirp table from a tap two levels up its branch. The table below gives flat
+timing's figures on release 1.4 (run C1, ``make own-flat-clocks``), with release 1.3's beside them. The
+ECO stage's own estimates are +3.6 ps (SS) and +2.2 ps (FF) for the balance.
+
+=========================================  ==================  ==================
+Figure (flat timing)                       Release 1.3         Release 1.4
+=========================================  ==================  ==================
+Slices' registers less the top's, SS       +4.9                +3.3
+Slices' registers less the top's, FF       +1.9                +0.7
+``lite_clk`` less its partners, SS / FF    +1.6 / +9.1         +1.2 / +8.7
+Chirp table less its partners, SS / FF     +17.1 / +7.6        +2.5 / -3.1
+=========================================  ==================  ==================
 
 4.2 Resets
 ----------
@@ -228,11 +268,38 @@ given in the Lapis-DPU interface, section 5 (Resets). Neither reset changes the 
 ==============
 
 The budgets of the top's ports are given below. Each delay counts from the mean clock arrival at the
-top's registers, 593.9 ps for ``clk`` and 589.2 ps for ``lite_clk`` at SS (layout TF25). The hand-off SDC
-(``lapis_dpu_func.sdc``) writes every port delay against the register whose arrival lies nearest that
-mean, ``u_hub.rd_rsp_data[34]$_DFF_P_/CLK`` for ``clk`` and ``u_regs.cfg_bins[0]$_SDFFE_PP0P_/CLK`` for
-``lite_clk``, so the SoC's registers on the other side of each port must be clocked at that arrival
-for the budgets to add up to the period. The hold budget is 0 on every port, and every input is driven by
+top's registers. The hand-off SDC (``lapis_dpu_func.sdc``) writes every port delay against the register
+whose arrival lies nearest that mean, so the SoC's registers on the other side of each port must be
+clocked at that arrival for the budgets to add up to the period. Release 1.4's SDC is written on the
+top's extracted wires, and its references are those below (run C1, from the hand-off log).
+
+============  ================================================  =============  =============
+Clock         Reference register (clock pin)                    SS (ps)        FF (ps)
+============  ================================================  =============  =============
+``clk``       ``u_map_unit.fifo_data[4014]$_DFFE_PP_/CLK``      594.2          380.3
+``lite_clk``  ``u_regs.cfg_step[0]$_SDFFE_PP0P_/CLK``           588.6          382.0
+============  ================================================  =============  =============
+
+The figures are midway between the early and late arrivals, and the means of the top's registers are
+594.2 ps and 380.3 ps for ``clk``. Release 1.3's SDC was written without the parasitics and named
+``u_hub.rd_rsp_data[34]$_DFF_P_/CLK``, which lies 9 ps before that mean at SS and 10 ps at FF; an SoC
+that timed the ports with it saw input hold at FF 4.8 ps short on ``det_rsp_ready`` (Lapis-DPU design
+review results, P1).
+
+An SoC that balances its clock to every register of the block, from a flat netlist, takes a reference
+among both levels' registers instead. Every port path meets its budget against both references at each
+corner (Lapis-DPU specification, section 6.7.2). On release 1.4 flat timing gives the slacks below, in
+ps, and the both-levels reference lies 2.7 ps (SS) and 1.2 ps (FF) after the top's at its late arrival.
+``lite_clk`` has registers at the top only, so its two references are one register.
+
+==============  ==================  ==================  ==================  ==================
+Reference       Setup SS            Hold SS             Setup FF            Hold FF
+==============  ==================  ==================  ==================  ==================
+Top             +8.2                +9.8                +126.4              +4.2
+Both levels     +5.5                +11.9               +125.2              +4.1
+==============  ==================  ==================  ==================  ==================
+
+The hold budget is 0 on every port, and every input is driven by
 a ``BUFx2_ASAP7_75t_R``. In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and the scan ports
 are timed for hold only.
 
@@ -403,23 +470,19 @@ slice's power (130 mW of its 142.6 mW) and every IR figure of section 7.
 Release 1.2 is signed off: the release run R3, one ``make signoff`` with the release bars from a fresh
 clone of commit 04f4d40, gave SIGNOFF PASS at both levels and passed every own check, flat timing and the
 slices' budgets included, with no listed row (24 steps, none failed). Release 1.3 is signed off by run
-R5 (runs/release_1_3.rst) at both levels of release 1.2 and at both ECO configurations. Every open item
-stands in signoff/pending with its figure and cause, and that file is the list that counts; none of its
-rows is an item of the sign-off command. At the time of writing it holds two rows: setup at SS after
-placement, on ideal clocks (-24.1 ps on TF25), which the clock tree stage (+1.8 ps) and the ECO stage
-(+6.0 ps) repair, and the flat port miss of release 1.3 below.
+R5 (runs/release_1_3.rst) at both levels of release 1.2 and at both ECO configurations. Release 1.4's
+record is runs/release_1_4.rst. Every open item stands in signoff/pending with its figure and cause, and
+that file is the list that counts; none of its rows is an item of the sign-off command. At the time of
+writing it holds one row: setup at SS after placement, on ideal clocks (-24.1 ps on TF25), which the
+clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair.
 
-The items below are open beside that list.
+Release 1.4 closes three items of release 1.3: flat timing on the top's input ports (-0.7 ps against the
+both-levels reference, now +5.5 ps), the clock balance, which no stage measured on the ECO'd slice, and
+the chirp table's clock (+17.0 ps at SS, design review K5). The items below are open beside that list.
 
-* Flat timing on the top's input ports with release 1.3's slice misses by -0.7 ps at SS. The port
-  delays of a flat session count from the register nearest the mean clock arrival of both levels, and
-  the registers nearest it belong to both levels, the slices' about 3 ps later at the late edge. The
-  ECO's wires clock the slice's registers 0.38 ps later on average, and the choice moves from a top
-  register (+2.4 ps at release 1.2) to a slice's. An SoC flat session with its own reference sees a
-  different figure; the hand-off constraints are not affected (section 5).
-* The chirp table's clock arrival is not checked by any stage of the flow (section 4.1; Lapis-DPU design
-  review results, K5).
-* The hand-off constraints count the port budgets from the top's registers alone (section 5). A flat
-  session of the SoC that counts the slices' registers takes a reference 3.5 ps later at SS; the top's
-  ECO stage repairs its ports against both references, with a guard of 2 ps, which is less than the
-  3 ps between the two levels' registers near the mean.
+* The slice's hand-off constraints of release 1.3 are written on its routed database without its
+  parasitics, as the top's were (Lapis-DPU design review results, P1). Release 1.4 keeps the slice's
+  views as they are, and their reference registers were not compared with sign-off's.
+* ``lite_clk`` lies 8.7 ps after its ``clk`` registers at FF, within its 10 ps by 1.3 ps.
+* The ECO stage holds its ports to guards set from release 1.3's spreads between the references. A
+  later change that moves the slices' registers against the top's must measure the spreads again.

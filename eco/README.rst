@@ -73,5 +73,33 @@ Case                    Results
 
 signoff/dpu_slice_eco.toml and signoff/lapis_dpu_eco.toml sign off each level after the ECO, with
 the level's locked limits, a [frozen] table that starts from release 1.2's routed DEF, and the bounds
-of the change as goals (Lapis-DPU specification, section 6.7.1). ``make signoff`` runs them after
-release 1.2's levels, and the own checks once more on the ECO'd slice.
+of the change as goals (Lapis-DPU specification, section 6.7.1). Release 1.4's ``make signoff`` runs
+the slice's configuration after release 1.2's levels; the top's was last run by release 1.3's run R5,
+and release 1.4's top replaces it.
+
+5 ECO 2, the top's clocks and ports
+===================================
+
+Release 1.4 makes a second ECO, on release 1.3's routed top, with release 1.3's slice unchanged
+(Lapis-DPU specification, section 6.7.2). It has no patch: the RTL is unchanged, and the stage is
+flow/lapis_dpu/eco_clocks.tcl, with its make rules in eco/clocks.mk and its build folder
+build/eco2/. The rules of ECO 1 in eco/rules.mk are release 1.3's, byte for byte.
+
+======================  ===================================================================
+Target                  Step
+======================  ===================================================================
+``eco2-stage``          the ECO'd slice's insertion and layout view, then the stage on
+                        release 1.3's routed top: the slice pins' trims, the chirp table's
+                        tap, the port repair against both port references, routing, and its
+                        gates (lapis_dpu/)
+``eco2``                also the top's GDS, merged with release 1.3's slice, and its views
+``eco2-gates``          the stage's gates on release 1.4's top as it stands, which must pass
+``eco2-gates-fault``    the same gates on release 1.3's top, which must fail the balance,
+                        the chirp table and the port guard, then the ``lite_clk`` gate at a
+                        5 ps limit and the router's gate on a report with one violation
+``eco2-own``            the own checks on release 1.4, flat timing against both port
+                        references and the clock checks included
+======================  ===================================================================
+
+signoff/lapis_dpu_eco2.toml signs off the top, with a [frozen] table that starts from release 1.3's
+top DEF and excepts only the clock-tree cells that the plan names, and the plan's bounds as goals.

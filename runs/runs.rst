@@ -81,5 +81,15 @@ A2      dpu_slice  ECO             +11.5     0          +9.5       --        0  
 A3      dpu_slice  ECO             +9.6      0          +9.5       --        0      --        eco_1_magnitude.rst (flat port +2.5, not kept)
 R4      both       release         --        --         --         --        --     --        release_1_3.rst (b22d987, stopped: memory)
 R5      both       release         +6.8      0          +4.7       --        0      14,859    release_1_3.rst (e5253f1, 36 of 37, 1 listed)
+C0      lapis_dpu  measurement     +6.0      0          +4.4       --        --     14,859    eco_2_clocks.rst (release 1.3 as built, gates fail)
+CT1     lapis_dpu  ECO             +8.5      0          +4.1       --        0      --        eco_2_clocks.rst (73 hold buffers, not kept)
+CT2     lapis_dpu  ECO             +8.5      0          +4.1       --        0      --        eco_2_clocks.rst (table -10.8 at FF, gate failed)
+CT3     lapis_dpu  ECO             --        --         --         --        --     --        eco_2_clocks.rst (legalization stopped)
+CT4     lapis_dpu  ECO             --        --         --         --        --     --        eco_2_clocks.rst (legalization stopped)
+CT5     lapis_dpu  ECO             +8.5      0          +4.1       --        0      14,861    eco_2_clocks.rst (every gate passed)
+C1      lapis_dpu  ECO             +8.5      0          +4.1       --        0      14,861    eco_2_clocks.rst (64d981a, 32 added, 31 resized)
+CS1     lapis_dpu  sign-off        --        --         --         --        --     --        eco_2_clocks.rst (C1, ended with its machine)
+R6      both       release         --        --         --         --        --     --        release_1_4.rst (35410e1, stopped: no record row)
+CS2     lapis_dpu  sign-off        +6.5      0          +4.5       --        0      14,861    eco_2_clocks.rst (C1 rebuilt, --record, levels failed)
+CS3     lapis_dpu  sign-off        --        --         --         --        --     --        eco_2_clocks.rst (power only, --record, 1,205.7 mW)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
-
