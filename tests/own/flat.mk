@@ -127,6 +127,34 @@ own-flat-timing-fault:
 	fi
 
 # ============================================================================
+# Slice budgets in every placement
+# ============================================================================
+
+FLAT_BUDGET_RUNS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/budgets_$(corner))
+
+own-slice-budgets:
+	$(flat_copy_inputs)
+	@for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,func,$$corner,budgets,flow/lapis_dpu/func.sdc,$(FLAT_BUDGETS),$(FLAT_PENDING),$(FLAT_DIR)/budgets_$$corner); \
+	done
+	@cat $(addsuffix /figures.txt,$(FLAT_BUDGET_RUNS)) > $(FLAT_DIR)/budget_figures.txt 2>/dev/null || true
+	$(call flat_verdict,$(FLAT_BUDGET_RUNS),SLICE-BUDGETS)
+
+# A budget list with a 100 ps outside share, read with no pending list: the
+# setup margin of every placement must fail.
+own-slice-budgets-fault:
+	$(flat_copy_inputs)
+	@$(call flat_session,func,SS,budgets,flow/lapis_dpu/func.sdc,tests/cases/flat/slice_budgets_100ps.sdc,,$(FLAT_FAULT_DIR)/budgets_SS)
+	@result=$(FLAT_FAULT_DIR)/budgets_SS/result.txt; \
+	slices=$$(grep -c 'own-slice-budgets\.[^ ]*\.setup_SS ' $$result); \
+	failed=$$(grep -c '^FAIL   own-slice-budgets\.[^ ]*\.setup_SS ' $$result); \
+	if [ "$$slices" -gt 0 ] && [ "$$failed" -eq "$$slices" ] && grep -q '^SLICE-BUDGETS FAIL' $$result; then \
+	  echo "slice budgets failed in all $$slices placements at a 100 ps share, as they must"; \
+	else \
+	  echo "slice budgets failed in $$failed of $$slices placements at a 100 ps share (see $$result)"; exit 1; \
+	fi
+
+# ============================================================================
 # Clock balance
 # ============================================================================
 
