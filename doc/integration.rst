@@ -473,8 +473,11 @@ slices' budgets included, with no listed row (24 steps, none failed). Release 1.
 R5 (runs/release_1_3.rst) at both levels of release 1.2 and at both ECO configurations. Release 1.4's
 record is runs/release_1_4.rst. Every open item stands in signoff/pending with its figure and cause, and
 that file is the list that counts; none of its rows is an item of the sign-off command. At the time of
-writing it holds one row: setup at SS after placement, on ideal clocks (-24.1 ps on TF25), which the
-clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair.
+writing it holds two rows: setup at SS after placement, on ideal clocks (-24.1 ps on TF25), which the
+clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair, and the slices' budget in slice 1's
+placement on release 1.4, -1.8 ps at SS on ``twid_data[75]``, which release 1.4's trim of slice 1's clock
+driver opened (runs/release_1_4.rst, section 3). An SoC that times the top's paths into slice 1 flat sees
+that miss.
 
 Release 1.4 closes three items of release 1.3: flat timing on the top's input ports (-0.7 ps against the
 both-levels reference, now +5.5 ps), the clock balance, which no stage measured on the ECO'd slice, and

@@ -145,7 +145,9 @@ should compare the stage's port figures with sign-off's, path by path.
 =============
 
 The own checks on release 1.4 ran as the ``eco2-`` steps of release run R7, with the stage's gates and
-their faults; runs/release_1_4.rst gives their step table and figures.
+their faults; runs/release_1_4.rst gives their step table and figures. The slices' budget check was an
+empty target in R7; run afterwards, it fails in slice 1's placement on release 1.4 (-1.8 ps at SS,
+runs/release_1_4.rst, section 3).
 
 6. Trials not kept
 ==================

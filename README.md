@@ -10,82 +10,98 @@ the cube for the angle DSP's read port, and a log-magnitude map summed over the 
 
 ![Routed lapis_dpu](doc/images/lapis_dpu.png)
 
-The routed top (layout TF25, from the committed flow, by `make doc-pictures`): four slices north of the spine
+Release 1.4's routed top (run C1, from the committed flow, by `make doc-pictures`): four slices north of the spine
 and four mirrored south, the spine's logic and routing between them, the keep-out of the process and
 temperature monitor (dark square) between the first and second pairs, and the chirp table at the centre.
 
 ## Status
 
-Release 1.3 is commit e5253f1: release 1.2 with ECO 1, the map's magnitude at alpha = 15/16 and
-beta = 15/32 (specification, section 6.7), made on release 1.2's routed databases. One
+Release 1.4 is commit 3394fbd: release 1.3 with ECO 2, a scripted ECO on release 1.3's routed top that
+brings the slices' clock back within 5 ps of the top's, clocks the chirp table from a tap within 10 ps
+of its registers, and repairs the top's ports against both port references (specification, section
+6.7.2; [eco/README.rst](eco/README.rst), section 5; record
+[runs/eco_2_clocks.rst](runs/eco_2_clocks.rst)). The slice is release 1.3's, unchanged. One
 `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit, in a folder where the sign-off
-command finds the locked limits so that its lock check was judged (run R5,
-[runs/release_1_3.rst](runs/release_1_3.rst)), rebuilt release 1.2's levels from clean, byte for byte
-those of run R3, made the ECO on them, gave SIGNOFF PASS under the release bars for both levels of
-release 1.2 and both ECO configurations, ran the own checks on release 1.2's netlists and again on the
-ECO'd design, and wrote, read back and compared the hand-off views: 36 passed, 1 listed (the flat port miss below), 0 failed, in 2 hours 15 minutes.
+command finds the locked limits so that its lock check was judged (run R7,
+[runs/release_1_4.rst](runs/release_1_4.rst)), rebuilt every level from clean, made both ECOs, gave SIGNOFF PASS under the release bars for `dpu_slice`, `lapis_dpu`, `dpu_slice_eco` and `lapis_dpu_eco2`, ran the own checks and the stage's gates, and wrote, read back and compared the hand-off views: 42 steps passed, 0 failed, in 2 hours 14 minutes. Two of its steps, `own-slice-budgets` and `eco2-own-slice-budgets` (with the first one's fault), judged nothing: the rules of the slices' budget check had been lost from tests/own/flat.mk, and make passed the empty targets. The rules are restored at the next commit; run on R7's layouts (byte for byte those of the development build), the check passes on release 1.2 and fails on release 1.4 in one placement, which is listed below. The release run has not been made again with the restored check.
 
-The ECO ([eco/README.rst](eco/README.rst), record [runs/eco_1_magnitude.rst](runs/eco_1_magnitude.rst))
-keeps the RTL, constraints and layout scripts of release 1.2 as they are and holds the change as two
-patches. The ECO stage replaced the 164 cells of the map stage's old magnitude cones in the routed slice
-with 367 new ones, moved no cell, rerouted 625 nets by the sign-off command's count, and left the
-slice's ports, pins, outline, clock tree and every other cell's place unchanged. The top's layout is
-release 1.2's on every layer; only its GDS is merged again with the new slice. The SoC takes again the
-slice's GDS, netlist, SPEF and Liberty and the top's GDS; both abstracts, the constraints, the pins and
-the budgets are unchanged ([doc/integration.rst](doc/integration.rst), section 2.1).
+The ECO stage (flow/lapis_dpu/eco_clocks.tcl) sized the driver of slice 1's clock pin
+(`u_slice_1_clock_drive`, `BUFx8` to `BUFx6f`), moved the chirp table's clock pin from its leaf net to a
+tap two levels up (`chirp_table_clock_tap`, `BUFx4`, and `chirp_table_clock_drive`, `BUFx6f`), and
+repaired the range-FFT input paths against an 8 ps guard: 32 cells added, 31 resized, none removed or
+moved, 183 nets rerouted by the sign-off command's count, and no router violation. The top's
+ports, pins, outline and every other cell's place are release 1.3's. The SoC takes again the top's GDS,
+netlist, SPEF, Liberty and constraints; the slice's views and the top's abstract are unchanged
+([doc/integration.rst](doc/integration.rst), section 2.2). The hand-off constraints are now written on the
+top's extracted wires and name the reference register of the port budgets at each corner
+([doc/integration.rst](doc/integration.rst), section 5).
 
-One item is open on the ECO'd design: flat timing on the top's input ports misses by -0.7 ps at SS
-(release 1.2: +2.4 ps). The port delays count from the register nearest the mean clock arrival of both
-levels, and the registers nearest it are the top's and the slices' alike, the slices' about 3 ps later at
-the late edge. The ECO's wires load the slice's clock nets, its registers are clocked 0.38 ps later on
-average, and the choice moves from a top register to a slice's. The top's layout is frozen; three
-attempts in the slice's ECO either kept the miss or passed only by the choice. It is listed in
-[signoff/pending](signoff/pending) with its cause, and the record gives the attempts and the remedy at
-the top.
+Release 1.4 closes the three items that release 1.3 left open: flat timing on the top's input ports
+(-0.7 ps at SS against the both-levels reference, now +5.5 ps; +8.2 ps against the top's), the clock
+balance, which no stage had measured on the ECO'd slice (+4.9 ps at SS, now +3.3 ps), and the chirp
+table's clock (+17.0 ps at SS after its registers, now +2.5 ps). It opens one: the slices' budget in
+slice 1's placement misses by -1.8 ps at SS on `twid_data[75]` (+8.4 ps at release 1.3), because the trim
+that sized `u_slice_1_clock_drive` down clocks slice 1's registers 10.5 ps earlier and the stage does not
+gate the slices' budgets. signoff/pending holds that row and the placement stage's setup on ideal clocks.
 
-Release 1.2 alone is built by `make slice slice-route top-route` and handed off by
-`make handoff HANDOFF_ECO=`; commit 04f4d40 is release 1.2 itself, and its record is
-[runs/release_1_2.rst](runs/release_1_2.rst).
+`make signoff` builds release 1.4 and signs off the configurations that it is built on: both levels of
+release 1.2 (`dpu_slice`, `lapis_dpu`), release 1.3's slice (`dpu_slice_eco`) and release 1.4's top
+(`lapis_dpu_eco2`). Release 1.3's top configuration, signoff/lapis_dpu_eco.toml, is not run again:
+release 1.4's top replaces that layout. Earlier releases are built at their own commits, from a fresh
+clone as for R7:
+
+| Release | Commit | Build and sign-off | Hand-off | Record |
+|---|---|---|---|---|
+| 1.2 | 04f4d40 | `make signoff` | `make handoff` | [runs/release_1_2.rst](runs/release_1_2.rst) (R3) |
+| 1.3 | e5253f1 | `make signoff` | `make handoff` | [runs/release_1_3.rst](runs/release_1_3.rst) (R5) |
+| 1.4 | 3394fbd | `make signoff` | `make handoff` | [runs/release_1_4.rst](runs/release_1_4.rst) (R7) |
+
+At this commit, release 1.2 alone is also built by `make slice slice-route top-route` and handed off by
+`make handoff HANDOFF_ECO=`, and release 1.3 by `make eco` and
+`make handoff HANDOFF_ECO2=`; their sources, constraints and layout scripts are unchanged, and R7 rebuilt
+release 1.2's layouts and release 1.3's ECO byte for byte.
 
 The RTL of both levels is frozen at commit d2b416a, and release 1.3's change is held as a patch in
 eco/. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-The figures below come from release run R5 at commit e5253f1 unless the run column names another; the
-run column names the record in [runs/runs.rst](runs/runs.rst). Release 1.2's figures are those of run
-R3, which R5 rebuilt byte for byte.
+The figures below come from release run R7 at commit 3394fbd unless the run column names another; the
+run column names the record in [runs/runs.rst](runs/runs.rst). `eco2-own` is `make eco2-own` on
+release 1.4, which R7 ran as its `eco2-` steps; C1 is the ECO stage's run, which R7 rebuilt byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.7 ps after the ECO (+10.0 ps at release 1.2); top +6.8 ps (sign-off, with either slice), +6.0 ps (flow); flat +22.9 ps between registers; port paths +2.4 ps at release 1.2 and -0.7 ps with the ECO'd slice (listed) | R5, ES1, TF25, eco-own |
-| Hold at FF | slack >= 0 | slice +6.5 ps after the ECO (+6.3 ps); top +4.7 ps (sign-off), +4.5 ps (flow); flat +8.9 ps between registers, +5.9 ps on port paths | R5, ES1, TF25 |
+| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.7 ps (release 1.3); top +6.5 ps at sign-off, +8.5 ps at the ECO stage; flat +23.0 ps between registers; port paths +8.2 ps against the top reference and +5.5 ps against the both-levels reference (release 1.3: +6.3 and -0.7) | R7, C1, eco2-own |
+| Hold at FF | slack >= 0 | slice +6.5 ps (release 1.3); top +4.5 ps at sign-off, +4.1 ps at the ECO stage; flat +8.9 ps between registers, port paths +4.2 ps (top reference) and +4.1 ps (both levels) | R7, C1, eco2-own |
+| Port references | every port path meets its budget against both references, at SS and FF (specification, section 6.7.2) | the both-levels reference lies 2.7 ps (SS) and 1.2 ps (FF) after the top's at its late arrival, within the stage's 8 ps guard; hand-off references `u_map_unit.fifo_data[4014]` (594.2 ps SS, 380.3 ps FF) | eco2-own, R7 |
+| Clock balance between the levels | slices' and top's registers within 5 ps at SS and FF | +3.3 ps at SS, +0.7 ps at FF (flat); +3.6 and +2.2 ps at the ECO stage's estimate (release 1.3: +4.9 and +1.9 flat) | eco2-own, C1 |
+| `lite_clk` against its `clk` registers | within 10 ps | +1.2 ps at SS, +8.7 ps at FF | eco2-own, C1 |
+| Chirp table's clock | at most 10 ps after its registers (specification, section 6.7.2) | +2.5 ps at SS, -3.1 ps at FF against its 282 registers (release 1.3: +17.0 and +7.6) | eco2-own, C1 |
 | Map stage's new path | 694 ps at SS, in one cycle | +39.7 ps through the new logic at sign-off's extraction, +29.1 ps at the ECO stage's | ES1, E1 |
-| ECO bounds | added <= 450, removed <= 200, moved 0, rerouted <= 1,500 (specification, section 6.7.1) | slice 367, 164, 0 and 625; top 0 on every figure and no change on any layer | R5, ES1, ES2 |
-| Clock balance between the levels | slices' and top's registers within 5 ps | +4.8 ps at SS, +3.1 ps at FF at release 1.2; the ECO'd slice's registers are clocked 0.38 ps later on average at SS | TF25, E1 |
-| `lite_clk` against its `clk` registers | within 10 ps | +1.6 ps at SS, +9.1 ps at FF; the SoC may bring `lite_clk` to its pin up to 48.6 ps after `clk` and 66.6 ps before | TF25 |
-| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | R5 |
-| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints, met by the top alone at sign-off; flat timing as above | R5 |
-| Utilization in the slice | 63% | 63.2% after the ECO (63.1%) | ES1 |
-| Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 and 468,725 um2 (goals check) | R5 |
+| ECO bounds | ECO 1: added <= 450, removed <= 200, moved 0, rerouted <= 1,500 (section 6.7.1); ECO 2: added <= 40, removed 0, resized <= 60, moved 0, rerouted <= 400 (section 6.7.2) | ECO 1: slice 367, 164, 0 and 625; ECO 2: top 32, 0, 31, 0 and 183 | R7 |
+| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% | in every mode's constraints, accepted by the sdc check | R7 |
+| Port budgets | rfft_ 280, map_ 310, det_ 380, axil_ 690 ps | in the top's constraints, met at sign-off and by flat timing against both references | R7, eco2-own |
+| Utilization in the slice | 63% | 63.2% after ECO 1 (63.1%) | ES1 |
+| Outline | slice 45,860 um2, top 468,800 um2 at most | 45,854 um2 and 468,725 um2 (goals check) | R7 |
 | Channels between slices | at most 12 um | 10.2 um | TF25 |
-| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | R5 |
-| SLVT share | at most 32% of cells | slice 14.6%; 16.7% over the whole design, the slice counted in all eight placements, after the ECO | eco-own-slvt |
-| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS | R5 |
-| DRC | no rule beyond a stock block's | none at either level, before and after the ECO | R5 |
+| Layers | slice M1-M6, top M1-M7 | as specified, M8 and M9 for supplies only | R7 |
+| SLVT share | at most 32% of cells | slice 14.6%; 16.65% over the whole design, the slice counted in all eight placements | eco2-own |
+| Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS (sign-off's ir check) | R7 |
+| DRC | no rule beyond a stock block's | none at either level | R7 |
 | Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | R3 |
-| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists, before and after the ECO | own-latency |
-| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | met in all eight before and after the ECO | own-slice-budgets |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | release 1.3's written by `make handoff`, read back by `make own-handoff` (PASS) and compared with release 1.2's | R5 |
+| Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists, release 1.4's top included | eco2-own |
+| Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | release 1.2: met in all eight (worst +3.6 ps setup SS, slice 7); release 1.4: slice 1 -1.8 ps setup at SS on `twid_data[75]` and 0.0 ps hold at FF (listed), the other seven met | SB1 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | release 1.4's written by `make handoff`, read back by `make own-handoff` (PASS) and compared with release 1.3's | R7 |
 | Cells | about 310,000 | 325,238 synthesized at L = 4 | S1, T1 |
-| CI time | 30 minutes | 12.4 minutes (744 s) for the last landing's CI run, before the ECO's lane; 19.5 minutes (1,172 s, 45 passed, 1 listed, 0 failed) for `.ci/run` with the ECO's lane from a fresh clone of commit 90bea4b with an empty HOME, on a 15-core machine of the project's kind that was running release run R4 at the same time | CI |
+| CI time | 30 minutes | 11.7 minutes (702 s, 48 passed, 1 listed, 0 failed) for `.ci/run` from a fresh clone of commit 3394fbd with an empty environment, on a 15-core machine of the project's kind with nothing else running; the slices' budget steps, then empty, add about 30 s | CI |
 
-Open items, in short: flat timing on the top's input ports with the ECO'd slice (-0.7 ps, above);
-placement's setup on ideal clocks (-24.1 ps at SS), which the clock tree stage (+1.8 ps) and the ECO
-stage (+6.0 ps) repair; the chirp table's clock arrival, which no stage of the flow checks (+17.0 ps at
-SS against the registers that it exchanges data with, design review K5); the slices' trims after the
-tree, which leave three slices 7.7 to 14.7 ps late at the tree's estimate and the balance 0.2 ps inside
-its 5 ps; and mutant 22 of the top, which only an assertion inside the slice could catch and which stays
-a survivor with its reason in [tb/README.rst](tb/README.rst). The hand-off constraints count the port
-budgets from the top's registers alone ([doc/integration.rst](doc/integration.rst), section 5).
+Open items and weaknesses, in short: the slices' budget in slice 1's placement on release 1.4 (-1.8 ps, above), with no stage gate on the budgets and no guard against a check target without rules; placement's setup on ideal clocks (-24.1 ps at SS), which the clock
+tree stage (+1.8 ps) and the ECO stages (+6.0 ps, then +8.5 ps) repair, the one row of
+[signoff/pending](signoff/pending); `lite_clk` at +8.7 ps at FF, 1.3 ps inside its 10 ps; the slice's
+hand-off constraints, still written on its routed database without parasitics and not compared with
+sign-off's reference (design review, P1); the ECO stage's port guards, set from release 1.3's spreads
+between the references, which a later change must measure again; and mutant 22 of the top, which only an
+assertion inside the slice could catch and which stays a survivor with its reason in
+[tb/README.rst](tb/README.rst).
 
 ## Use
 
@@ -96,14 +112,17 @@ cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, and the ECO's sources, the patched slice's function and the ECO stage with its frozen figures and timing, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N listed, N failed`, where a listed step passed only on rows of signoff/pending, whose keys stand below it |
+| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, ECO 1's sources, the patched slice's function and its ECO stage with its frozen figures and timing, and ECO 2's stage with its gates on release 1.4's top and on release 1.3's, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N listed, N failed`, where a listed step passed only on rows of signoff/pending, whose keys stand below it |
 | `make slice`, `make top-route` | release 1.2's slice through routing and its views; its top through routing and GDS |
-| `make eco` | the patches of eco/ applied to a copy, the patched slice synthesized, the ECO stage on release 1.2's routed slice, its GDS and views, and the top's GDS with the new slice, in `build/eco/` ([eco/README.rst](eco/README.rst)) |
-| `make eco-own` | the own checks on the ECO'd slice and the patched sources |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/`, release 1.3's; `HANDOFF_ECO=` hands off release 1.2's |
-| `make handoff-changes` | release 1.2's views beside release 1.3's, and the files that differ |
+| `make eco` | ECO 1: the patches of eco/ applied to a copy, the patched slice synthesized, the ECO stage on release 1.2's routed slice, its GDS and views, and the top's GDS with the new slice, in `build/eco/` ([eco/README.rst](eco/README.rst)) |
+| `make eco-own` | the own checks on release 1.3: the ECO'd slice and the patched sources |
+| `make eco2-stage`, `make eco2` | ECO 2: the stage on release 1.3's routed top, with its gates; `eco2` also merges its GDS and writes its views, in `build/eco2/` |
+| `make eco2-gates`, `make eco2-gates-fault` | the stage's gates on release 1.4's top, which must pass, and on release 1.3's top and planted faults, which must fail |
+| `make eco2-own` | the own checks on release 1.4, flat timing against both port references and `own-flat-clocks` (balance, `lite_clk`, chirp table) included |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/`, release 1.4's; `HANDOFF_ECO2=` hands off release 1.3's and `HANDOFF_ECO=` release 1.2's |
+| `make handoff-changes` | release 1.3's views beside release 1.4's, and the files that differ |
 | `make own-handoff` | the hand-off views read back as the SoC team reads them ([tests/own/README.rst](tests/own/README.rst), section 7) |
-| `make signoff` | both levels rebuilt from clean, the ECO made on them, the sign-off command on each level and on each ECO configuration, the own checks on release 1.2's netlists and on the ECO'd design, and the hand-off views written, read back and compared with release 1.2's, with the same step table in `build/signoff/results.txt`; `SIGNOFF_FLAGS=--release` applies the release bars, as in run R4 |
+| `make signoff` | both levels of release 1.2 rebuilt from clean, ECO 1 and ECO 2 made on them, the sign-off command on `dpu_slice`, `lapis_dpu`, `dpu_slice_eco` and `lapis_dpu_eco2`, the own checks on release 1.2's netlists and on release 1.4, the stage's gates, and the hand-off views written, read back and compared with release 1.3's, with the step table in `build/signoff/results.txt`; `SIGNOFF_FLAGS=--release` applies the release bars, as in run R7 |
 | `make full-frame` | the 128 x 128 frame through the top bench |
 
 ## Contents
