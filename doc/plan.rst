@@ -456,12 +456,30 @@ FF      +3.3               +1.9
 
 Flat timing, which counts every register, is the figure held to the limit. The stage's figure is an
 estimate that lies 0.3 ps (SS) and 1.4 ps (FF) above it on release 1.3, and the stage holds it to the
-same limit. The ECO sizes the cells that drive the slice pins, to a cell no wider than their own so that no
-neighbour moves. Each round takes the one change that brings the worse corner nearest 0, until both
-corners lie within 4 ps. On release 1.3's wires the first round sizes ``u_slice_1_clock_drive`` from
-``BUFx8`` to ``BUFx6f``, which moves slice 1's registers from +8.3 to -2.0 ps at SS and predicts a balance
-of +3.9 ps (SS) and +2.5 ps (FF). ``lite_clk`` must stay within 10 ps of its ``clk`` registers at both
+same limit. The ECO sizes the cells that drive the slice pins, to a buffer of the tree's threshold voltage
+no wider than their own, so that no neighbour moves. A trim moves its slice's registers, and with them
+the slice's budgets of section 7.2: a slice clocked earlier loses as much of its inputs' setup margins and
+of its outputs' hold shares. Each round takes, among the changes that keep every budget of the trimmed
+slice at least 2 ps above the stage's budget gate (below), the one that brings the worse corner nearest
+0, until both corners lie within 4 ps. On release 1.3's wires the first round sizes
+``u_slice_3_clock_drive`` from ``BUFx4`` to ``BUFx3`` (slice 3's registers 8.8 ps earlier at SS, 6.3 ps
+at FF) and the second ``u_slice_2_clock_drive`` from ``BUFx8`` to ``BUFx4f`` (7.4 and 5.8 ps earlier),
+which predicts a balance of +3.2 ps (SS) and +1.9 ps (FF). The first release 1.4 layout (run R7) sized
+``u_slice_1_clock_drive`` from ``BUFx8`` to ``BUFx6f``, which moved slice 1's registers 10.7 ps earlier
+at SS and took its input setup margin in flat timing from +8.4 to -1.8 ps; the stage now refuses that
+change.
+``lite_clk`` must stay within 10 ps of its ``clk`` registers at both
 corners (section 11.4). No cell of its tree is changed.
+
+**Slices' budgets.** Every slice must meet its budgets of section 7.2 in all eight placements after the
+change. For each slice at SS and FF the stage measures the worst input setup margin (the mean late
+arrival at the slice's registers plus the port's budget, less the data's arrival at the pin) and the worst
+output hold share, from the slice's timing view and insertion; a slice clocked earlier tightens these two,
+and widens the other two. The stage sees neither the wire inside a slice up to its first cells nor each
+register's own arrival: on the top of run R7 its input setup margins at SS lay 3.0 to 5.5 ps above flat
+timing's, and its output hold shares from 3.4 ps below to 1.8 ps above them. It therefore fails the
+layout when an input setup margin lies under 6 ps or an output hold share under 2 ps, at either corner.
+Flat timing judges all four budgets in every placement, with no allowance (section 13).
 
 **Chirp table.** Section 11.1's rule for memories holds for the chirp table: it must be clocked no later
 than 10 ps after the mean arrival at the ``clk`` registers that it exchanges data with (283 in the stage's
@@ -490,16 +508,20 @@ Figure              Bound   Cells
 ==================  ======  =================================================================
 Cells added         40      the tap and the drive, and the port repair's buffers
 Cells removed       0
-Cells resized       60      ``u_slice_1_clock_drive``, the tap, and the port repair's cells
+Cells resized       60      ``u_slice_2_clock_drive``, ``u_slice_3_clock_drive``, the tap, and the
+                            port repair's cells
 Cells moved         0
 Nets rerouted       400     the nets of those cells and the tree nets that they join
 ==================  ======  =================================================================
 
 The top keeps the ports, pins, pin order, outline, clock tree and placement of release 1.3, except
-the drivers of the slice pins that the trims size (``u_slice_1_clock_drive``), the chirp table and its
-two buffers. The stage fails the layout when the balance lies beyond 5 ps or ``lite_clk`` beyond 10 ps at
-either corner, when the chirp table is clocked more than 10 ps after its registers, when a port check
-misses its guard, when a register path misses, or when the router leaves a violation.
+the drivers of the slice pins that the trims size (``u_slice_2_clock_drive`` and
+``u_slice_3_clock_drive``), the chirp table and its two buffers. The stage fails the layout when the
+balance lies beyond 5 ps or ``lite_clk`` beyond 10 ps at either corner, when the chirp table is clocked
+more than 10 ps after its registers, when a port check misses its guard, when a slice's budget misses the
+stage's budget gate, when a register path misses, or when the router leaves a violation. The bounds and
+the trimmed cells were set again for run C2, after the slices' budgets missed on the top of run R7; the
+other figures of the table stand as first set.
 
 7 Spine crossbar
 ================

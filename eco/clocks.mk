@@ -61,8 +61,10 @@ eco2: eco eco2-stage $(ECO2_TOP)/final.gds $(ECO2_TOP)/views.stamp
 # The stage's gates on a layout as it stands: they must pass on release
 # 1.4's top and fail on release 1.3's (balance, chirp table and port guard).
 # The lite_clk gate fails on release 1.3's top at a 5 ps limit (9.1 ps at
-# FF), the router gate on a report with one violation, and the register gate
-# with clk cut from 694 to 660 ps and lite_clk with it.
+# FF), the router gate on a report with one violation, the register gate
+# with clk cut from 694 to 660 ps and lite_clk with it, and the slices'
+# budget gate on release 1.4's top read against budgets with a 100 ps
+# outside share.
 ECO2_GATES = $(ECO2_DIR)/gates
 eco2-gates: $(ECO2_TOP)/final.odb $(ECO2_SLICE_VIEWS)
 	@mkdir -p $(ECO2_GATES)/pass/$(TOP)
@@ -87,10 +89,10 @@ fi
 @for line in $(3); do \
   grep -q "^eco gate: $$line" $(ECO2_GATES)/$(1).log || { echo "eco2 gates: $(1) did not fail on '$$line'"; exit 1; }; \
 done
-@echo "eco2 gates: $(1) failed on release 1.3's top, as it must:"; grep '^eco gate' $(ECO2_GATES)/$(1).log
+@echo "eco2 gates: $(1) failed, as it must:"; grep '^eco gate' $(ECO2_GATES)/$(1).log
 endef
 
-eco2-gates-fault: $(ECO2_SLICE_VIEWS) $(ECO2_DIR)/$(SLICE) | $(B_TOP)/final.odb
+eco2-gates-fault: $(ECO2_SLICE_VIEWS) $(ECO2_DIR)/$(SLICE) $(ECO2_TOP)/final.odb | $(B_TOP)/final.odb
 	$(call eco2_gate_fault,release_1_3,ECO_DRC_REPORT=$(abspath $(B_TOP)/eco_drc.rpt),'balance' 'chirp' 'input_setup')
 	$(call eco2_gate_fault,lite_clk,ECO_DRC_REPORT=$(abspath $(B_TOP)/eco_drc.rpt) ECO_LITE_LIMIT=5,'lite_clk')
 	$(call eco2_gate_fault,router,ECO_DRC_REPORT=$(CURDIR)/tests/cases/eco/router_violation.rpt,'1 router')
@@ -98,6 +100,8 @@ eco2-gates-fault: $(ECO2_SLICE_VIEWS) $(ECO2_DIR)/$(SLICE) | $(B_TOP)/final.odb
 	    -e 's/-period 1388 -waveform {0 694}/-period 1320 -waveform {0 660}/' flow/$(TOP)/func.sdc > $(ECO2_GATES)/func_660ps.sdc
 	@test "$$(grep -c -- '-period \(660\|1320\) ' $(ECO2_GATES)/func_660ps.sdc)" = 2 || { echo "eco2 gates: the clocks of func.sdc were not cut"; exit 1; }
 	$(call eco2_gate_fault,registers,ECO_DRC_REPORT=$(abspath $(B_TOP)/eco_drc.rpt) ECO_SDC=$(abspath $(ECO2_GATES)/func_660ps.sdc),'setup at SS')
+	$(call eco2_gate_fault,budgets,ECO_START_DB=$(abspath $(ECO2_TOP)/final.odb) ECO_START_DIR=$(abspath $(ECO2_TOP)) \
+	  ECO_DRC_REPORT=$(abspath $(ECO2_TOP)/eco_drc.rpt) ECO_SLICE_BUDGETS=$(CURDIR)/tests/cases/flat/slice_budgets_100ps.sdc,'slice budget')
 
 # ---- Own checks on release 1.4 ---------------------------------------------------
 # Release 1.3's checks on the top's new netlist and parasitics, with the

@@ -25,8 +25,8 @@ gds   = "$eco2_build/lapis_dpu/final.gds"
 [frozen]
 start  = "$eco_build/lapis_dpu/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_slice_1_clock_drive", "chirp_table_clock_tap", "chirp_table_clock_drive", "u_chirp_table.u_ram.u_macro"]
-reason = "u_slice_1_clock_drive is sized to bring the slices' registers within 5 ps of the top's; the chirp table leaves its leaf net for a tap two levels up, through chirp_table_clock_tap and, where the ECO stage adds it, chirp_table_clock_drive"
+except = ["u_slice_2_clock_drive", "u_slice_3_clock_drive", "chirp_table_clock_tap", "chirp_table_clock_drive", "u_chirp_table.u_ram.u_macro"]
+reason = "u_slice_2_clock_drive and u_slice_3_clock_drive are sized to bring the slices' registers within 5 ps of the top's while each slice keeps its port budgets; the chirp table leaves its leaf net for a tap two levels up, through chirp_table_clock_tap and, where the ECO stage adds it, chirp_table_clock_drive"
 
 # ---- ECO bounds ---------------------------------------------------------------
 # From the plan of the change (specification, section 6.7.2)

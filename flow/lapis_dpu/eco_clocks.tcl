@@ -14,6 +14,18 @@ set balance_target  4.0
 set table_target    5.0
 if {[info exists ::env(ECO_LITE_LIMIT)]} { set lite_limit $::env(ECO_LITE_LIMIT) }
 
+# Slices' budgets. This session reads the slices' timing views, so it sees
+# neither the wire inside a slice up to its first cells nor each register's
+# own arrival. On release 1.4's first top (run R7) its input setup margins
+# at SS lay 3.0 to 5.5 ps above flat timing's, and its output hold shares
+# 3.4 ps below to 1.8 ps above them. The gate fails a margin under those
+# differences, rounded up, so that a layout that passes it meets the
+# budgets in flat timing; a trim may not take a slice's margin to within
+# 2 ps of the gate, for what the later steps move.
+set budget_gate  [dict create setup 6.0 hold 2.0]
+set budget_guard [dict create setup 8.0 hold 4.0]
+set budget_ports [dict create]
+
 # Port guards. A check that counts from the reference's late arrival (input
 # setup, output hold) takes the late spread between the port references, and
 # one that counts from its early arrival (input hold, output setup) the early
@@ -42,6 +54,12 @@ set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_slice_insertion [file join $slice_dir insertion.txt]
 file mkdir $build_dir
+
+# The slices' port budgets, from the slice's constraints. ECO_SLICE_BUDGETS
+# names another budget list, for the gates' own test only.
+set budget_sdc [file join $flow_dir $slice func.sdc]
+if {[info exists ::env(ECO_SLICE_BUDGETS)]} { set budget_sdc $::env(ECO_SLICE_BUDGETS) }
+read_slice_budgets $budget_sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -77,6 +95,53 @@ proc chirp_table_partners {} {
 }
 
 # ---- Figures ------------------------------------------------------------------
+# The slices' budgets in each placement at CORNER, as {slice {{margin port}
+# {margin port}}}: the worst input setup margin (the slice's mean late
+# register arrival plus the port's budget, less the data's arrival at the
+# pin) and the worst output hold share (slice_output_hold_share), both
+# without clock reconvergence credit, as the budgets count. These are the
+# two that a slice clocked earlier tightens; the outputs' setup and the
+# inputs' hold grow with it, and are left to flat timing.
+proc slice_budget_margins {corner} {
+  set saved $::sta_crpr_enabled
+  set ::sta_crpr_enabled 0
+  set margins [dict create]
+  foreach slice [slice_instances] {
+    set late [slice_late_arrival $slice $corner]
+    set pins {}
+    set budget_of [dict create]
+    foreach entry [slice_pins_of $slice input] {
+      lassign $entry pin name
+      set budget [slice_port_budget $name input max]
+      if {$budget eq ""} continue
+      lappend pins $pin
+      dict set budget_of [get_full_name $pin] [list $budget $name]
+    }
+    set setup ""
+    if {[llength $pins]} {
+      foreach path [find_timing_paths -path_delay max -corner $corner -to $pins \
+                      -group_path_count [llength $pins] -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {![dict exists $budget_of $end]} continue
+        lassign [dict get $budget_of $end] budget name
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        set margin [expr {$late + $budget - $arrival}]
+        if {$setup eq "" || $margin < [lindex $setup 0]} { set setup [list $margin $name] }
+      }
+    }
+    set hold ""
+    foreach entry [slice_pins_of $slice output] {
+      lassign $entry pin name
+      set share [slice_output_hold_share $pin $name $late $corner]
+      if {$share ne "" && ($hold eq "" || $share < [lindex $hold 0])} { set hold [list $share $name] }
+    }
+    if {$setup eq "" || $hold eq ""} { error "eco: no budgeted input or output of $slice is timed at $corner" }
+    dict set margins $slice [list $setup $hold]
+  }
+  set ::sta_crpr_enabled $saved
+  return $margins
+}
+
 proc slice_balance {corner top_mean} {
   set slices [lmap pin [lmap inst [macros_of $::slice] { get_pins [$inst getName]/clk }] { slice_pin_register_arrival $pin $corner }]
   expr {[tcl::mathop::+ {*}$slices] / [llength $slices] - $top_mean}
@@ -114,11 +179,18 @@ proc clock_port_figures {file} {
     dict set figures output_hold_$corner  [port_slack to min $corner]
     dict set figures setup_$corner [worst_slack -max -corner $corner]
     dict set figures hold_$corner  [worst_slack -min -corner $corner]
+    dict for {name margins} [slice_budget_margins $corner] {
+      foreach check {setup hold} margin $margins {
+        dict set figures budget_${check}_${name}_$corner [lindex $margin 0]
+        dict set ::budget_ports budget_${check}_${name}_$corner [lindex $margin 1]
+      }
+    }
   }
   dict set figures table_partners [llength $table_partners]
   set out [open $file w]
   dict for {key value} $figures {
-    puts $out [format "%-22s %8.1f" $key $value]
+    set port [expr {[dict exists $::budget_ports $key] ? [dict get $::budget_ports $key] : ""}]
+    puts $out [string trimright [format "%-28s %8.1f  %s" $key $value $port]]
   }
   close $out
   return $figures
@@ -151,6 +223,14 @@ proc judge_gates {figures guard violations} {
     foreach check {setup hold} {
       set slack [dict get $figures ${check}_$corner]
       if {$slack < 0} { lappend failed [format "%s at %s %.1f ps" $check $corner $slack] }
+    }
+    dict for {key margin} $figures {
+      if {![regexp "^budget_(setup|hold)_(.+)_${corner}\$" $key -> check name]} continue
+      set gate [dict get $::budget_gate $check]
+      if {$margin < $gate} {
+        lappend failed [format "slice budget of %s, %s at %s %.1f ps on %s, under %.1f ps" $name \
+          [expr {$check eq "setup" ? "input setup" : "output hold"}] $corner $margin [dict get $::budget_ports $key] $gate]
+      }
     }
   }
   if {$violations != 0} { lappend failed "$violations router violations" }
@@ -194,6 +274,31 @@ proc worse_balance {} {
   tcl::mathfunc::max {*}[lmap corner $corners { expr {abs([slice_balance $corner [dict get $top_mean $corner]])} }]
 }
 
+# A trim moves its slice's registers, and with them the slice's budgets: an
+# earlier clock takes the same amount off its inputs' setup margins and its
+# outputs' hold shares. A trim is refused if it takes either under the guard
+# at any corner, as predicted from the start figures and the slice's late
+# register arrival.
+set base_late [dict create]
+foreach inst [macros_of $slice] {
+  foreach corner $corners { dict set base_late [$inst getName] $corner [slice_late_arrival [$inst getName] $corner] }
+}
+
+proc trim_keeps_budgets {name} {
+  global corners base_late start_figures budget_guard
+  foreach corner $corners {
+    set shift [expr {[slice_late_arrival $name $corner] - [dict get $base_late $name $corner]}]
+    if {$shift >= 0} continue
+    foreach check {setup hold} {
+      if {[dict get $start_figures budget_${check}_${name}_$corner] + $shift < [dict get $budget_guard $check]} { return 0 }
+    }
+  }
+  return 1
+}
+
+# Trims keep the tree's threshold voltage and may take any of its buffers
+# that is no wider than the cell in place.
+set trim_cells [lmap size {2 3 4 4f 5 6f 8 10 12 12f} { format BUFx%s_ASAP7_75t_L $size }]
 set trims 0
 while {[worse_balance] > $balance_target && $trims < 3} {
   set best [list [worse_balance] "" ""]
@@ -201,12 +306,17 @@ while {[worse_balance] > $balance_target && $trims < 3} {
     set driver [net_driver [[$inst findITerm clk] getNet]]
     set own [$driver getMaster]
     $driver setDoNotTouch 0
-    foreach name $clock_buffers {
+    foreach name $trim_cells {
       set master [$db findMaster $name]
       if {$master eq $own || [$master getWidth] > [$own getWidth]} continue
       $driver swapMaster $master
       set figure [worse_balance]
-      if {$figure < [lindex $best 0]} { set best [list $figure $driver $master] }
+      set keeps [trim_keeps_budgets [$inst getName]]
+      set shifts [lmap corner $corners { format "%+.1f" [expr {[slice_late_arrival [$inst getName] $corner] - [dict get $base_late [$inst getName] $corner]}] }]
+      set balances [lmap corner $corners { format "%+.1f" [slice_balance $corner [dict get $top_mean $corner]] }]
+      puts [format "eco: trial %s %s: slice %s by {%s} ps, balance {%s} ps, worse %.1f ps%s" [$driver getName] [$master getName] \
+        [$inst getName] [join $shifts] [join $balances] $figure [expr {$keeps ? "" : ", refused for the slice's budgets"}]]
+      if {$keeps && $figure < [lindex $best 0]} { set best [list $figure $driver $master] }
     }
     $driver swapMaster $own
     $driver setDoNotTouch 1
