@@ -62,7 +62,8 @@ flow-gate-fault:
 # ---- Step table -------------------------------------------------------------
 # Fake steps that print a listed miss of a scratch pending list: the one that
 # exits 0 must be recorded LISTED, the one that exits 1 FAIL, and a listed
-# line without its figure must fail.
+# line without its figure must fail. A make target that is only declared
+# phony, as a check whose rules were lost, must fail too.
 STEP_FAULT_DIR = $(CI_DIR)/step-fault
 STEP_FAULT     = STEP_PENDING=$(STEP_FAULT_DIR)/pending .ci/step.sh $(STEP_FAULT_DIR)/results.txt
 
@@ -73,11 +74,14 @@ step-fault:
 	@$(STEP_FAULT) exit-0 sh -c 'echo "LISTED own-step.setup_SS -1.0"' > /dev/null
 	@$(STEP_FAULT) exit-1 sh -c 'echo "LISTED own-step.setup_SS -1.0"; exit 1' > /dev/null
 	@$(STEP_FAULT) no-figure sh -c 'echo "LISTED own-step.setup_SS"' > /dev/null
+	@printf '.PHONY: own-step\n' > $(STEP_FAULT_DIR)/empty.mk
+	@$(STEP_FAULT) empty-target $(MAKE) --no-print-directory -f $(STEP_FAULT_DIR)/empty.mk own-step > /dev/null
 	@if grep -q '^exit-0  *LISTED ' $(STEP_FAULT_DIR)/results.txt \
 	   && grep -qx '    listed: own-step.setup_SS' $(STEP_FAULT_DIR)/results.txt \
 	   && grep -q '^exit-1  *FAIL ' $(STEP_FAULT_DIR)/results.txt \
-	   && grep -q '^no-figure  *FAIL ' $(STEP_FAULT_DIR)/results.txt; then \
-	  echo "step table: LISTED on exit 0, FAIL on exit 1 and on a line without a figure, as it must"; \
+	   && grep -q '^no-figure  *FAIL ' $(STEP_FAULT_DIR)/results.txt \
+	   && grep -q '^empty-target  *FAIL ' $(STEP_FAULT_DIR)/results.txt; then \
+	  echo "step table: LISTED on exit 0, FAIL on exit 1, on a line without a figure and on an empty make target, as it must"; \
 	else echo "step table recorded a listed step wrongly (see $(STEP_FAULT_DIR)/results.txt)"; exit 1; fi
 
 # ---- Function ---------------------------------------------------------------

@@ -51,6 +51,21 @@ else
 fi
 read -r seconds user system < "$times"
 
+# ---- Empty targets ------------------------------------------------------------
+# A check whose make rules are lost stays a phony target without a recipe,
+# and make passes it with nothing done. A step fails when make found
+# nothing to do for a target named on its command line. Build steps
+# (build-*) may find their layouts up to date.
+if [ "$verdict" = PASS ] && [ "${name#build-}" = "$name" ]; then
+  for word in "$@"; do
+    case $word in -*|*=*|*/*) continue ;; esac
+    if grep -qF "Nothing to be done for '$word'." "$log"; then
+      verdict=FAIL
+      echo "step: make had nothing to do for '$word', which has no recipe" >> "$log"
+    fi
+  done
+fi
+
 # ---- Listed misses ----------------------------------------------------------
 # A check that passes on a row of signoff/pending prints "LISTED KEY FIGURE",
 # and a step that passed with such lines is LISTED. A line that begins with
