@@ -6,7 +6,7 @@ The plan was reviewed against the requirements by working concrete cases through
 recomputing its budgets. Every fault found is listed below with its failing case, its severity, the fix made
 to the plan, and the testbench run or check that covers it. Rows R1 to R13 come from the review of
 the plan. Rows C1 to C6 come from a second review of the revised plan, with the decision taken for each.
-Rows F1 to F4 are faults that the project's own runs found later in the design and its flow, each with
+Rows F1 to F5 are faults that the project's own runs found later in the design and its flow, each with
 the fix taken. Rows K1 to K5 come from a review of the top's clock plan (plan, section 11, and the clock
 tree, global route and ECO stages as built), made by working a far pair against the east end, ``lite_clk``
 against ``clk`` and the keep-out detour through it at SS and FF; release 1.4 closes K5. Rows P1 to P7 come
@@ -167,6 +167,17 @@ command names them.
 |     | registers and setup missed by 418 ps at SS |          | beside the nearest leaf. The memories  |                              |
 |     | (run S5), and with one buffer a pin by     |          | arrive at 248 to 280 ps against 282 ps |                              |
 |     | 50.7 ps (run S6).                          |          | for the registers (run S11).           |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| F5  | Release 1.4's first layout (runs C1 and    | high     | The stage measures each slice's input  | ECO stage gates (eco2-gates, |
+|     | R7) passed every gate of the ECO stage,    |          | setup margins and output hold shares   | eco2-gates-fault             |
+|     | and flat timing then missed slice 1's      |          | on the slices' views and fails under 6 | ``budgets``),                |
+|     | budgets: input setup -1.8 ps at SS on      |          | ps or 2 ps (its largest excess over    | own-slice-budgets, the step  |
+|     | ``twid_data[75]``, output hold 0.0 ps at   |          | flat timing on R7's top); a trim that  | table's fault test           |
+|     | FF. The trim of ``u_slice_1_clock_drive``  |          | would take a slice within 2 ps of that | (step-fault)                 |
+|     | clocked slice 1's registers 10.7 ps        |          | gate is refused. A check step fails    |                              |
+|     | earlier, as P3 foresaw, and P3's cover,    |          | when make has nothing to do for its    |                              |
+|     | own-slice-budgets, was a make target       |          | target. Release 1.4 is made again (run |                              |
+|     | without rules in R7, which make passed.    |          | C2).                                   |                              |
 +-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
 | K1  | ``lite_clk``'s entry was solved for SS and | high     | The root's reach is set again, with    | ECO stage's balance gate,    |
 |     | FF on the tree builder's places and        |          | legalization inside each measurement,  | runs TF23 and TF24 (+1.6 ps  |

@@ -241,16 +241,19 @@ exchanges data with; its paths are timed at sign-off, and no stage of the flow c
 ``clk`` and ``lite_clk`` pins (at SS and no input transition, 507.6 to 615.4 ps for ``clk`` and 562.2 to
 581.6 ps for ``lite_clk``, views of TF25), so a clock tree tool of the SoC can balance against them.
 
-Release 1.4's ECO sizes the driver of slice 1's clock pin (``u_slice_1_clock_drive``, ``BUFx8`` to
-``BUFx6f``) and clocks the chirp table from a tap two levels up its branch. The table below gives flat
-timing's figures on release 1.4 (run C1, ``make own-flat-clocks``), with release 1.3's beside them. The
-ECO stage's own estimates are +3.6 ps (SS) and +2.2 ps (FF) for the balance.
+Release 1.4's ECO sizes the drivers of slice 2's and slice 3's clock pins (``u_slice_2_clock_drive``,
+``BUFx8`` to ``BUFx4f``; ``u_slice_3_clock_drive``, ``BUFx4`` to ``BUFx3``), chosen so that each slice
+keeps its port budgets (section 5), and clocks the chirp table from a tap two levels up its branch. The
+table below gives flat timing's figures on release 1.4 (run C2, ``make own-flat-clocks``), with release
+1.3's beside them. The ECO stage's own estimates are +3.0 ps (SS) and +1.7 ps (FF) for the balance.
+Release 1.4's first layout (run C1, release run R7) sized slice 1's driver instead, which clocked slice
+1's registers 10.7 ps earlier and took its budgets below 0; it is not handed off.
 
 =========================================  ==================  ==================
 Figure (flat timing)                       Release 1.3         Release 1.4
 =========================================  ==================  ==================
-Slices' registers less the top's, SS       +4.9                +3.3
-Slices' registers less the top's, FF       +1.9                +0.7
+Slices' registers less the top's, SS       +4.9                +2.6
+Slices' registers less the top's, FF       +1.9                +0.2
 ``lite_clk`` less its partners, SS / FF    +1.6 / +9.1         +1.2 / +8.7
 Chirp table less its partners, SS / FF     +17.1 / +7.6        +2.5 / -3.1
 =========================================  ==================  ==================
@@ -323,7 +326,11 @@ one cycle of 694 ps. The slice takes 40% of it (278 ps), and the outside share i
 and output, with a hold budget of 0, a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output.
 The derivation is in the Lapis-DPU specification, section 7.2. ``make own-slice-budgets`` measures
 every placement against these budgets, and a placement that misses them is listed in signoff/pending
-(section 11).
+(section 11). On release 1.4 (run C2) every placement meets them: the worst input setup margin is
++4.0 ps at SS and the worst hold +3.2 ps at FF, both in slice 7. Slice 1, which release 1.4's first
+layout (run C1) took to -1.8 ps at SS, has +8.9 ps. The ECO stage that makes release 1.4 measures the
+same budgets on the slices' timing views and fails the layout under 6 ps (input setup) or 2 ps (output
+hold), the most by which its figures lay above flat timing's.
 
 6 Keep-out
 ==========

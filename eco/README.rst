@@ -89,14 +89,17 @@ build/eco2/. The rules of ECO 1 in eco/rules.mk are release 1.3's, byte for byte
 Target                  Step
 ======================  ===================================================================
 ``eco2-stage``          the ECO'd slice's insertion and layout view, then the stage on
-                        release 1.3's routed top: the slice pins' trims, the chirp table's
-                        tap, the port repair against both port references, routing, and its
-                        gates (lapis_dpu/)
+                        release 1.3's routed top: the slice pins' trims, each refused where
+                        it would take its slice's port budgets near the gate, the chirp
+                        table's tap, the port repair against both port references, routing,
+                        and its gates, the slices' budgets included (lapis_dpu/)
 ``eco2``                also the top's GDS, merged with release 1.3's slice, and its views
 ``eco2-gates``          the stage's gates on release 1.4's top as it stands, which must pass
 ``eco2-gates-fault``    the same gates on release 1.3's top, which must fail the balance,
                         the chirp table and the port guard, then the ``lite_clk`` gate at a
-                        5 ps limit and the router's gate on a report with one violation
+                        5 ps limit, the router's gate on a report with one violation, the
+                        register gate at a 660 ps clock, and the slices' budget gate on
+                        release 1.4's top against budgets with a 100 ps outside share
 ``eco2-own``            the own checks on release 1.4, flat timing against both port
                         references and the clock checks included
 ======================  ===================================================================

@@ -2,9 +2,9 @@
 .. eco_2_clocks.rst : the top's clock and port ECO on release 1.3
 .. ============================================================================
 
-=============================================================
-Runs C0, C1 and CS1 to CS3: the top's clock and port ECO
-=============================================================
+=====================================================================
+Runs C0 to C2 and CS1 to CS4: the top's clock and port ECO
+=====================================================================
 
 Release 1.4 closes three items of release 1.3 by an ECO on its routed top, as planned in the Lapis-DPU
 specification, section 6.7.2: the ports against both port references, the balance of the slices'
@@ -170,3 +170,107 @@ CT4     drive buffer where the leaf buffer stands              the legalizer fou
                                                                cells, and legalization stopped
 CT5     fill taken out round the tap and the drive             every gate passed
 ======  =====================================================  ===============================================
+
+7. Run C2: the stage keeps the slices' budgets
+==============================================
+
+Flat timing of release 1.4's first top (the layout of runs C1 and R7) misses the slices' budgets in
+slice 1's placement: input setup -1.8 ps at SS on ``twid_data[75]`` and output hold 0.0 ps at FF on
+``eng_req_data[22]`` (release 1.3: +8.4 and +10.5 ps). The cause is the trim of run C1: sizing
+``u_slice_1_clock_drive`` from ``BUFx8`` to ``BUFx6f`` clocks slice 1's registers 10.7 ps earlier at
+SS, and an earlier slice clock takes the same amount off its inputs' setup margins and its outputs' hold
+shares. The stage gated the balance, the ports and the top's register paths, not the slices' budgets.
+
+**Measurement.** The stage now measures each slice's worst input setup margin and worst output hold
+share at SS and FF from the slice's timing view and insertion (flow/lapis_dpu/eco_clocks.tcl). Judged
+unchanged on the top of run R7 (the gates' check-only mode, with the layout kept from that run), it gives
+against flat timing's figures of the same layout:
+
+=========  ===========================  ===========================  ===========================
+Slice      Input setup SS, stage/flat   Output hold SS, stage/flat   Output hold FF, stage/flat
+=========  ===========================  ===========================  ===========================
+0          +19.4 / +13.9                +3.9 / +4.3                  +4.8 / +4.1
+1          +2.3 / -1.8                  +1.8 / +2.8                  +0.3 / 0.0
+2          +52.6 / +49.6                +13.1 / +16.5                +11.7 / +13.5
+3          +21.6 / +18.5                +37.9 / +38.5                +18.4 / +16.6
+4          +133.2 / +129.4              +5.8 / +7.2                  +4.0 / +3.7
+5          +44.7 / +39.8                +9.6 / +10.3                 +5.9 / +5.2
+6          +18.8 / +15.0                +12.9 / +13.0                +7.6 / +7.0
+7          +7.7 / +4.0                  +5.4 / +6.1                  +3.4 / +3.2
+=========  ===========================  ===========================  ===========================
+
+(Flat timing's hold figure is the worse of inputs and outputs; in these placements it is an output.)
+The stage's setup margins lie 3.0 to 5.5 ps above flat timing's, since the stage sees neither the wire
+inside the slice up to its first cells nor each register's own arrival, and its hold shares from 3.4 ps
+below to 1.8 ps above. The stage's gate therefore fails an input setup margin under 6 ps and an output
+hold share under 2 ps. On R7's top it fails slice 1 three times (setup 2.3 ps at SS, hold 1.8 ps at SS
+and 0.3 ps at FF) and passes the other seven slices.
+
+**Trim.** A trim is now refused if it would take its slice within 2 ps of the gate (8 ps setup, 4 ps
+hold), predicted from the start figures and the slice's late register arrival. The trims may take any
+buffer of the tree's threshold voltage (``BUFx2`` to ``BUFx12f``, ``_L``) no wider than the cell in place;
+with the four clock buffers alone, every change that improved the balance was refused and the stage
+stopped at +5.2 ps (a first start of C2, stopped after its trim step). With the wider list, the log gives
+each trial; the two kept were:
+
+.. code-block:: text
+
+   eco: trial u_slice_1_clock_drive BUFx6f_ASAP7_75t_L: slice u_slice_1 by {-10.7 -7.2} ps, balance {+3.9 +2.5} ps, worse 3.9 ps, refused for the slice's budgets
+   eco: trial u_slice_3_clock_drive BUFx3_ASAP7_75t_L: slice u_slice_3 by {-8.8 -6.3} ps, balance {+4.1 +2.6} ps, worse 4.1 ps
+   eco: u_slice_3_clock_drive sized from BUFx4_ASAP7_75t_L to BUFx3_ASAP7_75t_L, worse balance 4.1 ps
+   eco: u_slice_2_clock_drive sized from BUFx8_ASAP7_75t_L to BUFx4f_ASAP7_75t_L, worse balance 3.2 ps
+
+The rest of the stage is unchanged: the chirp table takes the same tap (``BUFx3`` on the tree's wires,
+then ``BUFx4`` with a ``BUFx6f`` drive on the routed wires) and the port repair resized 31 cells.
+
+==============================================  ===============  ===============  ===============
+Figure, ECO stage                               Start            C1               C2
+==============================================  ===============  ===============  ===============
+Balance at SS / FF                              +5.2 / +3.3      +3.6 / +2.2      +3.0 / +1.7
+``lite_clk`` at SS / FF                         +1.6 / +9.1      +1.2 / +8.7      +1.2 / +8.7
+Chirp table at SS / FF                          +17.0 / +7.6     +2.5 / -3.1      +2.5 / -3.1
+Input setup at SS (guard 8)                     +6.0             +8.5             +8.5
+Input hold at FF (guard 3)                      +4.4             +4.1             +4.1
+Output setup at SS (guard 3)                    +118.1           +118.3           +118.4
+Output hold at FF (guard 8)                     +33.5            +33.4            +33.4
+Worst slice input setup at SS (gate 6)          +7.7 (slice 7)   +2.3 (slice 1)   +7.7 (slice 7)
+Worst slice output hold (gate 2)                +3.4 FF (7)      +0.3 FF (1)      +3.4 FF (7)
+Cells added, removed, resized, moved            --               32, 0, 31, 0     24, 0, 33, 0
+Router violations                               --               0                0
+==============================================  ===============  ===============  ===============
+
+**Own checks.** ``make eco2-own`` on C2's layout (8 threads; the ``eco2-`` checks of make signoff) passed
+every check with no listed row. Flat timing and the clock checks give:
+
+==============================================  ===============================  ===============================
+Figure, flat                                    R7 (C1's layout)                 C2
+==============================================  ===============================  ===============================
+Registers, setup SS / hold FF                   +23.0 / +8.9                     +22.9 / +8.9
+Ports, setup SS: top / both references          +8.2 / +5.5                      +8.5 / +3.8
+Ports, hold FF: top / both references           +4.2 / +4.1                      +4.3 / +4.5
+Reference spread, late SS / FF                  2.7 / 1.2                        4.7 / 0.0
+Balance SS / FF                                 +3.3 / +0.7                      +2.6 / +0.2
+``lite_clk`` SS / FF                            +1.2 / +8.7                      +1.2 / +8.7
+Chirp table SS / FF (282 partners)              +2.5 / -3.1                      +2.5 / -3.1
+Slices' budgets, worst setup SS                 -1.8 (slice 1)                   +4.0 (slice 7)
+Slices' budgets, worst hold                     0.0 FF (slice 1)                 +3.2 FF (slice 7)
+Slice 1's budgets, setup SS / hold FF           -1.8 / 0.0                       +8.9 / +4.0
+==============================================  ===============================  ===============================
+
+The both-levels reference at SS is now a register of slice 1 (``u_slice_1/u_engine.g_lane[0].u_lane.acc_re[12]``),
+4.7 ps after the top's at its late arrival, within the stage's 8 ps guard. The worst port path against it
+is ``det_req_addr[7]`` into ``u_read_port.req_addr_in[7]``, +3.8 ps.
+
+**Gates.** ``make eco2-gates`` passes C2's layout. ``make eco2-gates-fault`` fails release 1.3's top on
+balance, chirp table and input setup guard, ``lite_clk`` at a 5 ps limit, the router on one violation,
+the registers at a 660 ps clock, and, new, C2's layout read against the budget list with a 100 ps outside
+share (tests/cases/flat/slice_budgets_100ps.sdc), on which the budget gate fails the input setup of all
+eight slices at both corners.
+
+8. Run CS4: sign-off of C2's top
+================================
+
+Run CS4 is ``make signoff-level SIGNOFF_CONFIG=lapis_dpu_eco2 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``
+on the build of run C2, in which the sign-off run of ``dpu_slice_eco`` (CS3) stands for the slice. It
+renews the configuration's figures in runs/signoff.csv.
+
