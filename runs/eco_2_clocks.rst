@@ -267,10 +267,44 @@ the registers at a 660 ps clock, and, new, C2's layout read against the budget l
 share (tests/cases/flat/slice_budgets_100ps.sdc), on which the budget gate fails the input setup of all
 eight slices at both corners.
 
-8. Run CS4: sign-off of C2's top
-================================
+8. Runs CS4 and CS5: sign-off of C2's top
+=========================================
 
 Run CS4 is ``make signoff-level SIGNOFF_CONFIG=lapis_dpu_eco2 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``
-on the build of run C2, in which the sign-off run of ``dpu_slice_eco`` (CS3) stands for the slice. It
-renews the configuration's figures in runs/signoff.csv.
+on the build of run C2 (47 minutes). 29 checks passed and wrote the configuration's figures to
+runs/signoff.csv; ``levels`` failed (``dpu_slice: no run of its own has judged this GDS``), as in CS2.
+The ECO'd slice had been made again in that build, since the commit that restored the budget rules
+changed an input of ECO 1: its database came out as before, but its GDS carries its write time in its
+header, so it differs from the one that CS3's run of ``dpu_slice_eco`` had judged. For the same reason
+CS4's power, 65.2 mW, counted no power in the slices.
 
+Run CS5 then ran ``make signoff-level SIGNOFF_CONFIG=dpu_slice_eco SIGNOFF_JOBS=12`` on the same build
+(SIGNOFF PASS, 30 passed, its record check passed against release 1.3's rows) and
+``signoff run signoff/lapis_dpu_eco2.toml --only power --record -j 12`` with a folder of its own, which
+renewed the top's power in runs/signoff.csv: 1,205.7 mW, each slice counted with the 142.6 mW of its own
+run, as for C1. The remaining figures of runs/signoff.csv for ``lapis_dpu_eco2`` are CS4's. The release
+run judges every check of both configurations in order in one build.
+
+============================  ================================  ==================================
+Figure, sign-off              Release 1.4, C1 (CS2)             Release 1.4, C2 (CS4)
+============================  ================================  ==================================
+Setup at SS                   +6.5, ``det_req_valid``           +6.6, ``det_req_valid`` into
+                                                                ``u_read_port.req_valid_in``
+Hold at FF                    +4.5, ``det_rsp_ready``           +4.5, ``det_rsp_ready`` into
+                                                                ``u_read_port.det_rsp_data[15]``
+Output setup at SS            +147.1, ``map_tdata[5]``          +147.0, ``map_tdata[5]``
+Output hold at FF             +48.2, ``det_rsp_data[5]``        +48.2, ``det_rsp_data[5]``
+Cells added, removed          32, 0                             24 (at most 40), 0 (at most 0)
+Cells resized, moved          31, 0                             33 (at most 60), 0 (at most 0)
+Nets rerouted                 183                               175 (at most 400)
+Frozen items                  7 of 7                            7 of 7; ``listed``: every except
+                                                                name matches a change
+IR drop, VDD / VSS            0.86% / 1.26%, without the        0.86% / 1.26%, without the slices'
+                              slices' power                     power (CS4)
+Power                         1,205.7 mW (CS3)                  1,205.7 mW (CS5)
+Cell area (um2)               14,861                            14,861
+============================  ================================  ==================================
+
+The ``min_period`` item of the slack check reads 0.003 ps at SS on each slice's clock pin in both runs
+(and in R7): the slice's timing view, written by the layout tool's timing model, states a minimum period
+of 693.997 ps. Its cause in the model was not traced; the slice's own sign-off gives +10.7 ps of setup.

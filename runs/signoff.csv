@@ -61,16 +61,16 @@ lapis_dpu_eco2,bench_chirps,32
 lapis_dpu_eco2,bench_doppler_bins,32
 lapis_dpu_eco2,bench_frame_cycles,32887
 lapis_dpu_eco2,bench_lanes,4
-lapis_dpu_eco2,cell_area_um2,14861.2
+lapis_dpu_eco2,cell_area_um2,14860.6
 lapis_dpu_eco2,core_area_um2,465384
 lapis_dpu_eco2,die_area_um2,468725
 lapis_dpu_eco2,excepted_endpoints,18
 lapis_dpu_eco2,exceptions,6
 lapis_dpu_eco2,frame_time_ratio,1.00363
-lapis_dpu_eco2,hold_slack_ns,0.004543
+lapis_dpu_eco2,hold_slack_ns,0.004534
 lapis_dpu_eco2,period_ns,0.694
 lapis_dpu_eco2,power_mw,1205.67
-lapis_dpu_eco2,setup_slack_ns,0.006525
+lapis_dpu_eco2,setup_slack_ns,0.006555
 lapis_dpu_eco2,synth_cells,77016
 lapis_dpu_eco2,timed_endpoints,78558
-lapis_dpu_eco2,wire_length_um,1.48836e+06
+lapis_dpu_eco2,wire_length_um,1.48835e+06
