@@ -274,17 +274,17 @@ The budgets of the top's ports are given below. Each delay counts from the mean 
 top's registers. The hand-off SDC (``lapis_dpu_func.sdc``) writes every port delay against the register
 whose arrival lies nearest that mean, so the SoC's registers on the other side of each port must be
 clocked at that arrival for the budgets to add up to the period. Release 1.4's SDC is written on the
-top's extracted wires, and its references are those below (run C1, from the hand-off log).
+top's extracted wires, and its references are those below (run R8, from the hand-off log).
 
 ============  ================================================  =============  =============
 Clock         Reference register (clock pin)                    SS (ps)        FF (ps)
 ============  ================================================  =============  =============
-``clk``       ``u_map_unit.fifo_data[4014]$_DFFE_PP_/CLK``      594.2          380.3
+``clk``       ``u_map_unit.fifo_data[1457]$_DFFE_PP_/CLK``      594.2          380.2
 ``lite_clk``  ``u_regs.cfg_step[0]$_SDFFE_PP0P_/CLK``           588.6          382.0
 ============  ================================================  =============  =============
 
 The figures are midway between the early and late arrivals, and the means of the top's registers are
-594.2 ps and 380.3 ps for ``clk``. Release 1.3's SDC was written without the parasitics and named
+594.2 ps and 380.2 ps for ``clk``. Release 1.3's SDC was written without the parasitics and named
 ``u_hub.rd_rsp_data[34]$_DFF_P_/CLK``, which lies 9 ps before that mean at SS and 10 ps at FF; an SoC
 that timed the ports with it saw input hold at FF 4.8 ps short on ``det_rsp_ready`` (Lapis-DPU design
 review results, P1).
@@ -292,14 +292,15 @@ review results, P1).
 An SoC that balances its clock to every register of the block, from a flat netlist, takes a reference
 among both levels' registers instead. Every port path meets its budget against both references at each
 corner (Lapis-DPU specification, section 6.7.2). On release 1.4 flat timing gives the slacks below, in
-ps, and the both-levels reference lies 2.7 ps (SS) and 1.2 ps (FF) after the top's at its late arrival.
+ps (run C2's layout, which R8 rebuilt byte for byte), and the both-levels reference lies 4.7 ps (SS) and
+0.0 ps (FF) after the top's at its late arrival.
 ``lite_clk`` has registers at the top only, so its two references are one register.
 
 ==============  ==================  ==================  ==================  ==================
 Reference       Setup SS            Hold SS             Setup FF            Hold FF
 ==============  ==================  ==================  ==================  ==================
-Top             +8.2                +9.8                +126.4              +4.2
-Both levels     +5.5                +11.9               +125.2              +4.1
+Top             +8.5                +10.0               +126.2              +4.3
+Both levels     +3.8                +9.1                +126.2              +4.5
 ==============  ==================  ==================  ==================  ==================
 
 The hold budget is 0 on every port, and every input is driven by
@@ -478,16 +479,17 @@ Release 1.2 is signed off: the release run R3, one ``make signoff`` with the rel
 clone of commit 04f4d40, gave SIGNOFF PASS at both levels and passed every own check, flat timing and the
 slices' budgets included, with no listed row (24 steps, none failed). Release 1.3 is signed off by run
 R5 (runs/release_1_3.rst) at both levels of release 1.2 and at both ECO configurations. Release 1.4's
-record is runs/release_1_4.rst. Every open item stands in signoff/pending with its figure and cause, and
+record is runs/release_1_4.rst: release run R8 (commit 076e33d) gave SIGNOFF PASS in all four
+configurations and passed every own check, the slices' budgets in all eight placements included (42
+steps, none failed or listed). Every open item stands in signoff/pending with its figure and cause, and
 that file is the list that counts; none of its rows is an item of the sign-off command. At the time of
-writing it holds two rows: setup at SS after placement, on ideal clocks (-24.1 ps on TF25), which the
-clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair, and the slices' budget in slice 1's
-placement on release 1.4, -1.8 ps at SS on ``twid_data[75]``, which release 1.4's trim of slice 1's clock
-driver opened (runs/release_1_4.rst, section 3). An SoC that times the top's paths into slice 1 flat sees
-that miss.
+writing it holds one row: setup at SS after placement, on ideal clocks (-24.1 ps on TF25), which the
+clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair. Release 1.4's first layout (run C1,
+release run R7) missed the slices' budgets in slice 1's placement; it is replaced by run C2's and is not
+handed off.
 
 Release 1.4 closes three items of release 1.3: flat timing on the top's input ports (-0.7 ps against the
-both-levels reference, now +5.5 ps), the clock balance, which no stage measured on the ECO'd slice, and
+both-levels reference, now +3.8 ps), the clock balance, which no stage measured on the ECO'd slice, and
 the chirp table's clock (+17.0 ps at SS, design review K5). The items below are open beside that list.
 
 * The slice's hand-off constraints of release 1.3 are written on its routed database without its
@@ -496,3 +498,9 @@ the chirp table's clock (+17.0 ps at SS, design review K5). The items below are 
 * ``lite_clk`` lies 8.7 ps after its ``clk`` registers at FF, within its 10 ps by 1.3 ps.
 * The ECO stage holds its ports to guards set from release 1.3's spreads between the references. A
   later change that moves the slices' registers against the top's must measure the spreads again.
+  On run C2's layout the late spread at SS is 4.7 ps, within the 8 ps guard.
+* The slices' budgets are met with +4.0 ps (input setup at SS) and +3.2 ps (hold at FF), both in slice
+  7. The ECO stage's budget gate (6 ps setup, 2 ps hold on its own figures) is set from the differences
+  measured on one layout, release 1.4's first.
+* The slice's timing view states a minimum period of 693.997 ps, which leaves 0.003 ps in sign-off's
+  ``min_period`` item at the top; its cause in the timing model was not traced.

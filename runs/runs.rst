@@ -97,4 +97,5 @@ SB1     lapis_dpu  own check       -1.8      --         0.0        --        -- 
 C2      lapis_dpu  ECO             +8.5      0          +4.1       --        0      14,861    eco_2_clocks.rst (f5fdc90, budgets kept, 24 added, 33 resized)
 CS4     lapis_dpu  sign-off        +6.6      0          +4.5       --        0      14,861    eco_2_clocks.rst (C2, --record, levels failed: slice GDS rewritten)
 CS5     lapis_dpu  sign-off        --        --         --         --        --     --        eco_2_clocks.rst (dpu_slice_eco PASS, then power only, --record, 1,205.7 mW)
+R8      both       release         +6.6      0          +4.5       --        0      14,861    release_1_4.rst (076e33d, 42 of 42)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
