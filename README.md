@@ -92,7 +92,7 @@ release 1.4 (run C2's layout), which R8 ran as its `eco2-` steps; C2 is the ECO 
 | Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | release 1.4: met in all eight, worst +4.0 ps setup at SS and +3.2 ps hold at FF (slice 7); release 1.2: worst +3.6 ps setup at SS (slice 7) | eco2-own, R8, SB1 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | release 1.4's written by `make handoff`, read back by `make own-handoff` (PASS) and compared with release 1.3's | R8 |
 | Cells | about 310,000 | 325,238 synthesized at L = 4 | S1, T1 |
-| CI time | 30 minutes | 11.7 minutes (702 s, 48 passed, 1 listed, 0 failed) for `.ci/run` from a fresh clone of commit 3394fbd with an empty environment, on a 15-core machine of the project's kind with nothing else running; the slices' budget steps, then empty, add about 30 s | CI |
+| CI time | 30 minutes | 15.9 minutes (956 s, 48 passed, 1 listed, 0 failed; the listed step is the placement stage's ideal-clock row) for `.ci/run` from a fresh clone of commit 29f0cab with an empty environment, on a 15-core machine of the project's kind with nothing else running; the slices' budget steps now run (40 s and 20 s) | CI |
 
 Open items and weaknesses, in short: placement's setup on ideal clocks (-24.1 ps at SS), which the clock
 tree stage (+1.8 ps) and the ECO stages (+6.0 ps, then +8.5 ps) repair, the one row of
