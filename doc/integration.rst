@@ -162,8 +162,9 @@ track pitch. The south edge has no pins.
 
 .. include:: lapis_dpu_pins.inc
 
-Every data and handshake port is registered beside its pin, except ``map_tready`` and ``det_rsp_ready``,
-which pass one level of logic before their skid buffers' registers (Lapis-DPU interface, section 1).
+Every data and handshake port is registered beside its pin, except the inputs ``map_tready``,
+``det_rsp_ready``, ``rfft_tvalid``, ``axil_awvalid``, ``axil_wvalid``, ``axil_arvalid``, ``axil_bready``
+and ``axil_rready``, which pass logic before their registers (Lapis-DPU interface, section 1).
 
 4 Clocks and resets
 ===================

@@ -6,13 +6,21 @@ Lapis-DPU interface
 ====================
 
 The top, ``lapis_dpu``, has the ports below. Every data and handshake port is registered at the top, with an
-input flip-flop right after the pin and an output flip-flop right before it, except the ready inputs
-``map_tready`` and ``det_rsp_ready``. Each of these drives one level of logic ahead of its registers,
-because it controls the skid buffer behind its port. The head register that drives the port loads only
-while the ready input is high, and a skid register catches the word in flight. The resets are sampled as
-section 5.1 states. The ``rfft_`` ports lie on the west edge, the ``map_``, ``det_``, ``axil_`` and scan
-ports, ``lite_clk`` and ``lite_rst_n`` on the east edge, and ``clk`` and ``rst_n`` at the middle of the
-north edge.
+input flip-flop right after the pin and an output flip-flop right before it. An input flip-flop may have a
+synchronous reset or a load enable. The inputs below are exceptions and drive logic ahead of their
+registers.
+
+* ``map_tready`` and ``det_rsp_ready`` each control the skid buffer behind their port. The head register
+  that drives the port loads only while the ready input is high, and a skid register catches the word in
+  flight.
+* ``rfft_tvalid`` is registered after an AND with ``rfft_tready``.
+* ``axil_awvalid``, ``axil_wvalid`` and ``axil_arvalid`` form the register block's channel-full terms, and
+  ``axil_bready`` and ``axil_rready`` choose its next state. All five reach the D inputs of
+  ``axil_awready``, ``axil_wready`` and ``axil_arready`` through several levels of logic.
+
+The resets are sampled as section 5.1 states. The ``rfft_`` ports lie on the west edge, the ``map_``,
+``det_``, ``axil_`` and scan ports, ``lite_clk`` and ``lite_rst_n`` on the east edge, and ``clk`` and
+``rst_n`` at the middle of the north edge.
 
 ====================  ====  =====  ==========  ===================================================
 Name                  Dir   Width  Clock       Meaning
@@ -85,12 +93,20 @@ second                 receiver 2              receiver 3
 =====================  ======================  ======================
 
 ``rfft_tuser`` marks the frame's first beat and ``rfft_tlast`` the last beat of each chirp.
-``rfft_tready`` is high only in IDLE and INPUT (Lapis-DPU specification, section 5). In IDLE a beat
-without ``rfft_tuser`` is taken and discarded, and a beat with ``rfft_tuser`` is taken as the first beat
-of chirp 0, range bin 0. In INPUT the beats are placed by counters. An ``rfft_tlast`` on any other beat, a
-missing ``rfft_tlast``, or a ``rfft_tuser`` inside the frame sets STATUS.framing_error and is otherwise
-ignored. The frame's last beat is beat 512 x N_c, and ``rfft_tready`` is low in the cycle after its
-transfer, so no further beat is taken until the next release.
+``rfft_tready`` is high only in IDLE and INPUT (Lapis-DPU specification, section 5). In IDLE,
+``rfft_tready`` rises 11 ``clk`` edges after the edge of the move to IDLE, once the offsets of chirps 0
+and 1 are fetched. The move to IDLE is at the edge at which the release's ``axil_bvalid`` rises, so a
+STATUS read in those cycles returns IDLE while the stream is refused. In IDLE a beat without
+``rfft_tuser`` is taken and discarded, and never sets STATUS.framing_error. A beat with ``rfft_tuser``
+is taken as the first beat of chirp 0, range bin 0. In INPUT the beats are placed by counters. An
+``rfft_tlast`` on any other beat, a missing ``rfft_tlast``, or a ``rfft_tuser`` inside the frame sets
+STATUS.framing_error and is otherwise ignored.
+
+The frame's last beat is beat 512 x N_c. From the cycle after the transfer of the beat before it until
+the last beat is taken, ``rfft_tready`` is high only in every second cycle, starting high, because its
+register cannot see a transfer at its own edge. A last beat offered in a low cycle is therefore taken one
+cycle later, and no beat is lost or taken twice. ``rfft_tready`` is low in the cycle after the last
+beat's transfer, so no further beat is taken until the next release.
 
 2.3 Map stream
 --------------
@@ -139,9 +155,9 @@ read waits, or neither completes.
 The register block is an AXI4-Lite slave on ``lite_clk`` with 32-bit data and a 12-bit byte address.
 Address bits [1:0] are ignored. The block handles one access at a time, in the order accepted, and may
 wait for both the address and the data of a write before it takes either. From the time an access is
-taken until its response has been taken, no other access is taken. When a write and a read are offered
-in the same cycle to an idle block, the order between them is free, as AXI4-Lite sets no order between
-its read and write channels. An access is answered once its response valid has risen.
+taken until its response has been taken, no other access is taken, except that a write and a read
+offered in the same cycle to an idle block are both taken at one edge, and the read is answered first.
+An access is answered once its response valid has risen.
 
 Every access gets exactly one response, as listed below. The first row that applies gives the response.
 Read data is 0 with every error response. An access with an error response changes nothing, except one
@@ -191,9 +207,10 @@ Offset         Name              Access  Reset        Fields
 =============  ================  ======  ===========  =================================================
 
 STATUS and FRAME_COUNT are ``clk``-domain values, read across the synchronous boundary, and are reset by
-``rst_n``. The chirp table is one 64-bit word per chirp, with the offset in bits [31:0] and the start time
-in bits [63:32]. Neither reset changes it. A 32-bit table write is a read-modify-write of the 64-bit word
-in the ``clk`` domain, and leaves the other half unchanged.
+``rst_n``. A read of either returns the value that it holds just before the ``lite_clk`` edge at which
+``axil_rvalid`` rises. The chirp table is one 64-bit word per chirp, with the offset in bits [31:0] and
+the start time in bits [63:32]. Neither reset changes it. A 32-bit table write is a read-modify-write of
+the 64-bit word in the ``clk`` domain, and leaves the other half unchanged.
 
 5 Resets
 ========
@@ -228,9 +245,12 @@ Reset               Ports                  S                                    
 ==================  =====================  ===========================================  ===========================================
 
 A transfer at S or before counts as made before the reset. From S until F the port takes and offers no
-transfer, because its ready and valid outputs are low in every cycle between edge S and edge F. This is the only case in which a valid is withdrawn before its transfer. From F on the
-port follows its normal rules, so an access offered in the first cycle after the reset ends, between F
-and the next edge, is accepted at that edge whenever the state allows it.
+transfer, because its ready and valid outputs are low in every cycle between edge S and edge F. This is
+the only case in which a valid is withdrawn before its transfer. Under ``rst_n`` the AXI4-Lite port is an
+exception. Its readies are low from S to F, but a response offered before S stays valid until it is
+taken, and the SLVERR responses of section 5.2 become valid no later than F. From F on the port follows
+its normal rules, so an access offered in the first cycle after the reset ends, between F and the next
+edge, is accepted at that edge whenever the state allows it.
 
 5.2 Outcome of each reset
 -------------------------
@@ -244,7 +264,7 @@ Frame               The frame is abandoned and the state is HELD. FRAME_COUNT an
 Range-FFT stream    ``rfft_tready`` is low after R0 + 2. Beats already taken are discarded with the frame. From E + 2 the state is HELD, so beats wait for a release.
 Map stream          ``map_tvalid`` is low after R0 + 2. Words not yet sent are lost, and the abandoned frame gets no ``map_tlast``.
 Read port           ``det_req_ready`` and ``det_rsp_valid`` are low after R0 + 2, and accepted reads and waiting responses are dropped. ``det_req_ready`` is high after E + 2, so a read offered in the first cycle after E + 2 is accepted at the next edge.
-AXI4-Lite           No access is accepted after S. An access accepted at S or before and not yet answered completes with SLVERR without waiting for the reset to end, and a release so answered has no effect. A write counts as accepted once both its address and its data are taken. From F accesses are accepted as in HELD, so an access offered in the first ``lite_clk`` cycle after F is accepted at the next edge, unless the response of an access taken at S is still waiting to be taken.
+AXI4-Lite           No access is accepted after S. An access accepted at S or before and not yet answered completes with SLVERR without waiting for the reset to end, and a release so answered has no effect. A write counts as accepted once both its address and its data are taken. From F accesses are accepted as in HELD, so an access offered in the first ``lite_clk`` cycle after F is accepted at the next edge, unless the response of an access taken at S is still waiting to be taken. A write of which only one half was taken at S or before is kept, and the write is taken with its other half from F on, so a read offered meanwhile waits until that write's response has been taken.
 Registers           The configuration registers keep their values. A configuration or table write answered with SLVERR leaves its register or table word at the old or the new value.
 ==================  ==========================================================================================
 
@@ -255,7 +275,7 @@ Part                Outcome of ``lite_rst_n`` alone
 ==================  ==========================================================================================
 Frame               The frame runs on with its working registers. STATUS and FRAME_COUNT are not reset.
 Streams, read port  No change.
-AXI4-Lite           Every ready and valid output of the AXI4-Lite port is low, and every pending access is dropped without a response. A release in progress either takes effect or not, which STATUS shows.
+AXI4-Lite           Every ready and valid output of the AXI4-Lite port is low, and every pending access is dropped without a response. A release in progress either takes effect or not, which STATUS shows, and one that takes effect copies the configuration written before it.
 Registers           The configuration registers return to their reset values, which the next release copies. A table write in progress leaves the word at its old or its new value.
 ==================  ==========================================================================================
 
@@ -295,8 +315,8 @@ write are never handled together. A release always follows every write accepted 
 starts with the table and configuration written before the release. A write accepted after the
 release's response meets IDLE or a later state and completes with SLVERR.
 
-A read of a register that the ``clk`` domain changes in the same cycle (STATUS, FRAME_COUNT) returns the
-old or the new value. A read and a write of one register offered together follow the order of section 4.1.
+A read of STATUS or FRAME_COUNT while the ``clk`` domain changes it returns the value that section 4.2
+gives. A read and a write of one register offered together follow the order of section 4.1.
 
 6.3 Cube banks
 --------------

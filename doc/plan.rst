@@ -45,7 +45,7 @@ Routing layers                   slice M1 to M6, top M1 to M7, M8 and M9 for the
 SLVT cells                       at most 32% of cells
 Static IR drop                   3% per rail, shared as 0.6% in the slice and 2.4% at the top
 Crossbar read latency            12 cycles from engine request to data, equal for every bank
-Frame time                       128 x N_c x ceil(N_d / L) cycles, plus 1% (section 4.3)
+Frame time                       128 x N_c x ceil(N_d / L) cycles, plus 1% (sections 4.3 and 13)
 ===============================  ==================================================================
 
 3 Units
@@ -199,15 +199,15 @@ skid register drive the port, and ``map_tlast`` comes from a flag that is regist
 A frame passes through four states. After ``rst_n`` the state is HELD and the cube content is undefined.
 Only one class of requester uses the crossbar in each state. The table below gives what each state allows.
 
-=========  ===============  ===============  ==========================  ===================
-State      ``rfft_tready``  Detection reads  Table and configuration     Crossbar user
-                                             writes, table reads
-=========  ===============  ===============  ==========================  ===================
-HELD       low              accepted         accepted                    read port
-IDLE       high             refused          refused (SLVERR)            none
-INPUT      high             refused          refused (SLVERR)            cube writer
-COMPUTE    low              refused          refused (SLVERR)            engines
-=========  ===============  ===============  ==========================  ===================
+=========  =========================================  ===============  ==========================  ===================
+State      ``rfft_tready``                            Detection reads  Table and configuration     Crossbar user
+                                                                       writes, table reads
+=========  =========================================  ===============  ==========================  ===================
+HELD       low                                        accepted         accepted                    read port
+IDLE       high from the 11th edge after entry        refused          refused (SLVERR)            none
+INPUT      high, alternate cycles for the last beat   refused          refused (SLVERR)            cube writer
+COMPUTE    low                                        refused          refused (SLVERR)            engines
+=========  =========================================  ===============  ==========================  ===================
 
 A write of 1 to CONTROL.release in HELD moves the frame to IDLE. At that move the configuration registers
 (CHIRPS, DOPPLER_BINS, DOPPLER_STEP, RESULT_SHIFT) are copied into working registers in the ``clk``
@@ -590,11 +590,12 @@ the same tracks, the budget is the same in all eight placements. The top must me
 every hop, which the flat timing check measures for each placement (section 13).
 
 The top's own ports take the budgets of section 2, counted the same way. Every data and handshake port of
-the top is registered beside its pin, with two exceptions. The ready inputs ``map_tready`` and
-``det_rsp_ready`` each pass one level of logic before their registers, because each controls a skid
-buffer. The head register that drives the port loads only while the sink is ready, and each byte group of
-it takes its load enable from its own copy of the valid register, so the pin drives one gate for each byte
-group.
+the top is registered beside its pin, except the inputs that pass logic before their registers (Lapis-DPU
+interface, section 1): ``map_tready``, ``det_rsp_ready``, ``rfft_tvalid``, ``axil_awvalid``,
+``axil_wvalid``, ``axil_arvalid``, ``axil_bready`` and ``axil_rready``. The ready inputs ``map_tready``
+and ``det_rsp_ready`` each control a skid buffer. The head register that drives the port loads only
+while the sink is ready, and each byte group of it takes its load enable from its own copy of the valid
+register, so the pin drives one gate for each byte group.
 The resets are budgeted like other inputs, at half a period of their own clock (347 ps for ``rst_n`` and
 694 ps for ``lite_rst_n``). ``rst_n`` is registered beside its pin (section 8), and ``lite_rst_n``, whose
 pin lies beside the AXI4-Lite port, goes to the register block without a register of its own. In ``shift``
@@ -954,9 +955,12 @@ Line                       Value
 ``FIGURE doppler_bins N``  N_d
 =========================  ==================================================================
 
-The throughput goal holds frame_cycles x L / (N_c x N_d x 128) at 1.01 or less. The workload measures
-1.0036. A full-size frame of 128 by 128 takes longer than the bench's time, so it runs as a test of its
-own (``make full-frame``) with the same figure, and measures 1.0004. The top bench has the runs below.
+The throughput goal is the frame time of section 2, frame_cycles <= 1.01 x 128 x N_c x ceil(N_d / L).
+It is measured at 32 x 32 and at 128 x 128, where L divides N_d, so the ratio frame_cycles x L /
+(N_c x N_d x 128) that the figures give equals frame_cycles / (128 x N_c x ceil(N_d / L)) there. The
+workload measures a ratio of 1.0036. A full-size frame of 128 by 128 takes longer than the bench's time,
+so it runs as a test of its own (``make full-frame``) with the same figure, and measures 1.0004. The top
+bench has the runs below.
 
 ===========================  ===================================================================
 Run                          Checks

@@ -70,8 +70,8 @@ release 1.4 (run C2's layout), which R8 ran as its `eco2-` steps; C2 is the ECO 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 694 ps, slack >= 0 | slice +10.7 ps (release 1.3); top +6.6 ps at sign-off, +8.5 ps at the ECO stage; flat +22.9 ps between registers; port paths +8.5 ps against the top reference and +3.8 ps against the both-levels reference (release 1.3: +6.3 and -0.7) | R8, C2, eco2-own |
-| Hold at FF | slack >= 0 | slice +6.5 ps (release 1.3); top +4.5 ps at sign-off, +4.1 ps at the ECO stage; flat +8.9 ps between registers, port paths +4.3 ps (top reference) and +4.5 ps (both levels) | R8, C2, eco2-own |
+| Core clock, setup at SS | 694 ps, slack >= 0 | estimates (typical-only memory views): slice +10.7 ps (release 1.3); top +6.6 ps at sign-off, +8.5 ps at the ECO stage; flat +22.9 ps between registers; port paths +8.5 ps against the top reference and +3.8 ps against the both-levels reference (release 1.3: +6.3 and -0.7) | R8, C2, eco2-own |
+| Hold at FF | slack >= 0 | estimates, as for setup: slice +6.5 ps (release 1.3); top +4.5 ps at sign-off, +4.1 ps at the ECO stage; flat +8.9 ps between registers, port paths +4.3 ps (top reference) and +4.5 ps (both levels) | R8, C2, eco2-own |
 | Port references | every port path meets its budget against both references, at SS and FF (specification, section 6.7.2) | the both-levels reference lies 4.7 ps (SS) and 0.0 ps (FF) after the top's at its late arrival, within the stage's 8 ps guard; hand-off references in [doc/integration.rst](doc/integration.rst), section 5 | eco2-own, R8 |
 | Clock balance between the levels | slices' and top's registers within 5 ps at SS and FF | +2.6 ps at SS, +0.2 ps at FF (flat); +3.0 and +1.7 ps at the ECO stage's estimate (release 1.3: +4.9 and +1.9 flat) | eco2-own, C2 |
 | `lite_clk` against its `clk` registers | within 10 ps | +1.2 ps at SS, +8.7 ps at FF | eco2-own, C2 |
@@ -87,11 +87,11 @@ release 1.4 (run C2's layout), which R8 ran as its `eco2-` steps; C2 is the ECO 
 | SLVT share | at most 32% of cells | slice 14.6%; 16.65% over the whole design, the slice counted in all eight placements | eco2-own |
 | Static IR drop | 3% (0.6% slice, 2.4% top) | slice 0.39%; top 1.80% on VDD, 1.98% on VSS (sign-off's ir check) | R8 |
 | DRC | no rule beyond a stock block's | none at either level | R8 |
-| Frame time ratio | at most 1.01 | 1.0036 at 32 x 32, 1.0004 at 128 x 128 | R3 |
+| Frame time | at most 1.01 x 128 x N_c x ceil(N_d / L) cycles | 1.0036 of that at 32 x 32, 1.0004 at 128 x 128 | R3 |
 | Farthest-bank latency | 12 cycles, equal for all banks | 12 for every engine and slice, RTL and routed netlists, release 1.4's top included | eco2-own |
 | Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | release 1.4: met in all eight, worst +4.0 ps setup at SS and +3.2 ps hold at FF (slice 7); release 1.2: worst +3.6 ps setup at SS (slice 7) | eco2-own, R8, SB1 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | release 1.4's written by `make handoff`, read back by `make own-handoff` (PASS) and compared with release 1.3's | R8 |
-| Cells | about 310,000 | 325,238 synthesized at L = 4 | S1, T1 |
+| Cells | about 310,000 | 332,528 synthesized at L = 4 (8 x 31,939 + 77,016) | ES1, CS4 |
 | CI time | 30 minutes | 15.9 minutes (956 s, 48 passed, 1 listed, 0 failed; the listed step is the placement stage's ideal-clock row) for `.ci/run` from a fresh clone of commit 29f0cab with an empty environment, on a 15-core machine of the project's kind with nothing else running; the slices' budget steps now run (40 s and 20 s) | CI |
 
 Open items and weaknesses, in short: placement's setup on ideal clocks (-24.1 ps at SS), which the clock
