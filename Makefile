@@ -157,6 +157,7 @@ $(B_SLICE)/insertion.txt: $(B_SLICE)/insertion.hash | $(B_SLICE)/final.odb
 # The patched slice on release 1.2's databases, with its own build folder
 include eco/rules.mk
 include eco/clocks.mk
+include eco/response.mk
 
 # ---- Stage targets ----------------------------------------------------------
 synth:     $(BUILD)/$(LEVEL)/synth.v
@@ -209,19 +210,22 @@ define copy_file
 cp $(1) $@
 endef
 
-# Release 1.4 is handed off: the slice's views are the ECO'd slice's of
-# release 1.3, and the top's are those of its own ECO stage. HANDOFF_ECO2=
-# hands off release 1.3, whose top is release 1.2's layout merged with the
-# ECO'd slice, and HANDOFF_ECO= release 1.2's levels alone.
+# Release 1.5 is handed off: the slice's views are the ECO'd slice's of
+# release 1.3, and the top's are those of the write response ECO on release
+# 1.4's top. HANDOFF_ECO3= hands off release 1.4, HANDOFF_ECO2= release 1.3,
+# whose top is release 1.2's layout merged with the ECO'd slice, and
+# HANDOFF_ECO= release 1.2's levels alone.
 HANDOFF_ECO  ?= $(if $(ECO_PATCHES),1)
 HANDOFF_ECO2 ?= $(if $(HANDOFF_ECO),$(wildcard flow/$(TOP)/eco_clocks.tcl))
+HANDOFF_ECO3 ?= $(if $(HANDOFF_ECO2),$(wildcard flow/$(TOP)/eco_response.tcl))
+HANDOFF_TOP_DIR       = $(if $(HANDOFF_ECO3),$(ECO3_DIR),$(if $(HANDOFF_ECO2),$(ECO2_DIR),$(BUILD)))
 HANDOFF_FROM_$(SLICE) = $(if $(HANDOFF_ECO),$(ECO_DIR),$(BUILD))
-HANDOFF_FROM_$(TOP)   = $(if $(HANDOFF_ECO2),$(ECO2_DIR),$(BUILD))
+HANDOFF_FROM_$(TOP)   = $(HANDOFF_TOP_DIR)
 HANDOFF_GDS_$(SLICE)  = $(HANDOFF_FROM_$(SLICE))/$(SLICE)
-HANDOFF_GDS_$(TOP)    = $(if $(HANDOFF_ECO2),$(ECO2_TOP),$(if $(HANDOFF_ECO),$(ECO_TOP),$(B_TOP)))
+HANDOFF_GDS_$(TOP)    = $(if $(HANDOFF_ECO2),$(HANDOFF_TOP_DIR)/$(TOP),$(if $(HANDOFF_ECO),$(ECO_TOP),$(B_TOP)))
 HANDOFF_TOP_DEF       = $(HANDOFF_FROM_$(TOP))/$(TOP)/final.def
-# Release 1.4's top writes its constraints on its extracted wires, so that
-# the port delays count from the same register as in sign-off.
+# The top's ECO releases write its constraints on its extracted wires, so
+# that the port delays count from the same register as in sign-off.
 HANDOFF_SDC_$(SLICE)  = flow/common/handoff/sdc.tcl
 HANDOFF_SDC_$(TOP)    = $(if $(HANDOFF_ECO2),flow/common/handoff/sdc_extracted.tcl,flow/common/handoff/sdc.tcl)
 
@@ -268,18 +272,18 @@ handoff-slice: $(call handoff_files,$(SLICE))
 handoff-top:
 	@test -f $(B_TOP)/final.odb || { echo "handoff: $(B_TOP)/final.odb is missing, so the top is not routed"; exit 1; }
 	@test -f $(HANDOFF_GDS_$(SLICE))/final.gds || { echo "handoff: $(HANDOFF_GDS_$(SLICE))/final.gds is missing"; exit 1; }
-	@$(if $(HANDOFF_ECO2),$(MAKE) --no-print-directory $(ECO2_TOP)/final.gds $(ECO2_TOP)/views.stamp,\
+	@$(if $(HANDOFF_ECO2),$(MAKE) --no-print-directory $(HANDOFF_TOP_DIR)/$(TOP)/final.gds $(HANDOFF_TOP_DIR)/$(TOP)/views.stamp,\
 	  $(if $(HANDOFF_ECO),$(MAKE) --no-print-directory $(ECO_TOP)/final.gds,true))
 	@$(MAKE) --no-print-directory handoff-top-files
 
 handoff-top-files: $(call handoff_files,$(TOP))
 	cd $(HANDOFF)/$(TOP) && sha256sum $(notdir $^) > SHA256SUMS
 
-# The views of release 1.4 against those of release 1.3, file by file: the
+# The views of release 1.5 against those of release 1.4, file by file: the
 # SoC takes again those that changed.
-HANDOFF_BASE = $(BUILD)/handoff_1_3
+HANDOFF_BASE = $(BUILD)/handoff_1_4
 handoff-changes: handoff
-	@$(MAKE) --no-print-directory handoff HANDOFF_ECO2= HANDOFF=$(HANDOFF_BASE)
+	@$(MAKE) --no-print-directory handoff HANDOFF_ECO3= HANDOFF=$(HANDOFF_BASE)
 	@for level in $(SLICE) $(TOP); do \
 	  for file in $$(cd $(HANDOFF)/$$level && ls | grep -v SHA256SUMS); do \
 	    if cmp -s $(HANDOFF)/$$level/$$file $(HANDOFF_BASE)/$$level/$$file; then echo "unchanged  $$level/$$file"; \
@@ -305,14 +309,15 @@ SIGNOFF_FLAGS  ?=
 SIGNOFF_CLEAN  ?= 1
 SIGNOFF_LEVELS  = $(SLICE) $(TOP)
 
-# ECO stages: eco2 builds release 1.4 on release 1.3, which eco builds on
-# the levels of release 1.2. Release 1.4 is signed off with the releases
-# that it is built on: both levels of release 1.2 and release 1.3's slice.
-# Release 1.3's top, release 1.2's layout merged with the ECO'd slice, is
-# not signed off again: release 1.4's top replaces it, and
-# signoff/lapis_dpu_eco.toml stays for a build at release 1.3's commit.
+# ECO stages: eco3 builds release 1.5 on release 1.4's top, eco2 builds
+# that on release 1.3, and eco builds release 1.3 on the levels of release
+# 1.2. Release 1.5 is signed off with the releases that it is built on:
+# both levels of release 1.2 and release 1.3's slice. The tops of releases
+# 1.3 and 1.4 are not signed off again, since release 1.5's top replaces
+# them; signoff/lapis_dpu_eco.toml and signoff/lapis_dpu_eco2.toml stay for
+# a build at their releases' commits.
 SIGNOFF_ECO     = eco
-SIGNOFF_CONFIGS = $(SIGNOFF_LEVELS) $(SLICE)_eco $(TOP)_eco2
+SIGNOFF_CONFIGS = $(SIGNOFF_LEVELS) $(SLICE)_eco $(TOP)_eco3
 
 OWN_FINAL   = OWN_SOURCE=netlist OWN_TOP_NETLIST=$(B_TOP)/final.v OWN_SLICE_NETLIST=$(B_SLICE)/final.v \
               SCAN_NETLIST=$(B_SLICE)/final.v SCAN_TOP_NETLIST=$(B_TOP)/final.v
@@ -324,23 +329,24 @@ OWN_SIGNOFF = own-reset-x own-reset-x-fault own-latency own-latency-fault own-sl
 OWN_HANDOFF = own-handoff own-handoff-fault
 
 signoff:
-	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(ECO_DIR) $(ECO2_DIR) $(HANDOFF) $(HANDOFF_BASE); fi
+	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(B_SLICE) $(B_TOP) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR) $(HANDOFF) $(HANDOFF_BASE); fi
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
 	@$(SIGNOFF_STEP) build-$(SLICE) $(MAKE) --no-print-directory slice slice-route
 	@$(SIGNOFF_STEP) build-$(TOP)   $(MAKE) --no-print-directory top-route
 	@$(SIGNOFF_STEP) build-eco $(MAKE) --no-print-directory eco
 	@$(SIGNOFF_STEP) build-eco2 $(MAKE) --no-print-directory eco2
+	@$(SIGNOFF_STEP) build-eco3 $(MAKE) --no-print-directory eco3
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF_STEP) signoff-$$config $(MAKE) --no-print-directory signoff-level SIGNOFF_CONFIG=$$config; \
 	done
 	@for check in $(OWN_SIGNOFF); do \
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check $(OWN_FINAL); \
 	done
-	@for check in $(ECO2_OWN_CHECKS); do \
-	  $(SIGNOFF_STEP) eco2-$$check $(MAKE) --no-print-directory $$check $(ECO2_OWN); \
+	@for check in $(ECO3_OWN_CHECKS); do \
+	  $(SIGNOFF_STEP) eco3-$$check $(MAKE) --no-print-directory $$check $(ECO3_OWN); \
 	done
-	@for check in own-flat-clocks-fault eco2-gates eco2-gates-fault; do \
+	@for check in own-flat-clocks-fault eco2-gates eco2-gates-fault eco3-gates-fault; do \
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check; \
 	done
 	@$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff
@@ -367,10 +373,10 @@ FORCE:
 
 # ---- Pictures for the documents ---------------------------------------------
 # The routed layouts as the README and the run records show them, those of
-# release 1.4: ECO 1's slice and ECO 2's top. The top's picture script serves
+# release 1.5: ECO 1's slice and ECO 3's top. The top's picture script serves
 # both levels.
 DOC_SLICE_DEF = $(ECO_SLICE)/final.def
-DOC_TOP_DEF   = $(ECO2_TOP)/final.def
+DOC_TOP_DEF   = $(ECO3_TOP)/final.def
 doc-pictures: $(DOC_SLICE_DEF) $(DOC_TOP_DEF)
 	PICTURE_DEF=$(DOC_SLICE_DEF) PICTURE_WIDTH=600 PICTURE_OUT=doc/images/dpu_slice.png \
 	  $(STAGE_ENV) $(VIEWER_RUN) flow/$(TOP)/picture.tcl > $(BUILD)/doc_pictures.log 2>&1

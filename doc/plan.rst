@@ -523,6 +523,41 @@ stage's budget gate, when a register path misses, or when the router leaves a vi
 the trimmed cells were set again for run C2, after the slices' budgets missed on the top of run R7; the
 other figures of the table stand as first set.
 
+6.7.3 Write response ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is made on release 1.4's routed top, with release 1.3's slice unchanged. It mends the order
+of the register block's write decode, so that a write outside the register map is answered DECERR
+whatever its strobes, as the response table of the Lapis-DPU interface, section 4.1, requires. After the
+``rst_n`` row the decode tests whether the address lies in the map (words 0 to 7 or the chirp table),
+and only then the strobes. The read decode already follows the table's order. A write that this change
+answers DECERR was answered SLVERR before, and writes nothing in either case, so only the value taken
+by ``axil_bresp`` changes. Bit 1 of the response is set for SLVERR and DECERR alike, so the only
+register whose logic changes is ``axil_bresp[0]``.
+
+The fan-in cone of that register is replaced. It holds 65 cells in release 1.4's top, of which 3 serve
+no other logic and are removed. The patched synthesis gives a new cone of 47 cells, read from 36
+register outputs and ports. Each of these is taken from the buffered copy of its net that lies nearest
+the register, since the cone's inputs come from across the register block. The cone ends in
+``lite_clk`` (1,388 ps), but its slowest input is the ``clk``-domain reset register, so the path has
+one ``clk`` cycle (694 ps). The table gives its figures at the ECO stage's extraction.
+
+============================================  ==================  ==================
+Item                                          Release 1.4         After the ECO
+============================================  ==================  ==================
+Setup slack into ``axil_bresp[0]``, SS        +129.8 ps           +15.5 ps
+Hold slack into ``axil_bresp[0]``, FF         +58.2 ps            +20.3 ps
+============================================  ==================  ==================
+
+The stage repairs the new cells only, to 15 ps of setup and 12 ps of hold into the register (the top's
+hold margin on paths from input ports), and may neither move nor size a cell of release 1.4. The bounds
+of the change are set by the cones: at most 100 cells added (twice the new cone), at most 65 removed
+(the whole old cone), none resized or moved, and at most 300 nets rerouted (about 90 nets of the new cone
+and its inputs, and the neighbours that the router takes up). The top keeps the ports, pins, pin order,
+outline, clock tree and placement of release 1.4, except the three removed cells. The stage fails the
+layout when the router leaves a violation, when setup at SS or hold at FF is negative, when a cell of
+release 1.4 is moved or sized, or when a clock net changes.
+
 7 Spine crossbar
 ================
 

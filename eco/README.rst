@@ -73,9 +73,9 @@ Case                    Results
 
 signoff/dpu_slice_eco.toml and signoff/lapis_dpu_eco.toml sign off each level after the ECO, with
 the level's locked limits, a [frozen] table that starts from release 1.2's routed DEF, and the bounds
-of the change as goals (Lapis-DPU specification, section 6.7.1). Release 1.4's ``make signoff`` runs
-the slice's configuration after release 1.2's levels; the top's was last run by release 1.3's run R5,
-and release 1.4's top replaces it.
+of the change as goals (Lapis-DPU specification, section 6.7.1). ``make signoff`` runs the slice's
+configuration after release 1.2's levels. The top's was last run by release 1.3's run R5, and the tops
+of later releases replace it.
 
 5 ECO 2, the top's clocks and ports
 ===================================
@@ -83,7 +83,8 @@ and release 1.4's top replaces it.
 Release 1.4 makes a second ECO, on release 1.3's routed top, with release 1.3's slice unchanged
 (Lapis-DPU specification, section 6.7.2). It has no patch: the RTL is unchanged, and the stage is
 flow/lapis_dpu/eco_clocks.tcl, with its make rules in eco/clocks.mk and its build folder
-build/eco2/. The rules of ECO 1 in eco/rules.mk are release 1.3's, byte for byte.
+build/eco2/. ECO 1 applies only the patches named ``magnitude_*``, so that its sources stay
+release 1.3's when later ECOs add patches of their own.
 
 ======================  ===================================================================
 Target                  Step
@@ -105,4 +106,47 @@ Target                  Step
 ======================  ===================================================================
 
 signoff/lapis_dpu_eco2.toml signs off the top, with a [frozen] table that starts from release 1.3's
-top DEF and excepts only the clock-tree cells that the plan names, and the plan's bounds as goals.
+top DEF and excepts only the clock-tree cells that the plan names, and the plan's bounds as goals. It
+was last run by release 1.4's run R8, and release 1.5's top replaces it. ``make signoff`` still builds
+release 1.4's top, on which ECO 3 starts, and runs its gates.
+
+6 ECO 3, the write response
+===========================
+
+Release 1.5 makes a third ECO, on release 1.4's routed top, with release 1.3's slice unchanged
+(Lapis-DPU specification, section 6.7.3). A write outside the register map is now answered DECERR
+whatever its strobes. The change is held as two patches, applied in name order to a copy of ECO 1's
+patched sources in build/eco3/src/.
+
+==================================  ===============================================================
+Patch                               Changes
+==================================  ===============================================================
+``response_1_rtl.patch``            the write decode of ``dpu_regs``: the address class is tested
+                                    after ``rst_n`` and before the strobes
+``response_2_tb.patch``             the top bench's ``config_lock`` run: writes outside the map and
+                                    to a register with a partial strobe, and their responses
+==================================  ===============================================================
+
+Its make rules are in eco/response.mk, and its stage is flow/lapis_dpu/eco_response.tcl.
+
+======================  ===================================================================
+Target                  Step
+======================  ===================================================================
+``eco3-src``            copies ECO 1's patched sources to src/, applies the response
+                        patches, and writes the design descriptions and the bench's file
+                        list
+``eco3-synth``          synthesizes the patched top with the inputs of release 1.2's top
+                        synthesis (lapis_dpu/)
+``eco3-stage``          runs the stage on release 1.4's routed top: the fan-in cone of
+                        ``u_regs.axil_bresp[0]`` replaced by the patched synthesis's, the new
+                        cells placed and repaired without moving or sizing any other cell,
+                        the changed nets routed, and its gates (lapis_dpu/)
+``eco3``                also the top's GDS, merged with release 1.3's slice, and its views
+``eco3-gates-fault``    the stage again, counting a router report with one violation, which
+                        must fail
+``eco3-own``            the own checks on release 1.5
+======================  ===================================================================
+
+signoff/lapis_dpu_eco3.toml signs off the top, with a [frozen] table that starts from release 1.4's
+top DEF and excepts only the three cells of the old cone that the stage removes, and the plan's bounds
+as goals.

@@ -11,7 +11,7 @@ ECO_DIR      = $(BUILD)/eco
 ECO_SRC      = $(ECO_DIR)/src
 ECO_SLICE    = $(ECO_DIR)/$(SLICE)
 ECO_TOP      = $(ECO_DIR)/$(TOP)
-ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES  = $(sort $(wildcard eco/magnitude_*.patch))
 ECO_COPIED   = rtl tb model tests designs design.json
 ECO_INPUTS   = $(sort $(shell find rtl tb model tests designs -type f -not -name '*.pyc')) design.json
 ECO_ENV      = BUILD_DIR=$(abspath $(ECO_DIR)) FLOW_DIR=$(CURDIR)/flow
