@@ -4,6 +4,8 @@
 # ============================================================================
 # Settings come from the environment that tools/equiv.mk sets.
 set -euo pipefail
+# A failed command of this script is no verdict, so it must not exit 1.
+trap 'exit 5' ERR
 
 here=$(cd "$(dirname "$0")" && pwd)
 : "${DESIGN:?}" "${NETLIST:?}" "${WORK_DIR:?}" "${RTL_FILES:?}" "${LIB_FILES:?}"
@@ -63,8 +65,11 @@ if [[ -n ${FAULT:-} ]]; then
 fi
 
 # The stages of synthesis guide the search for a layout netlist too.
+# Without them the top's check runs to its budget, so a named folder that
+# is missing stops it.
 hints=""
-if [[ -n ${STAGES:-} && -d $STAGES ]]; then
+if [[ -n ${STAGES:-} ]]; then
+  [[ -d $STAGES ]] || { echo "equivalence: no stages folder $STAGES"; exit 5; }
   cp -r "$STAGES" "$work/in/stages"
   hints="hints: ['in/stages']"
 fi
