@@ -20,12 +20,17 @@ STEP      = .ci/step.sh $(RESULTS)
 #   lane                 threads  steps
 #   function             4        sign-off runs on the sources
 #   slice, top           8        the layout flow, at its own NUM_CORES
-#   netlists + flat      4 + 4    after the top's route, in the flow's share
+#   netlists             4        after the top's route, in the flow's share
 #   slice checks         3        scan, floorplan, early sign-off
 #   top early            3        floorplan, early sign-off
 #   sources              4        RTL benches and random starts, about five minutes
-#   eco                  3        patched sources, then the ECO stage after the slice
-#   eco2                 8        the top's ECO stage once the top and the slice's ECO are done
+#   eco                  3        patched sources
+#   eco stage            8        the slice's ECO stage after the slice and the patched sources
+#   eco checks           4        the ECO'd slice's equivalence and sign-off runs, beside the top's flow
+#   eco2                 8        the top's clock ECO and its gates once the top and the slice's ECO are done
+#   eco3                 8        the top's response ECO after eco2
+#   top equiv + flat     4 + 4    the handed-off top after eco3, in the stages' share, then
+#                                 the eco3 stage's gate fault at 8 once the equivalence is done
 #
 # The flow keeps NUM_CORES at 8 because a layout repeats exactly only at the
 # thread count it was made with. Flat timing gives the same figures at any
@@ -37,7 +42,7 @@ CI_FUNCTION_JOBS ?= 4
 CI_EARLY_JOBS    ?= 3
 CI_FLAT_THREADS  ?= 4
 CI_ECO_JOBS      ?= 3
-CI_LANES          = 11
+CI_LANES          = 14
 
 # A step's make runs one job at a time, so that only the lanes add up.
 CI_MAKE = $(MAKE) --no-print-directory -j1
@@ -94,16 +99,21 @@ test-function:
 # ---- ECO ----------------------------------------------------------------------
 # The patched sources at both levels: the slice's mutants and coverage here,
 # the top's in make signoff, to keep CI within its time. The ECO stage then
-# edits the slice that the slice lane routed, and its frozen figures, goals
-# and timing are judged.
+# edits the slice that the slice lane routed.
 test-eco:
-	@$(STEP) eco-sources           $(CI_MAKE) eco-src
+	@$(STEP) eco-sources           $(CI_MAKE) eco-src eco3-src
 	@$(STEP) slice-eco-function    $(call ci_signoff,dpu_slice_eco,$(CI_ECO_JOBS),slice-eco-function) --only lock,design,bench,coverage,mutants
-	@$(STEP) top-eco-function      $(call ci_signoff,lapis_dpu_eco2,$(CI_ECO_JOBS),top-eco-function) --only design,bench
+	@$(STEP) top-eco-function      $(call ci_signoff,lapis_dpu_eco3,$(CI_ECO_JOBS),top-eco-function) --only design,bench
 
 test-eco-stage: test-slice test-eco
 	@$(STEP) slice-eco-stage       $(CI_MAKE) eco-slice
-	@$(STEP) slice-eco-frozen      $(call ci_signoff,dpu_slice_eco,$(CI_ECO_JOBS),slice-eco-frozen) --only frozen,placement,goals,slack
+
+# The handed-off slice against the patched sources, then its frozen figures,
+# goals, timing and netlists judged by sign-off
+test-eco-checks: test-eco-stage
+	@$(STEP) slice-equiv           $(CI_MAKE) equiv-eco-slice
+	@$(STEP) slice-equiv-fault     $(CI_MAKE) equiv-eco-slice-fault
+	@$(STEP) slice-eco-frozen      $(call ci_signoff,dpu_slice_eco,$(CI_ECO_JOBS),slice-eco-frozen) --only frozen,placement,goals,slack,equiv,rtl,gatesim
 
 # The top's clock and port ECO on the routed top and the ECO'd slice, with
 # its gates on release 1.4's top and on release 1.3's
@@ -111,6 +121,16 @@ test-eco2: test-top test-eco-stage
 	@$(STEP) top-eco2-stage        $(CI_MAKE) eco2-stage
 	@$(STEP) top-eco2-gates        $(CI_MAKE) eco2-gates
 	@$(STEP) top-eco2-gates-fault  $(CI_MAKE) eco2-gates-fault
+
+# The top's write response ECO on release 1.4's top, which is handed off
+test-eco3: test-eco2
+	@$(STEP) top-eco3-stage        $(CI_MAKE) eco3-stage
+
+# ---- Handed-off top ---------------------------------------------------------
+test-top-equiv: test-eco3
+	@$(STEP) top-equiv             $(CI_MAKE) equiv-eco3-top
+	@$(STEP) top-equiv-fault       $(CI_MAKE) equiv-eco3-top-fault
+	@$(STEP) top-eco3-gates-fault  $(CI_MAKE) eco3-gates-fault
 
 # ---- Sources and test cases -------------------------------------------------
 # The RTL benches share build/checks/rtl/top.f, so they stay in one lane.
@@ -170,20 +190,21 @@ test-top-early: ci-top-place
 test-netlists: test-top
 	@$(STEP) top-scan              $(CI_MAKE) own-scan-top
 	@$(STEP) top-scan-fault        $(CI_MAKE) own-scan-top-fault
-	@$(STEP) slice-equiv           $(CI_MAKE) equiv-slice NETLIST=$(BUILD)/dpu_slice/final.v
-	@$(STEP) top-equiv             $(CI_MAKE) equiv-top NETLIST=$(BUILD)/lapis_dpu/final.v
 	@$(STEP) equiv-fault           $(CI_MAKE) equiv-fault
 	@$(STEP) reset-x-netlist       $(CI_MAKE) own-reset-x OWN_SOURCE=netlist
 	@$(STEP) latency-netlist       $(CI_MAKE) own-latency OWN_SOURCE=netlist
 	@$(STEP) slvt                  $(CI_MAKE) own-slvt OWN_TOP_NETLIST=$(BUILD)/lapis_dpu/final.v OWN_SLICE_NETLIST=$(BUILD)/dpu_slice/final.v
 
 # ---- Flat timing ------------------------------------------------------------
-# The four share one copy of the routed files, so they run one after the other.
-test-flat: test-top
-	@$(STEP) flat-timing           $(CI_MAKE) own-flat-timing NUM_CORES=$(CI_FLAT_THREADS)
-	@$(STEP) flat-timing-fault     $(CI_MAKE) own-flat-timing-fault NUM_CORES=$(CI_FLAT_THREADS)
-	@$(STEP) slice-budgets         $(CI_MAKE) own-slice-budgets NUM_CORES=$(CI_FLAT_THREADS)
-	@$(STEP) slice-budgets-fault   $(CI_MAKE) own-slice-budgets-fault NUM_CORES=$(CI_FLAT_THREADS)
+# The handed-off databases: ECO 3's top with ECO 1's slice. The four share
+# one copy of the routed files, so they run one after the other.
+CI_FLAT = NUM_CORES=$(CI_FLAT_THREADS) FLAT_TOP_DIR=$(ECO3_TOP) FLAT_SLICE_DIR=$(ECO_SLICE)
+
+test-flat: test-eco3
+	@$(STEP) flat-timing           $(CI_MAKE) own-flat-timing $(CI_FLAT)
+	@$(STEP) flat-timing-fault     $(CI_MAKE) own-flat-timing-fault $(CI_FLAT)
+	@$(STEP) slice-budgets         $(CI_MAKE) own-slice-budgets $(CI_FLAT)
+	@$(STEP) slice-budgets-fault   $(CI_MAKE) own-slice-budgets-fault $(CI_FLAT)
 
 # ---- Test -------------------------------------------------------------------
 # The results are listed in the order below, whichever lane ran them. A step
@@ -192,15 +213,16 @@ CI_STEPS = lock model slice-function top-function \
            flow-gate-fault step-fault slice-flow slice-place-gate slice-cts-gate slice-route-gate \
            slice-scan slice-scan-fault slice-floorplan-check floorplan-check-fault slice-early \
            top-flow top-place-gate top-cts-gate top-route-gate top-eco-gate top-scan top-scan-fault \
-           top-floorplan-check top-early slice-equiv top-equiv equiv-fault \
+           top-floorplan-check top-early equiv-fault \
            reset-x reset-x-fault latency latency-fault reset-x-netlist latency-netlist \
            slvt slvt-fault random-start random-start-fault flat-timing flat-timing-fault \
            slice-budgets slice-budgets-fault \
-           eco-sources slice-eco-function top-eco-function slice-eco-stage slice-eco-frozen \
-           top-eco2-stage top-eco2-gates top-eco2-gates-fault
+           eco-sources slice-eco-function top-eco-function slice-eco-stage \
+           slice-equiv slice-equiv-fault slice-eco-frozen \
+           top-eco2-stage top-eco2-gates top-eco2-gates-fault top-eco3-stage top-equiv top-equiv-fault top-eco3-gates-fault
 
 test-lanes: test-function test-sources test-slice test-top test-slice-checks test-top-early test-netlists test-flat \
-            test-eco test-eco-stage test-eco2
+            test-eco test-eco-stage test-eco-checks test-eco2 test-eco3 test-top-equiv
 
 test:
 	@rm -rf $(CI_DIR)
@@ -210,5 +232,6 @@ test:
 	@echo; echo "Results"
 	@.ci/step.sh --summary $(RESULTS) $(CI_STEPS)
 
-.PHONY: test test-lanes test-function test-eco test-eco-stage test-eco2 test-sources test-slice test-top test-slice-checks test-top-early
+.PHONY: test test-lanes test-function test-eco test-eco-stage test-eco-checks test-eco2 test-eco3 test-top-equiv
+.PHONY: test-sources test-slice test-top test-slice-checks test-top-early
 .PHONY: test-netlists test-flat ci-top-place flow-gate flow-gate-fault step-fault
