@@ -26,6 +26,8 @@ routed slice and keeps the top's layout (section 2.1, runs/release_1_3.rst); the
 hold for it unless section 2.1 or 11 says otherwise. Release 1.4 keeps release 1.3's slice and makes
 an ECO on its routed top for the clock balance, the chirp table's clock and the port reference (section
 2.2, runs/eco_2_clocks.rst); where its figures differ from TF25's, sections 2.2, 4.1 and 5 give them.
+Release 1.5 keeps that slice and mends the write response by an ECO on release 1.4's routed top (section
+2.3, runs/eco_3_response.rst); its figures are release 1.4's unless section 2.3 or 5 gives others.
 Section 11 lists what is open.
 
 2 Hand-off views
@@ -135,6 +137,30 @@ Constraints, func, shift    unchanged                   changed, written on the 
 
 The pins, the outline and the budgets are release 1.3's. The top's constraints name a new reference
 register for the port delays (section 5).
+
+2.3 Release 1.5
+---------------
+
+Release 1.5 makes an ECO on release 1.4's routed top (Lapis-DPU specification, section 6.7.3) and keeps
+release 1.3's slice. A write outside the register map is answered DECERR whatever its strobes, as the
+response table of the Lapis-DPU interface, section 4.1, gives. ``make handoff`` writes release 1.5's
+views, and ``make handoff-changes`` writes release 1.4's beside them (``make handoff HANDOFF_ECO3=``) and
+compares the two file by file. The SoC must take again the views marked changed in the table below,
+which gives that comparison on the build of run R9.
+
+==========================  ==========================  ==================================================
+View                        ``dpu_slice``               ``lapis_dpu``
+==========================  ==========================  ==================================================
+GDS                         unchanged                   changed
+Abstract (LEF)              unchanged                   unchanged
+Netlist                     unchanged                   changed
+Timing views, SS, TT, FF    unchanged                   changed
+Parasitics, SS, TT, FF      unchanged                   changed
+Constraints, func, shift    unchanged                   changed, a new reference register for ``clk``
+==========================  ==========================  ==================================================
+
+The pins, the outline, the budgets and the reference arrivals are release 1.4's. The ``clk`` reference
+register of the hand-off constraints is another register at the same arrival (section 5).
 
 3 Outline and pins
 ==================
@@ -274,14 +300,14 @@ given in the Lapis-DPU interface, section 5 (Resets). Neither reset changes the 
 The budgets of the top's ports are given below. Each delay counts from the mean clock arrival at the
 top's registers. The hand-off SDC (``lapis_dpu_func.sdc``) writes every port delay against the register
 whose arrival lies nearest that mean, so the SoC's registers on the other side of each port must be
-clocked at that arrival for the budgets to add up to the period. Release 1.4's SDC is written on the
-top's extracted wires, and its references are those below (run R8, from the hand-off log).
+clocked at that arrival for the budgets to add up to the period. Release 1.5's SDC is written on the
+top's extracted wires, and its references are those below (run R9, from the hand-off log).
 
 ============  ================================================  =============  =============
 Clock         Reference register (clock pin)                    SS (ps)        FF (ps)
 ============  ================================================  =============  =============
-``clk``       ``u_map_unit.fifo_data[1457]$_DFFE_PP_/CLK``      594.2          380.2
-``lite_clk``  ``u_regs.cfg_step[0]$_SDFFE_PP0P_/CLK``           588.6          382.0
+``clk``       ``u_map_unit.fifo_data[1054]$_DFFE_PP_/CLK``      594.2          380.2
+``lite_clk``  ``u_regs.cfg_step[0]$_SDFFE_PP0P_/CLK``           588.7          382.1
 ============  ================================================  =============  =============
 
 The figures are midway between the early and late arrivals, and the means of the top's registers are

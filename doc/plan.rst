@@ -1002,7 +1002,9 @@ Run                          Checks
 ===========================  ===================================================================
 ``+test=workload``           32 x 32 frame against the model, throughput figures, activity
 ``+test=odd_counts``         counts that L does not divide, masked lanes, N_c and N_d of 32 and 128
-``+test=config_lock``        table and configuration writes in every state, release ordering
+``+test=config_lock``        table and configuration writes in every state, release ordering; from
+                             release 1.5, writes outside the map and partial strobes in every
+                             state, answered in the order of the interface's response table
 ``+test=core_reset``         ``rst_n`` alone mid-frame and mid-access, access in its first cycle after
 ``+test=lite_reset``         ``lite_rst_n`` alone mid-frame and mid-access, access in its first cycle
 ``+test=map_stall``          ``map_tready`` low for 1,000 cycles and at random

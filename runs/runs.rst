@@ -98,4 +98,9 @@ C2      lapis_dpu  ECO             +8.5      0          +4.1       --        0  
 CS4     lapis_dpu  sign-off        +6.6      0          +4.5       --        0      14,861    eco_2_clocks.rst (C2, --record, levels failed: slice GDS rewritten)
 CS5     lapis_dpu  sign-off        --        --         --         --        --     --        eco_2_clocks.rst (dpu_slice_eco PASS, then power only, --record, 1,205.7 mW)
 R8      both       release         +6.6      0          +4.5       --        0      14,861    release_1_4.rst (076e33d, 42 of 42)
+W0      lapis_dpu  ECO             +8.2      0          +4.3       --        0      --        eco_3_response.rst (both bits, 87 added, not kept)
+W1      lapis_dpu  ECO             +8.2      0          +4.3       --        0      14,864    eco_3_response.rst (111b523, bit 0, 48 added, 3 removed)
+WS1     lapis_dpu  sign-off        +7.0      0          +4.5       --        0      14,864    eco_3_response.rst (W1, record had no row)
+WS2     lapis_dpu  sign-off        +7.0      0          +4.5       --        --     14,864    eco_3_response.rst (--record, levels failed: slice GDS rewritten)
+WS3     lapis_dpu  sign-off        --        --         --         --        --     --        eco_3_response.rst (dpu_slice_eco PASS, then levels and power, --record, 1,205.7 mW)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================

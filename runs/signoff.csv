@@ -74,3 +74,20 @@ lapis_dpu_eco2,setup_slack_ns,0.006555
 lapis_dpu_eco2,synth_cells,77016
 lapis_dpu_eco2,timed_endpoints,78558
 lapis_dpu_eco2,wire_length_um,1.48835e+06
+lapis_dpu_eco3,bench_chirps,32
+lapis_dpu_eco3,bench_doppler_bins,32
+lapis_dpu_eco3,bench_frame_cycles,32887
+lapis_dpu_eco3,bench_lanes,4
+lapis_dpu_eco3,cell_area_um2,14864
+lapis_dpu_eco3,core_area_um2,465384
+lapis_dpu_eco3,die_area_um2,468725
+lapis_dpu_eco3,excepted_endpoints,18
+lapis_dpu_eco3,exceptions,6
+lapis_dpu_eco3,frame_time_ratio,1.00363
+lapis_dpu_eco3,hold_slack_ns,0.004548
+lapis_dpu_eco3,period_ns,0.694
+lapis_dpu_eco3,power_mw,1205.67
+lapis_dpu_eco3,setup_slack_ns,0.006967
+lapis_dpu_eco3,synth_cells,77580
+lapis_dpu_eco3,timed_endpoints,78558
+lapis_dpu_eco3,wire_length_um,1.48959e+06
