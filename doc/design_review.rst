@@ -6,7 +6,7 @@ The plan was reviewed against the requirements by working concrete cases through
 recomputing its budgets. Every fault found is listed below with its failing case, its severity, the fix made
 to the plan, and the testbench run or check that covers it. Rows R1 to R13 come from the review of
 the plan. Rows C1 to C6 come from a second review of the revised plan, with the decision taken for each.
-Rows F1 to F5 are faults that the project's own runs found later in the design and its flow, each with
+Rows F1 to F7 are faults that the project's own runs found later in the design and its flow, each with
 the fix taken. Rows K1 to K5 come from a review of the top's clock plan (plan, section 11, and the clock
 tree, global route and ECO stages as built), made by working a far pair against the east end, ``lite_clk``
 against ``clk`` and the keep-out detour through it at SS and FF; release 1.4 closes K5. Rows P1 to P7 come
@@ -178,6 +178,20 @@ command names them.
 |     | earlier, as P3 foresaw, and P3's cover,    |          | when make has nothing to do for its    |                              |
 |     | own-slice-budgets, was a make target       |          | target. Release 1.4 is made again (run |                              |
 |     | without rules in R7, which make passed.    |          | C2).                                   |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| F6  | A write outside the register map with a    | low      | ECO 3 (release 1.5) tests the address  | ``+test=config_lock`` from   |
+|     | strobe other than 4'hF was answered        |          | class after rst_n and before the       | release 1.5, sign-off's      |
+|     | SLVERR. The interface's response table     |          | strobes, on release 1.4's routed top.  | equiv on lapis_dpu_eco3,     |
+|     | puts DECERR first, but the write decode    |          | Only the cone of axil_bresp[0] is      | top-equiv                    |
+|     | tested the strobes before the address      |          | replaced (runs W1, WS1).               |                              |
+|     | class (release 1.4 and earlier).           |          |                                        |                              |
++-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
+| F7  | CI proved and timed release 1.2's          | medium   | CI proves ECO 1's slice and ECO 3's    | slice-equiv-fault and        |
+|     | netlists, not those handed off. A wrong    |          | top against their patched sources,     | top-equiv-fault, each on a   |
+|     | connection in the ECO'd slice's            |          | times them in flat timing and the      | planted wrong connection     |
+|     | u_map.m2_mag cone, legal and in timing,    |          | slices' budgets, and runs sign-off's   |                              |
+|     | passed every CI step.                      |          | equiv, rtl and gatesim on the ECO'd    |                              |
+|     |                                            |          | slice.                                 |                              |
 +-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
 | K1  | ``lite_clk``'s entry was solved for SS and | high     | The root's reach is set again, with    | ECO stage's balance gate,    |
 |     | FF on the tree builder's places and        |          | legalization inside each measurement,  | runs TF23 and TF24 (+1.6 ps  |

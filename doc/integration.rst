@@ -146,7 +146,8 @@ release 1.3's slice. A write outside the register map is answered DECERR whateve
 response table of the Lapis-DPU interface, section 4.1, gives. ``make handoff`` writes release 1.5's
 views, and ``make handoff-changes`` writes release 1.4's beside them (``make handoff HANDOFF_ECO3=``) and
 compares the two file by file. The SoC must take again the views marked changed in the table below,
-which gives that comparison on the build of run R9.
+which gives that comparison on the development build of run W1, whose layouts R9 rebuilt byte for
+byte.
 
 ==========================  ==========================  ==================================================
 View                        ``dpu_slice``               ``lapis_dpu``
@@ -301,7 +302,7 @@ The budgets of the top's ports are given below. Each delay counts from the mean 
 top's registers. The hand-off SDC (``lapis_dpu_func.sdc``) writes every port delay against the register
 whose arrival lies nearest that mean, so the SoC's registers on the other side of each port must be
 clocked at that arrival for the budgets to add up to the period. Release 1.5's SDC is written on the
-top's extracted wires, and its references are those below (run R9, from the hand-off log).
+top's extracted wires, and its references are those below (run W1's build, from the hand-off log).
 
 ============  ================================================  =============  =============
 Clock         Reference register (clock pin)                    SS (ps)        FF (ps)
@@ -318,16 +319,16 @@ review results, P1).
 
 An SoC that balances its clock to every register of the block, from a flat netlist, takes a reference
 among both levels' registers instead. Every port path meets its budget against both references at each
-corner (Lapis-DPU specification, section 6.7.2). On release 1.4 flat timing gives the slacks below, in
-ps (run C2's layout, which R8 rebuilt byte for byte), and the both-levels reference lies 4.7 ps (SS) and
-0.0 ps (FF) after the top's at its late arrival.
+corner (Lapis-DPU specification, section 6.7.2). On release 1.5 flat timing gives the slacks below, in
+ps (``make eco3-own`` on run W1's build), and the both-levels reference lies 2.1 ps (SS) and 0.2 ps (FF)
+after the top's at its late arrival.
 ``lite_clk`` has registers at the top only, so its two references are one register.
 
 ==============  ==================  ==================  ==================  ==================
 Reference       Setup SS            Hold SS             Setup FF            Hold FF
 ==============  ==================  ==================  ==================  ==================
-Top             +8.5                +10.0               +126.2              +4.3
-Both levels     +3.8                +9.1                +126.2              +4.5
+Top             +8.3                +9.8                +126.4              +4.4
+Both levels     +6.1                +11.4               +126.2              +4.5
 ==============  ==================  ==================  ==================  ==================
 
 The hold budget is 0 on every port, and every input is driven by
@@ -354,8 +355,8 @@ one cycle of 694 ps. The slice takes 40% of it (278 ps), and the outside share i
 and output, with a hold budget of 0, a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output.
 The derivation is in the Lapis-DPU specification, section 7.2. ``make own-slice-budgets`` measures
 every placement against these budgets, and a placement that misses them is listed in signoff/pending
-(section 11). On release 1.4 (run C2) every placement meets them: the worst input setup margin is
-+4.0 ps at SS and the worst hold +3.2 ps at FF, both in slice 7. Slice 1, which release 1.4's first
+(section 11). On releases 1.4 (run C2) and 1.5 every placement meets them: the worst input setup margin
+is +4.0 ps at SS and the worst hold +3.2 ps at FF, both in slice 7. Slice 1, which release 1.4's first
 layout (run C1) took to -1.8 ps at SS, has +8.9 ps. The ECO stage that makes release 1.4 measures the
 same budgets on the slices' timing views and fails the layout under 6 ps (input setup) or 2 ps (output
 hold), the most by which its figures lay above flat timing's.
@@ -515,6 +516,13 @@ clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair. Release 1.4's fir
 release run R7) missed the slices' budgets in slice 1's placement; it is replaced by run C2's and is not
 handed off.
 
+Release 1.5 (commit bdaec91, runs/release_1_5.rst) is not yet signed off under the release bars. Its top
+passed every sign-off check on the development build (run WS1) but ``record``, which then had no row
+for the configuration and has one since (runs WS2 and WS3), and the own checks on release 1.5 passed on
+that build. Its release run R9 rebuilt every layout byte for byte and gave SIGNOFF PASS for release
+1.2's levels and release 1.3's slice, and was stopped before the sign-off of ``lapis_dpu_eco3``; it must
+be run again.
+
 Release 1.4 closes three items of release 1.3: flat timing on the top's input ports (-0.7 ps against the
 both-levels reference, now +3.8 ps), the clock balance, which no stage measured on the ECO'd slice, and
 the chirp table's clock (+17.0 ps at SS, design review K5). The items below are open beside that list.
@@ -522,10 +530,11 @@ the chirp table's clock (+17.0 ps at SS, design review K5). The items below are 
 * The slice's hand-off constraints of release 1.3 are written on its routed database without its
   parasitics, as the top's were (Lapis-DPU design review results, P1). Release 1.4 keeps the slice's
   views as they are, and their reference registers were not compared with sign-off's.
-* ``lite_clk`` lies 8.7 ps after its ``clk`` registers at FF, within its 10 ps by 1.3 ps.
+* ``lite_clk`` lies 8.8 ps after its ``clk`` registers at FF on release 1.5, within its 10 ps by 1.2 ps.
 * The ECO stage holds its ports to guards set from release 1.3's spreads between the references. A
   later change that moves the slices' registers against the top's must measure the spreads again.
-  On run C2's layout the late spread at SS is 4.7 ps, within the 8 ps guard.
+  On run C2's layout the late spread at SS is 4.7 ps, and on release 1.5's 2.1 ps, within the 8 ps
+  guard.
 * The slices' budgets are met with +4.0 ps (input setup at SS) and +3.2 ps (hold at FF), both in slice
   7. The ECO stage's budget gate (6 ps setup, 2 ps hold on its own figures) is set from the differences
   measured on one layout, release 1.4's first.

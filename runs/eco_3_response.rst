@@ -107,3 +107,32 @@ counted the slices by their Liberty alone (65.2 mW). WS3 ran ``dpu_slice_eco`` a
 then ``--only levels,power,record --record``, which passed ``levels`` and renewed ``power_mw`` to
 1,205.7 mW. WS2's rows had been taken out of the working copy once by mistake and were put back line
 for line from its output before WS3 ran. The release run signs off the committed row.
+
+4. Own checks on release 1.5
+============================
+
+``make eco3-own`` on W1's build (8 minutes) passed every check: reset-X, 12-cycle latency for every
+read, the SLVT share (14.63% in the slice, 16.65% over the design), scan through every chain of both
+levels, flat timing, the slices' budgets, the random starts, the full frame and the flat clock checks.
+
+==========================================  ===============  ===============
+Figure (flat timing)                        Release 1.4      Release 1.5
+==========================================  ===============  ===============
+Registers, setup at SS                      +22.9            +15.5
+Registers, hold at FF                       +8.9             +8.9
+Ports, setup at SS, top / both levels       +8.5 / +3.8      +8.3 / +6.1
+Ports, hold at FF, top / both levels        +4.3 / +4.5      +4.4 / +4.5
+Balance, SS / FF                            +2.6 / +0.2      +2.6 / +0.1
+``lite_clk``, SS / FF                       +1.2 / +8.7      +1.3 / +8.8
+Chirp table, SS / FF                        +2.5 / -3.1      +2.5 / -3.1
+Slices' budgets, worst setup / hold         +4.0 / +3.2      +4.0 / +3.2
+==========================================  ===============  ===============
+
+The worst register path is now ECO 3's new path into ``axil_bresp[0]``, which the stage timed at the same
++15.5 ps. The other figures move by up to 0.2 ps, from the extraction that the stage writes again, except
+the ports against the both-levels reference: its register lies 2.1 ps after the top's at SS on the new
+extraction, against 4.7 ps before.
+
+``make own-handoff own-handoff-fault`` on the same build read release 1.5's hand-off views back (HANDOFF
+PASS) and failed on each of the six faulty views, as it must; ``make handoff-changes`` gave the table of
+the integration notes, section 2.3.
