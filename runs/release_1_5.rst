@@ -17,7 +17,7 @@ and layout scripts of releases 1.2 to 1.4 are unchanged, and ECO 1 now names its
 Run R9 is one ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` from a fresh clone of commit
 bdaec91 in a folder where the sign-off command finds the locked limits (lock judged in all four
 configurations), with ``build/`` a link to an empty folder, on a 15-core machine of the project's kind,
-started at 03:55. It was stopped with the session at about 06:10, during the
+started at 03:55. It was stopped with the session at about 06:01, during the
 sign-off of ``lapis_dpu_eco3``, so its verdict, the own checks on release 1.5, the stages' gates and the
 hand-off steps were not reached. It must be run again before release 1.5 is signed off under the release
 bars. The steps that ended:
