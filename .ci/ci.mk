@@ -20,8 +20,7 @@ STEP      = .ci/step.sh $(RESULTS)
 #   lane                 threads  steps
 #   function             4        sign-off runs on the sources
 #   slice, top           8        the layout flow, at its own NUM_CORES
-#   netlists             4        after the top's route, in the flow's share
-#   slice checks         3        scan, floorplan, early sign-off
+#   slice checks         3        floorplan, the equivalence check's planted fault, early sign-off
 #   top early            3        floorplan, early sign-off
 #   sources              4        RTL benches and random starts, about five minutes
 #   eco                  3        patched sources
@@ -31,6 +30,8 @@ STEP      = .ci/step.sh $(RESULTS)
 #   eco3                 8        the top's response ECO after eco2
 #   top equiv + flat     4 + 4    the handed-off top after eco3, in the stages' share, then
 #                                 the eco3 stage's gate fault at 8 once the equivalence is done
+#   netlists             4        the handed-off netlists' benches after eco3, about a minute,
+#                                 beside the equivalence and flat lanes
 #
 # The flow keeps NUM_CORES at 8 because a layout repeats exactly only at the
 # thread count it was made with. Flat timing gives the same figures at any
@@ -170,12 +171,12 @@ test-top: ci-top-place
 
 # ---- Slice checks -----------------------------------------------------------
 # The two floorplan checks of the slice write the same log, so they run one
-# after the other.
+# after the other. The equivalence check's planted fault needs only the
+# slice's netlist.
 test-slice-checks: test-slice
-	@$(STEP) slice-scan            $(CI_MAKE) own-scan-slice
-	@$(STEP) slice-scan-fault      $(CI_MAKE) own-scan-slice-fault
 	@$(STEP) slice-floorplan-check $(CI_MAKE) check-floorplan LEVEL=dpu_slice
 	@$(STEP) floorplan-check-fault $(CI_MAKE) check-floorplan-fault
+	@$(STEP) equiv-fault           $(CI_MAKE) equiv-fault
 	@$(STEP) slice-early           $(call ci_signoff,dpu_slice,$(CI_EARLY_JOBS),slice-early) --early $(BUILD)/dpu_slice/place.def
 
 # ---- Top early sign-off -----------------------------------------------------
@@ -184,16 +185,22 @@ test-top-early: ci-top-place
 	@$(STEP) top-floorplan-check   $(CI_MAKE) check-floorplan LEVEL=lapis_dpu
 	@$(STEP) top-early             $(call ci_signoff,lapis_dpu,$(CI_EARLY_JOBS),top-early) --early $(BUILD)/lapis_dpu/place.def
 
-# ---- Routed netlists --------------------------------------------------------
-# The two netlist benches share build/checks/netlist/top.f, so they run one
-# after the other.
-test-netlists: test-top
-	@$(STEP) top-scan              $(CI_MAKE) own-scan-top
-	@$(STEP) top-scan-fault        $(CI_MAKE) own-scan-top-fault
-	@$(STEP) equiv-fault           $(CI_MAKE) equiv-fault
-	@$(STEP) reset-x-netlist       $(CI_MAKE) own-reset-x OWN_SOURCE=netlist
-	@$(STEP) latency-netlist       $(CI_MAKE) own-latency OWN_SOURCE=netlist
-	@$(STEP) slvt                  $(CI_MAKE) own-slvt OWN_TOP_NETLIST=$(BUILD)/lapis_dpu/final.v OWN_SLICE_NETLIST=$(BUILD)/dpu_slice/final.v
+# ---- Handed-off netlists ----------------------------------------------------
+# ECO 3's top with ECO 1's slice, simulated with the test case of the patched
+# sources. The netlist benches share one file list, so they run one after the
+# other.
+CI_HANDOFF = OWN_SOURCE=netlist OWN_TOP_NETLIST=$(ECO3_TOP)/final.v OWN_SLICE_NETLIST=$(ECO_SLICE)/final.v \
+             SCAN_NETLIST=$(ECO_SLICE)/final.v SCAN_TOP_NETLIST=$(ECO3_TOP)/final.v CHECKS=$(CI_DIR)/handoff \
+             OWN_CASE=$(ECO3_SRC)/tests/cases/frame_32x32 OWN_FILES=$(ECO3_DIR)/files.f OWN_DESIGN=$(ECO3_DIR)/design.json
+
+test-netlists: test-eco3
+	@$(STEP) slice-scan            $(CI_MAKE) own-scan-slice $(CI_HANDOFF)
+	@$(STEP) slice-scan-fault      $(CI_MAKE) own-scan-slice-fault $(CI_HANDOFF)
+	@$(STEP) top-scan              $(CI_MAKE) own-scan-top $(CI_HANDOFF)
+	@$(STEP) top-scan-fault        $(CI_MAKE) own-scan-top-fault $(CI_HANDOFF)
+	@$(STEP) reset-x-netlist       $(CI_MAKE) own-reset-x $(CI_HANDOFF)
+	@$(STEP) latency-netlist       $(CI_MAKE) own-latency $(CI_HANDOFF)
+	@$(STEP) slvt                  $(CI_MAKE) own-slvt $(CI_HANDOFF)
 
 # ---- Flat timing ------------------------------------------------------------
 # The handed-off databases: ECO 3's top with ECO 1's slice. The four share

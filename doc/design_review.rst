@@ -188,10 +188,12 @@ command names them.
 +-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
 | F7  | CI proved and timed release 1.2's          | medium   | CI proves ECO 1's slice and ECO 3's    | slice-equiv-fault and        |
 |     | netlists, not those handed off. A wrong    |          | top against their patched sources,     | top-equiv-fault, each on a   |
-|     | connection in the ECO'd slice's            |          | times them in flat timing and the      | planted wrong connection     |
-|     | u_map.m2_mag cone, legal and in timing,    |          | slices' budgets, and runs sign-off's   |                              |
-|     | passed every CI step.                      |          | equiv, rtl and gatesim on the ECO'd    |                              |
-|     |                                            |          | slice.                                 |                              |
+|     | connection in the ECO'd slice's            |          | times them in flat timing and the      | planted wrong connection;    |
+|     | u_map.m2_mag cone, legal and in timing,    |          | slices' budgets, runs sign-off's       | slice-scan-fault and         |
+|     | passed every CI step.                      |          | equiv, rtl and gatesim on the ECO'd    | top-scan-fault               |
+|     |                                            |          | slice, and simulates both netlists'    |                              |
+|     |                                            |          | scan chains, reset and latency and     |                              |
+|     |                                            |          | counts their SLVT share.               |                              |
 +-----+--------------------------------------------+----------+----------------------------------------+------------------------------+
 | K1  | ``lite_clk``'s entry was solved for SS and | high     | The root's reach is set again, with    | ECO stage's balance gate,    |
 |     | FF on the tree builder's places and        |          | legalization inside each measurement,  | runs TF23 and TF24 (+1.6 ps  |
