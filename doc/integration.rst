@@ -146,8 +146,7 @@ release 1.3's slice. A write outside the register map is answered DECERR whateve
 response table of the Lapis-DPU interface, section 4.1, gives. ``make handoff`` writes release 1.5's
 views, and ``make handoff-changes`` writes release 1.4's beside them (``make handoff HANDOFF_ECO3=``) and
 compares the two file by file. The SoC must take again the views marked changed in the table below,
-which gives that comparison on the development build of run W1, whose layouts R9 rebuilt byte for
-byte.
+which gives that comparison in the release run R10 (runs/release_1_5.rst, section 3).
 
 ==========================  ==========================  ==================================================
 View                        ``dpu_slice``               ``lapis_dpu``
@@ -516,12 +515,11 @@ clock tree stage (+1.8 ps) and the ECO stage (+6.0 ps) repair. Release 1.4's fir
 release run R7) missed the slices' budgets in slice 1's placement; it is replaced by run C2's and is not
 handed off.
 
-Release 1.5 (commit bdaec91, runs/release_1_5.rst) is not yet signed off under the release bars. Its top
-passed every sign-off check on the development build (run WS1) but ``record``, which then had no row
-for the configuration and has one since (runs WS2 and WS3), and the own checks on release 1.5 passed on
-that build. Its release run R9 rebuilt every layout byte for byte and gave SIGNOFF PASS for release
-1.2's levels and release 1.3's slice, and was stopped before the sign-off of ``lapis_dpu_eco3``; it must
-be run again.
+Release 1.5 is signed off: its release run R10 (runs/release_1_5.rst), one ``make signoff`` with the
+release bars from a fresh clone of commit ae7b9a2, gave SIGNOFF PASS in all four configurations
+(``dpu_slice``, ``lapis_dpu``, ``dpu_slice_eco``, ``lapis_dpu_eco3``) and passed every own check on
+release 1.2 and release 1.5, the stages' gates and the hand-off steps (44 steps, none failed or
+listed).
 
 Release 1.4 closes three items of release 1.3: flat timing on the top's input ports (-0.7 ps against the
 both-levels reference, now +3.8 ps), the clock balance, which no stage measured on the ECO'd slice, and

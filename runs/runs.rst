@@ -104,4 +104,5 @@ WS1     lapis_dpu  sign-off        +7.0      0          +4.5       --        0  
 WS2     lapis_dpu  sign-off        +7.0      0          +4.5       --        --     14,864    eco_3_response.rst (--record, levels failed: slice GDS rewritten)
 WS3     lapis_dpu  sign-off        --        --         --         --        --     --        eco_3_response.rst (dpu_slice_eco PASS, then levels and power, --record, 1,205.7 mW)
 R9      both       release         --        --         --         --        --     --        release_1_5.rst (bdaec91, stopped during lapis_dpu_eco3's sign-off)
+R10     both       release         +7.0      0          +4.5       --        0      14,864    release_1_5.rst (ae7b9a2, 44 of 44)
 ======  =========  ==============  ========  =========  =========  ========  =====  ========  ==========================
