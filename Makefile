@@ -158,6 +158,7 @@ $(B_SLICE)/insertion.txt: $(B_SLICE)/insertion.hash | $(B_SLICE)/final.odb
 include eco/rules.mk
 include eco/clocks.mk
 include eco/response.mk
+include eco/gates.mk
 
 # ---- Stage targets ----------------------------------------------------------
 synth:     $(BUILD)/$(LEVEL)/synth.v
@@ -346,7 +347,7 @@ signoff:
 	@for check in $(ECO3_OWN_CHECKS); do \
 	  $(SIGNOFF_STEP) eco3-$$check $(MAKE) --no-print-directory $$check $(ECO3_OWN); \
 	done
-	@for check in own-flat-clocks-fault eco2-gates eco2-gates-fault eco3-gates-fault; do \
+	@for check in own-flat-clocks-fault eco2-gates eco2-gates-fault eco3-gates-fault eco3-gates-timing-fault; do \
 	  $(SIGNOFF_STEP) $$check $(MAKE) --no-print-directory $$check; \
 	done
 	@$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff

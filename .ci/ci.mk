@@ -29,7 +29,7 @@ STEP      = .ci/step.sh $(RESULTS)
 #   eco2                 8        the top's clock ECO and its gates once the top and the slice's ECO are done
 #   eco3                 8        the top's response ECO after eco2
 #   top equiv + flat     4 + 4    the handed-off top after eco3, in the stages' share, then
-#                                 the eco3 stage's gate fault at 8 once the equivalence is done
+#                                 the eco3 stage's gate faults at 8 once the equivalence is done
 #   netlists             4        the handed-off netlists' benches after eco3, about a minute,
 #                                 beside the equivalence and flat lanes
 #
@@ -132,6 +132,7 @@ test-top-equiv: test-eco3
 	@$(STEP) top-equiv             $(CI_MAKE) equiv-eco3-top
 	@$(STEP) top-equiv-fault       $(CI_MAKE) equiv-eco3-top-fault
 	@$(STEP) top-eco3-gates-fault  $(CI_MAKE) eco3-gates-fault
+	@$(STEP) top-eco3-timing-fault $(CI_MAKE) eco3-gates-timing-fault
 
 # ---- Sources and test cases -------------------------------------------------
 # The RTL benches share build/checks/rtl/top.f, so they stay in one lane.
@@ -226,7 +227,8 @@ CI_STEPS = lock model slice-function top-function \
            slice-budgets slice-budgets-fault \
            eco-sources slice-eco-function top-eco-function slice-eco-stage \
            slice-equiv slice-equiv-fault slice-eco-frozen \
-           top-eco2-stage top-eco2-gates top-eco2-gates-fault top-eco3-stage top-equiv top-equiv-fault top-eco3-gates-fault
+           top-eco2-stage top-eco2-gates top-eco2-gates-fault top-eco3-stage top-equiv top-equiv-fault top-eco3-gates-fault \
+           top-eco3-timing-fault
 
 test-lanes: test-function test-sources test-slice test-top test-slice-checks test-top-early test-netlists test-flat \
             test-eco test-eco-stage test-eco-checks test-eco2 test-eco3 test-top-equiv

@@ -129,23 +129,26 @@ Patch                               Changes
 
 Its make rules are in eco/response.mk, and its stage is flow/lapis_dpu/eco_response.tcl.
 
-======================  ===================================================================
-Target                  Step
-======================  ===================================================================
-``eco3-src``            copies ECO 1's patched sources to src/, applies the response
-                        patches, and writes the design descriptions and the bench's file
-                        list
-``eco3-synth``          synthesizes the patched top with the inputs of release 1.2's top
-                        synthesis (lapis_dpu/)
-``eco3-stage``          runs the stage on release 1.4's routed top: the fan-in cone of
-                        ``u_regs.axil_bresp[0]`` replaced by the patched synthesis's, the new
-                        cells placed and repaired without moving or sizing any other cell,
-                        the changed nets routed, and its gates (lapis_dpu/)
-``eco3``                also the top's GDS, merged with release 1.3's slice, and its views
-``eco3-gates-fault``    the stage again, counting a router report with one violation, which
-                        must fail
-``eco3-own``            the own checks on release 1.5
-======================  ===================================================================
+=============================  ===================================================================
+Target                         Step
+=============================  ===================================================================
+``eco3-src``                   copies ECO 1's patched sources to src/, applies the response
+                               patches, and writes the design descriptions and the bench's file
+                               list
+``eco3-synth``                 synthesizes the patched top with the inputs of release 1.2's top
+                               synthesis (lapis_dpu/)
+``eco3-stage``                 runs the stage on release 1.4's routed top: the fan-in cone of
+                               ``u_regs.axil_bresp[0]`` replaced by the patched synthesis's, the new
+                               cells placed and repaired without moving or sizing any other cell,
+                               the changed nets routed, and its gates (lapis_dpu/)
+``eco3``                       also the top's GDS, merged with release 1.3's slice, and its views
+``eco3-gates-fault``           the stage again, counting a router report with one violation, which
+                               must fail
+``eco3-gates-timing-fault``    the stage again with the slice's map_data arcs 700 ps slower in the
+                               SS view and 400 ps faster in the FF view, which must fail the setup
+                               and hold gates
+``eco3-own``                   the own checks on release 1.5
+=============================  ===================================================================
 
 signoff/lapis_dpu_eco3.toml signs off the top, with a [frozen] table that starts from release 1.4's
 top DEF and excepts only the three cells of the old cone that the stage removes, and the plan's bounds

@@ -76,8 +76,16 @@ cycle before the ``lite_clk`` edge:
 The three removed cells are ``_132029_`` (OA33x2), ``_132030_`` (NOR2x1) and ``load_slew17005``
 (BUFx2), which signoff/lapis_dpu_eco3.toml excepts from its frozen placement. No clock net changed, and
 no cell of release 1.4 moved or was sized. The stage fails, as it must, when it counts a router report
-with one violation (``make eco3-gates-fault``). Its other gates (timing, moved or sized cells, clock
-nets) have no planted case.
+with one violation (``make eco3-gates-fault``), and when the slice's ``map_data`` arcs are 700 ps slower
+in its SS view and 400 ps faster in its FF view (``make eco3-gates-timing-fault``, run on W1's build
+after release run R10):
+
+.. code-block:: text
+
+   eco gate: setup at SS -432.6 ps (start -432.6 ps)
+   eco gate: hold at FF -372.9 ps (start -372.9 ps)
+
+Its gates on moved or sized cells and on clock nets have no planted case.
 
 3. Runs WS1 to WS3: sign-off
 ============================

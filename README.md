@@ -25,8 +25,10 @@ The slice is release 1.3's, unchanged. The release run R10, one
 ([runs/release_1_5.rst](runs/release_1_5.rst)), rebuilt every level and the three ECOs from clean, byte
 for byte the development build of runs W1 and WS1, gave SIGNOFF PASS for `dpu_slice`, `lapis_dpu`,
 `dpu_slice_eco` and `lapis_dpu_eco3`, and passed every own check on release 1.2 and release 1.5, the
-stages' gates and the hand-off steps: 44 steps, none failed or listed. Commits after ae7b9a2 change CI
-and documents only.
+stages' gates and the hand-off steps: 44 steps, none failed or listed. Later commits change CI and
+documents, and add a planted failing case of ECO 3's setup and hold gates (`make
+eco3-gates-timing-fault`, a step of CI and of `make signoff` that R10 did not run); none changes a
+source, constraint, layout script or ECO input.
 
 Only bit 0 of the write response changes function, so the ECO stage (flow/lapis_dpu/eco_response.tcl)
 replaced the fan-in cone of `u_regs.axil_bresp[0]` with the patched synthesis's: 48 cells added, 3
@@ -102,7 +104,8 @@ tree stage (+1.8 ps) and the ECO stages (+6.0 ps, then +8.5 ps) repair, the one 
 budgets at +4.0 ps (setup, slice 7) and +3.2 ps (hold, slice 7), and ECO 2's budget gate (6 ps setup,
 2 ps hold) set from one layout's differences between the stage's figures and flat timing's; ECO 3's new
 path into `axil_bresp[0]`, now the worst register path of flat timing at +15.5 ps, and ECO 3's gates, of
-which only the router's has a planted failing case; ECO 3's bounds, set from the cone sizes after a
+which the router's, setup's and hold's have a planted failing case and the moved, resized and clock-net
+gates none; ECO 3's bounds, set from the cone sizes after a
 first run (W0) had replaced both bits; the slice's hand-off
 constraints, still written on its routed database without parasitics and not compared with sign-off's
 reference (design review, P1); ECO 2's port guards, set from release 1.3's spreads between the
@@ -123,7 +126,7 @@ cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, ECO 1's and ECO 3's sources, the patched slice's function and its ECO stage with its frozen figures, timing, equivalence and gate-level simulation, ECO 2's stage with its gates on release 1.4's top and on release 1.3's, ECO 3's stage with its gate fault, equivalence of the handed-off netlists of both levels with planted faults, their scan, reset, latency and SLVT share checks, and flat timing and the slices' budgets on the handed-off databases, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N listed, N failed`, where a listed step passed only on rows of signoff/pending, whose keys stand below it |
+| `make test` | the CI test: lock, design, benches and mutants at both levels, the flow at full size through routing with its stage gates, early sign-off, equivalence, floorplan, scan and the own checks, ECO 1's and ECO 3's sources, the patched slice's function and its ECO stage with its frozen figures, timing, equivalence and gate-level simulation, ECO 2's stage with its gates on release 1.4's top and on release 1.3's, ECO 3's stage with its gate faults, equivalence of the handed-off netlists of both levels with planted faults, their scan, reset, latency and SLVT share checks, and flat timing and the slices' budgets on the handed-off databases, in lanes side by side on about 15 threads; lists the steps in `build/ci/results.txt` and closes with `N passed, N listed, N failed`, where a listed step passed only on rows of signoff/pending, whose keys stand below it |
 | `make slice`, `make top-route` | release 1.2's slice through routing and its views; its top through routing and GDS |
 | `make eco` | ECO 1: the magnitude patches of eco/ applied to a copy, the patched slice synthesized, the ECO stage on release 1.2's routed slice, its GDS and views, and the top's GDS with the new slice, in `build/eco/` ([eco/README.rst](eco/README.rst)) |
 | `make eco-own` | the own checks on release 1.3: the ECO'd slice and the patched sources |
@@ -131,7 +134,7 @@ cache folder.
 | `make eco2-gates`, `make eco2-gates-fault` | the stage's gates on release 1.4's top, which must pass, and on release 1.3's top and planted faults, which must fail |
 | `make eco2-own` | the own checks on release 1.4, flat timing against both port references and `own-flat-clocks` (balance, `lite_clk`, chirp table) included |
 | `make eco3-stage`, `make eco3` | ECO 3: the response patches applied to a copy of ECO 1's sources, the patched top synthesized, and the stage on release 1.4's routed top, with its gates; `eco3` also merges its GDS and writes its views, in `build/eco3/` |
-| `make eco3-gates-fault`, `make eco3-own` | the stage on a router report with one violation, which must fail; the own checks on release 1.5 |
+| `make eco3-gates-fault`, `make eco3-gates-timing-fault`, `make eco3-own` | the stage on a router report with one violation, and with the slice's `map_data` arcs made slow in the SS view and fast in the FF view, each of which must fail its gates; the own checks on release 1.5 |
 | `make equiv-eco-slice`, `make equiv-eco3-top` | equivalence of the handed-off netlists against their patched sources; the `-fault` targets plant a wrong connection, which must be found |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/`, release 1.5's; `HANDOFF_ECO3=` hands off release 1.4's, `HANDOFF_ECO2=` release 1.3's and `HANDOFF_ECO=` release 1.2's |
 | `make handoff-changes` | release 1.4's views beside release 1.5's, and the files that differ |
