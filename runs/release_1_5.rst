@@ -223,3 +223,17 @@ bdaec91 (the top's flow 516 s against 688 s). The moved steps:
 
 The netlist benches' file list of that run names ``build/eco/dpu_slice/final.v`` and
 ``build/eco3/lapis_dpu/final.v``.
+
+4.3 At commit da9a8ff
+---------------------
+
+Commit da9a8ff adds the step ``top-eco3-timing-fault`` (``make eco3-gates-timing-fault``: ECO 3's stage
+with the slice's ``map_data`` arcs made slow in the SS view and fast in the FF view, which must fail its
+setup and hold gates) to CI and to ``make signoff``; R10 did not run it. ``bash .ci/run`` with an empty
+environment from a fresh clone of that commit, on the same machine with nothing else running, took
+19.3 minutes (1,157 s) and gave 53 passed, 1 listed (the placement stage's ideal-clock row) and 0
+failed:
+
+.. code-block:: text
+
+   top-eco3-timing-fault        PASS       67 s     377 s cpu

@@ -96,7 +96,7 @@ for byte) and release 1.4's release run R8 otherwise; the run column names the r
 | Per-slice budgets, 8 placements | 416 ps outside share, 0 ps minimum | release 1.5: met in all eight, worst +4.0 ps setup at SS and +3.2 ps hold at FF (slice 7), as in release 1.4; release 1.2: worst +3.6 ps setup at SS (slice 7) | R10, R8, SB1 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each level | release 1.4's written by `make handoff`, read back by `make own-handoff` (PASS) and compared with release 1.3's; release 1.5's written, read back (PASS, and failing on each of the six faulty views) and compared with release 1.4's | R8, R10 |
 | Cells | about 310,000 | 333,092 synthesized at L = 4 (8 x 31,939 + 77,580, the patched top's synthesis); the top's layout holds release 1.2's 77,016 with ECO 3's 48 added and 3 removed | ES1, R10 |
-| CI time | 30 minutes | 18.5 minutes (1,108 s, 52 passed, 1 listed, 0 failed; the listed step is the placement stage's ideal-clock row) for `.ci/run` from a fresh clone of commit 1e304ac with an empty environment, on a 15-core machine of the project's kind with nothing else running; 24.0 minutes at commit bdaec91 on the same machine, which ran slower then | CI |
+| CI time | 30 minutes | 19.3 minutes (1,157 s, 53 passed, 1 listed, 0 failed; the listed step is the placement stage's ideal-clock row) for `.ci/run` from a fresh clone of commit da9a8ff with an empty environment, on a 15-core machine of the project's kind with nothing else running | CI |
 
 Open items and weaknesses, in short: placement's setup on ideal clocks (-24.1 ps at SS), which the clock
 tree stage (+1.8 ps) and the ECO stages (+6.0 ps, then +8.5 ps) repair, the one row of
